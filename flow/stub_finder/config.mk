@@ -1,0 +1,79 @@
+FINDER_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_ROOT := $(abspath $(FINDER_DIR)/../..)
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = stub_finder
+export DESIGN_NICKNAME = stub_finder
+
+# sources, as listed in the design description
+FINDER_DESIGN_JSON = $(PROJECT_ROOT)/designs/stub_finder.json
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/, \
+  $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if f.endswith((".sv", ".v"))))' $(FINDER_DESIGN_JSON)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/stub_finder.sdc
+export FINDER_SDC = $(SDC_FILE)
+export FINDER_PORTS_SDC = $(PROJECT_ROOT)/constraints/stub_finder_ports.sdc
+
+# kit views
+SRAM_NAME = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STDCELL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+export LOAD_ADDITIONAL_FILES = 0
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export SLOW_LIB_FILES = $(STDCELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_VIEWS)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(STDCELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_VIEWS)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(STDCELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_VIEWS)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export CORNERS = slow fast
+
+# synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 8317
+export ABC_AREA ?= 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL ?= 0
+
+# floorplan
+# The die is 1592 um high because the placed cells need band C about 726 um high to stay at 52%
+# utilization. Bands A and B keep 150 um.
+export DIE_AREA ?= 0 0 790 1592
+export CORE_AREA ?= 4.8 3.78 785.28 1587.60
+export MAKE_TRACKS = $(FINDER_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FINDER_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FINDER_DIR)/scan.tcl
+export POST_MACRO_PLACE_TCL = $(FINDER_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FINDER_DIR)/macros.tcl
+export TAPCELL_TCL = $(FINDER_DIR)/rows.tcl
+export PDN_TCL = $(FINDER_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FINDER_DIR)/pdn_check.tcl
+export FINDER_SRAM = $(SRAM_NAME)
+export FINDER_BAND_A = 150
+export FINDER_BAND_B = 150
+export FINDER_SRAM_GAP = 3.78
+export FINDER_SRAM_HALO = 8
+export MACRO_PLACE_HALO = $(FINDER_SRAM_HALO) $(FINDER_SRAM_HALO)
+export FINDER_CHANNEL_MOUTH = 20
+export FINDER_NEIGHBOUR_PITCH = 4.2
+export FINDER_SCAN_CHAINS = 2
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(FINDER_DIR)/scan_stitch.tcl
+export FINDER_SCAN_STRIPE = 30
+export PLACE_DENSITY ?= 0.62
+export HOLD_SLACK_MARGIN = 0.03
+export SETUP_SLACK_MARGIN = 0.0
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FINDER_DIR)/cts.tcl
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FINDER_DIR)/global_route.tcl
