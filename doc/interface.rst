@@ -475,28 +475,28 @@ the table p is the partition (0 to 3), c the chip (0 to 7) and e the event (0 la
      - WO
      -
      - any write clears all event counters
-   * - 0x100 + 0x20p
+   * - 0x100 + 0x20 × p
      - ``WINDOW_p``
      - RW
      - 0x03030303
      - byte k holds half k: W at [2:0] and O at [7:4]
-   * - 0x104 + 0x20p
+   * - 0x104 + 0x20 × p
      - ``CONTROL_p``
      - RW
      - 0x00000F00
      - [2:0] ``cut``, [11:8] ``max_late``, [17:16] injection of chip A, [19:18] injection of chip B
-   * - 0x108 + 0x20p
+   * - 0x108 + 0x20 × p
      - ``COMMIT_p``
      - RW
      - 0x00000000
      - write commits partition p. Read [31] commit pending, [20:0] block number of the last applied
        commit.
-   * - 0x200 + 0x20c + 4e
+   * - 0x200 + 0x20 × c + 4 × e
      - ``COUNT_c_e``
      - RO
      - 0
      - [15:0] events e of chip c
-   * - 0x300 + 4p
+   * - 0x300 + 4 × p
      - ``STUB_DROP_p``
      - RO
      - 0

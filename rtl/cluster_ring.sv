@@ -1,5 +1,5 @@
 module cluster_ring #(
-  parameter int CLUSTERS = 6
+  parameter int CLUSTERS = 4
 ) (
   input  logic                       clk,
   input  logic                       rst_n,

@@ -1,5 +1,5 @@
 module correlator #(
-  parameter int CLUSTERS = 6
+  parameter int CLUSTERS = 4
 ) (
   input  logic                           clk,
   input  logic                           rst_n,

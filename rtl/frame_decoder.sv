@@ -1,5 +1,5 @@
 module frame_decoder #(
-  parameter int CLUSTERS = 6
+  parameter int CLUSTERS = 4
 ) (
   input  logic            clk,
   input  logic            rst_n,

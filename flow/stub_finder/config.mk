@@ -38,10 +38,8 @@ export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL ?= 0
 
 # floorplan
-# The die is 1592 um high because the placed cells need band C about 726 um high to stay at 52%
-# utilization. Bands A and B keep 150 um.
-export DIE_AREA ?= 0 0 790 1592
-export CORE_AREA ?= 4.8 3.78 785.28 1587.60
+export DIE_AREA ?= 0 0 790 1300
+export CORE_AREA ?= 4.8 3.78 785.28 1296.54
 export MAKE_TRACKS = $(FINDER_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FINDER_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FINDER_DIR)/scan.tcl
