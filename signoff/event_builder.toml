@@ -1,0 +1,114 @@
+include = "signoff/event_builder.limits.toml"
+design = "design.json"
+
+[vars]
+top = "build/event_builder/results/ihp-sg13g2/event_builder/base"
+finder = "build/stub_finder/results/ihp-sg13g2/stub_finder/base"
+abstract = "build/event_builder/partition/results/ihp-sg13g2/stub_finder/base"
+
+[files]
+synth = "$top/1_2_yosys.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/event_builder_func.sdc"]
+
+[[mode]]
+name = "bypass"
+sdc = ["constraints/event_builder_bypass.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/event_builder_scan.sdc"]
+
+# port budgets that the specification leaves to the implementation
+[[timing.port]]
+name = ["pll_enable", "pll_config*"]
+modes = ["func", "bypass"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["pll_lock"]
+modes = ["func", "bypass"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "bypass"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "bypass"]
+output_ns = [0.0, 4.2]
+
+# macros
+[[macro]]
+name = "clock_pll"
+lef = "views/clock_pll.lef"
+lib = { slow = "views/clock_pll_slow.lib", typical = "views/clock_pll_typ.lib", fast = "views/clock_pll_fast.lib" }
+model = ["views/clock_pll_model.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# the partition, hardened once and placed four times; its abstract is written by make event_builder-abstract
+[[macro]]
+name = "stub_finder"
+lef = "$abstract/stub_finder.lef"
+gds = "$finder/6_final.gds"
+lib = { slow = "$abstract/stub_finder_slow.lib", typical = "$abstract/stub_finder_typ.lib", fast = "$abstract/stub_finder_fast.lib" }
+
+# ports that the interface leaves constant or unused
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "responses are OKAY (00) or SLVERR (10) only"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_rdata[27]"]
+reason = "no register has a readable bit 27"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out"]
+reason = "tied low until the flow stitches the chains"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32-bit words, and address bits 1 and 0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[3]", "axi_wdata[27]"]
+reason = "no register has a writable bit 3 or 27"
+
+# asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func", "bypass"]
+reason = "outside resets, asserted at any time and released through reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_aresetn"]
+modes = ["scan"]
+reason = "in test the resets bypass their synchronizers and are driven by the tester in step with the scan clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pll.lock"]
+reason = "the pll's lock output has no relation to either clock"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after synthesis"

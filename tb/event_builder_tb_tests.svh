@@ -1,0 +1,937 @@
+  int case_errors;
+
+  function automatic string verdict(int count);
+    return count == 0 ? "matches" : $sformatf("%0d errors", count);
+  endfunction
+
+  // directed frame helpers
+  function automatic int block_ahead(int blocks);
+    return (frame_crossing / BLOCK_CROSSINGS + blocks) * BLOCK_CROSSINGS;
+  endfunction
+
+  function automatic void mark_case(int crossing, string name);
+    string key;
+    key = block_key(current, crossing / BLOCK_CROSSINGS);
+    if (block_case.exists(key))
+      block_case[key] = {block_case[key], "; ", name};
+    else
+      block_case[key] = name;
+  endfunction
+
+  function automatic void add_pair(int chip, int target, int offset, int seed, int outer);
+    directed.add(chip, target, offset, seed, 0, 0);
+    directed.add(chip, target, offset, outer, 0, 1);
+  endfunction
+
+  function automatic settings_t with_window(settings_t base, int local_chip, int half, int half_width, int offset);
+    settings_t result;
+    logic [3:0] offset_bits;
+    result = base;
+    offset_bits = 4'(offset);
+    result.window[8 * (2 * local_chip + half) +: 8] = {offset_bits, 1'b0, 3'(half_width)};
+    return result;
+  endfunction
+
+  function automatic settings_t with_control(settings_t base, int cut, int max_late, int inject_a, int inject_b);
+    settings_t result;
+    result = base;
+    result.control = {2'(inject_b), 2'(inject_a), 4'h0, 4'(max_late), 5'h0, 3'(cut)};
+    return result;
+  endfunction
+
+  // bench self-check: the model must see the directed pattern as intended
+  function automatic void expect_crossing(string name, int crossing, int stubs, int partition, int drops);
+    stub_t merged[$];
+    int partition_drops[PARTITIONS];
+    int corrected[CHIPS];
+    int uncorrectable[CHIPS];
+    current.crossing_stubs(crossing, merged, partition_drops, corrected, uncorrectable);
+    if (merged.size() != stubs || (partition >= 0 && partition_drops[partition] != drops))
+      fail($sformatf("bench setup of %s: crossing %0d gives %0d stubs and %0d drops in the model", name, crossing,
+                     merged.size(), partition >= 0 ? partition_drops[partition] : 0));
+  endfunction
+
+  task automatic wait_checked(int crossing);
+    wait_crossing(crossing + 45);
+    while (pending_image.size() > 0 || capturing)
+      wait_cycles(1);
+  endtask
+
+  task automatic run_frames(int count);
+    int target;
+    target = frame_crossing + count;
+    wait_crossing(target);
+  endtask
+
+  task automatic commit_all(settings_t settings);
+    int block;
+    for (int p = 0; p < PARTITIONS; p++)
+      commit(p, settings, block);
+  endtask
+
+  function automatic settings_t workload_settings();
+    settings_t settings;
+    settings = RESET_SETTINGS;
+    for (int k = 0; k < 4; k++)
+      settings.window[8 * k +: 8] = {4'($signed(random_between(-2, 2))), 1'b0, 3'(random_between(2, 6))};
+    return settings;
+  endfunction
+
+  // sustained traffic for throughput, latency and power
+  task automatic test_workload();
+    int block;
+    real per_frame;
+    epoch main;
+    start_up(MODE_FUNC);
+    resync_now();
+    for (int p = 0; p < PARTITIONS; p++)
+      commit(p, workload_settings(), block);
+    main = current;
+    run_frames(3000);
+    drain();
+    per_frame = real'(main.last_header_cycle - main.first_header_cycle) / real'(BLOCK_CROSSINGS * (main.emitted_blocks - 1));
+    $display("FIGURE cycles_per_frame %0.3f", per_frame);
+    $display("FIGURE latency_cycles %0d", worst_latency);
+    if (per_frame > 3.0)
+      fail($sformatf("throughput: %0.3f cycles per frame", per_frame));
+    check_counters("workload");
+  endtask
+
+  // late, overflow and tag errors
+  task automatic test_late_overflow();
+    int first;
+    int block;
+    settings_t settings;
+    start_up(MODE_FUNC);
+
+    // clusters aimed at crossings before the resync
+    directed.clear();
+    for (int c = 0; c < 6; c++)
+      for (int chip = 0; chip < CHIPS; chip++) begin
+        directed.add_word(chip, c, make_cluster(random_between(0, 253), 0, chip % 2, random_between(c + 1, 15)));
+        directed.add_word(chip, c, make_cluster(random_between(0, 253), 0, 0, random_between(0, c)));
+        directed.add_word(chip, c, make_cluster(random_between(0, 253), 0, 1, 15));
+      end
+    resync_now();
+    traffic.late_percent = 20;
+    run_frames(60);
+
+    // one offset-8 cluster in every frame against max_late 5, some frames with three late clusters
+    settings = with_control(RESET_SETTINGS, 0, 5, 0, 0);
+    commit_all(settings);
+    first = block_ahead(1);
+    directed.hold(first, first + 47);
+    for (int c = first; c < first + 48; c++)
+      for (int chip = 0; chip < CHIPS; chip++) begin
+        if ((c + chip) % 5 == 0) begin
+          directed.add_word(chip, c, make_cluster(random_between(0, 253), 1, 0, 6));
+          directed.add_word(chip, c, make_cluster(random_between(0, 253), 1, 1, 9));
+          directed.add_word(chip, c, make_cluster(random_between(0, 253), 1, 0, 15));
+        end else begin
+          directed.add_word(chip, c, make_cluster(random_between(0, 253), 0, 1, 8));
+          directed.add(chip, c - 2, 2, 60 + 3 * chip, 0, 0);
+          directed.add(chip, c - 2, 2, 61 + 3 * chip, 0, 1);
+        end
+      end
+    wait_crossing(first + 50);
+
+    // overflow beyond CLUSTERS on two chips
+    first = block_ahead(1) + 3;
+    directed.hold(first, first + 18);
+    for (int i = 0; i < 9; i++) begin
+      directed.add(3, first, i / 3, 20 * i, 0, i % 2);
+      directed.add(4, first, 2 * (i / 3), 20 * i + 5, 1, i % 2);
+    end
+    directed.add(3, first, 14, 200, 0, 1);
+    mark_case(first, "overflow beyond CLUSTERS");
+    wait_checked(first);
+
+    // dense random traffic with mixed limits and tag errors
+    for (int p = 0; p < PARTITIONS; p++)
+      commit(p, with_control(workload_settings(), 0, random_between(1, 14), 0, 0), block);
+    traffic.cluster_percent = 90;
+    traffic.late_percent = 45;
+    traffic.tag_error_percent = 6;
+    run_frames(600);
+    drain();
+    check_counters("late and overflow");
+    $display("CASE R3: late counts of max_late 5 with an offset-8 cluster in every frame, %s", verdict(counter_errors));
+    $display("CASE review 4 (S4): clusters aimed before the fc_resync counted late, %s", verdict(counter_errors));
+  endtask
+
+  // single and double error injection, stale ring words
+  task automatic test_errors();
+    int block;
+    int first;
+    start_up(MODE_FUNC);
+    resync_now();
+    traffic.late_percent = 40;
+    traffic.cluster_percent = 60;
+    for (int p = 0; p < PARTITIONS; p++)
+      commit(p, with_control(workload_settings(), 0, 15, random_between(0, 3), random_between(0, 3)), block);
+    run_frames(500);
+    for (int p = 0; p < PARTITIONS; p++)
+      commit(p, with_control(workload_settings(), random_between(0, 4), 15, 3 - p, p), block);
+    run_frames(400);
+
+    // R5: six clusters, then one cluster 64 crossings later at the same ring address
+    commit_all(with_control(RESET_SETTINGS, 0, 15, 0, 0));
+    first = block_ahead(2) + 2;
+    directed.hold(first, first + 15);
+    directed.hold(first + 64, first + 64 + 15);
+    for (int i = 0; i < CLUSTERS / 2; i++) begin
+      directed.add(5, first, 0, 40 * i + 40, 0, 0);
+      directed.add(5, first, 1, 40 * i + 41, 0, 1);
+    end
+    directed.add(5, first + 64, 0, 40, 0, 0);
+    mark_case(first, "R5 every slot filled in crossing");
+    mark_case(first + 64, "R5 one cluster 64 crossings later, stale slots unread");
+    wait_crossing(first + 16);
+    commit(2, with_control(RESET_SETTINGS, 0, 15, 0, 1), block);
+    wait_checked(first + 64);
+    expect_crossing("R5", first, CLUSTERS / 2, -1, 0);
+    expect_crossing("R5", first + 64, 0, -1, 0);
+    drain();
+    check_counters("errors");
+    $display("CASE R5: stale ring words neither read, decoded nor counted, %s", verdict(counter_errors));
+  endtask
+
+  // configuration changes in mid-traffic
+  task automatic test_config();
+    int block;
+    int first_block;
+    settings_t settings;
+    settings_t first_settings;
+    start_up(MODE_FUNC);
+
+    // R4: max_late 15 to 3 from crossing 16
+    directed.clear();
+    directed.hold(8, 40);
+    directed.add(1, 10, 4, 100, 0, 0);
+    directed.add(1, 10, 10, 101, 0, 1);
+    directed.add(1, 16, 4, 150, 0, 0);
+    directed.add(1, 16, 3, 60, 0, 0);
+    directed.add(1, 16, 1, 61, 0, 1);
+    directed.add(1, 16, 1, 151, 0, 1);
+    stage(0, with_control(RESET_SETTINGS, 0, 3, 0, 0));
+    resync_now();
+    wait_crossing(9);
+    commit_write(0);
+    commit_resolve(0, block);
+    if (block != 2)
+      fail($sformatf("R4: commit during block 1 applied from block %0d", block));
+    mark_case(10, "R4 crossing 10 keeps offsets 4 and 10 under the old max_late");
+    mark_case(16, "R4 crossing 16 drops offset 4 under max_late 3");
+    wait_checked(16);
+    expect_crossing("R4", 10, 1, -1, 0);
+    expect_crossing("R4", 16, 1, -1, 0);
+
+    // a setting spread over WINDOW and CONTROL
+    traffic.late_percent = 30;
+    settings = random_settings(1'b1, 1'b1, 1'b0);
+    write_expect(partition_address(ADDRESS_WINDOW, 1), settings.window, 4'hf, OKAY);
+    wait_cycles(2 * BLOCK_WORDS);
+    write_expect(partition_address(ADDRESS_CONTROL, 1), {12'h0, settings.control}, 4'hf, OKAY);
+    staged[1] = settings;
+    wait_cycles(2 * BLOCK_WORDS);
+    commit_write(1);
+    commit_resolve(1, block);
+    mark_case(BLOCK_CROSSINGS * (block - 1), "R4 last block before a WINDOW and CONTROL commit");
+    mark_case(BLOCK_CROSSINGS * block, "R4 first block after a WINDOW and CONTROL commit");
+    run_frames(40);
+
+    // review case 3: commits in successive blocks
+    first_settings = random_settings(1'b1, 1'b1, 1'b0);
+    stage(2, first_settings);
+    while (frame_crossing % BLOCK_CROSSINGS != 1)
+      wait_cycles(1);
+    first_block = frame_crossing / BLOCK_CROSSINGS + 1;
+    commit_write(2);
+    settings = first_settings;
+    settings.control = 20'(random_between(0, 7) | random_between(0, 15) << 8);
+    write_expect(partition_address(ADDRESS_CONTROL, 2), {12'h0, settings.control}, 4'hf, OKAY);
+    staged[2] = settings;
+    wait_crossing(BLOCK_CROSSINGS * first_block + 1);
+    current.add_apply(2, first_block, first_settings);
+    active[2] = first_settings;
+    unresolved--;
+    commit_write(2);
+    commit_resolve(2, block);
+    if (block != first_block + 1)
+      fail($sformatf("review 3: second commit applied from block %0d, first from block %0d", block, first_block));
+    mark_case(BLOCK_CROSSINGS * first_block, "review 3 (S3) first of two commits in successive blocks");
+    mark_case(BLOCK_CROSSINGS * block, "review 3 (S3) second of two commits in successive blocks");
+
+    // random commits
+    for (int i = 0; i < 12; i++) begin
+      commit(random_between(0, 3), random_settings(1'b1, 1'b1, 1'b0), block);
+      run_frames(random_between(10, 40));
+    end
+    drain();
+    check_counters("config");
+  endtask
+
+  // fc_resync at every word phase and block word
+  task automatic test_resync();
+    bit covered[BLOCK_WORDS];
+    int order[$];
+    int slot;
+    int phase;
+    start_up(MODE_FUNC);
+    resync_now();
+    traffic.late_percent = 15;
+    traffic.tag_error_percent = 2;
+    traffic.max_offset = 5;
+    for (int k = 0; k < BLOCK_WORDS; k++)
+      order.push_back(k);
+    order.shuffle();
+    foreach (order[i]) begin
+      slot = order[i] / 3;
+      phase = order[i] % 3;
+      resync(slot, phase, random_between(36, 52));
+      if (last_resync_block_word >= 0)
+        covered[last_resync_block_word] = 1'b1;
+      $display("CASE review 5 (S5): fc_resync at word %0d of crossing %0d mod 8, block word %0d",
+               phase, slot, last_resync_block_word);
+    end
+    foreach (covered[w])
+      if (!covered[w])
+        fail($sformatf("bench: no fc_resync fell on block word %0d", w));
+    run_frames(40);
+
+    // R6 with a following resync, held for three cycles
+    garbage = 1'b1;
+    core_reset_assert();
+    wait_cycles(7);
+    core_reset_release();
+    wait_cycles(90);
+    garbage = 1'b0;
+    resync(-1, 0, 0, 3);
+    mark_case(0, "R6 first block after a core reset and a three-cycle fc_resync");
+    run_frames(80);
+    drain();
+    check_counters("resync");
+  endtask
+
+  // core reset alone in mid-traffic
+  task automatic test_reset_core();
+    int block;
+    logic [31:0] data;
+    logic [1:0] response;
+    settings_t kept_settings;
+    int kept_block;
+    start_up(MODE_FUNC);
+    resync_now();
+    kept_settings = random_settings(1'b1, 1'b1, 1'b0);
+    commit(1, kept_settings, block);
+    kept_block = block;
+    stage(0, random_settings(1'b1, 1'b1, 1'b0));
+    run_frames(100);
+
+    // R6 and review 6: reset during a block, AXI held off, no blocks or counts without a resync
+    garbage = 1'b1;
+    while (!(capturing && capture_word == 10))
+      wait_cycles(1);
+    core_reset_assert();
+    case_errors = errors;
+    wait_cycles(3);
+    fork
+      begin
+        write_expect(partition_address(ADDRESS_COMMIT, 0), 32'h1, 4'hf, OKAY);
+        commit_cycle[0] = last_write_cycle;
+      end
+      begin
+        wait_cycles(20);
+        if (write_phase != 1)
+          fail("review 6: COMMIT write accepted while the core is in reset");
+        axi_step();
+        core_reset_release();
+        axi_araddr = ADDRESS_STATUS;
+        axi_arvalid = 1'b1;
+        axi_read_started(data, response);
+        expect_equal("STATUS after core reset", data, 32'h3);
+        if (accepted_after < 3 || accepted_after > 9)
+          fail($sformatf("acceptance after core reset: read held over the reset accepted at clk_axi edge %0d after rst_n rose", accepted_after));
+      end
+    join
+    unresolved++;
+    $display("CASE review 6 (S6): AXI held off in core reset, write and read completed after it, %s", verdict(errors - case_errors));
+    wait_cycles(150);
+    check_counters("after core reset, before fc_resync");
+    $display("CASE R6: no count after a core reset until fc_resync, %s", verdict(counter_errors));
+    read_expect(partition_address(ADDRESS_WINDOW, 1), kept_settings.window, OKAY);
+    read_expect(partition_address(ADDRESS_CONTROL, 1), {12'h0, kept_settings.control}, OKAY);
+    read_expect(partition_address(ADDRESS_COMMIT, 1), 32'(kept_block), OKAY);
+    axi_read(partition_address(ADDRESS_COMMIT, 0), data, response);
+    if (data[31] != 1'b1)
+      fail("commit status: COMMIT_0 not pending after a commit written with no blocks running");
+    garbage = 1'b0;
+    resync_now();
+    commit_resolve(0, block);
+    mark_case(0, "R6 first block after fc_resync");
+    run_frames(80);
+
+    // a commit cancelled by a core reset
+    stage(3, random_settings(1'b1, 1'b1, 1'b0));
+    while (frame_crossing % BLOCK_CROSSINGS != 1)
+      wait_cycles(1);
+    commit_write(3);
+    core_reset_assert();
+    unresolved--;
+    wait_cycles(5);
+    core_reset_release();
+    wait_cycles(20);
+    axi_read(partition_address(ADDRESS_COMMIT, 3), data, response);
+    if (data[31] != 1'b0)
+      fail("commit status: COMMIT_3 still pending after a core reset cancelled the commit");
+    resync_now();
+    run_frames(60);
+
+    // a reset between blocks that meets an fc_resync, then a resync at the fifth edge after it
+    garbage = 1'b1;
+    while (capturing)
+      wait_cycles(1);
+    lost_resync = 1'b1;
+    wait_cycles(1);
+    core_reset_assert();
+    wait_cycles(2);
+    core_reset_release();
+    wait_cycles(40);
+    core_reset_assert();
+    wait_cycles(3);
+    core_reset_release();
+    wait_cycles(3);
+    garbage = 1'b0;
+    resync_now();
+    if (current.start_cycle - 1 != rst_rise_cycle + 4)
+      fail($sformatf("bench: fc_resync at cycle %0d, rst_n rose in cycle %0d", current.start_cycle - 1, rst_rise_cycle));
+    mark_case(0, "reset wins over fc_resync; fc_resync taken at the fifth edge after rst_n rises");
+    run_frames(60);
+    drain();
+    check_counters("reset_core");
+    if (lock_drops == 0 && lock_state == 2)
+      $display("CASE R7: pll_lock and the core clock held through every core reset of the run");
+  endtask
+
+  // AXI reset alone in mid-traffic
+  task automatic test_reset_axi();
+    int block;
+    int waited;
+    bit seen;
+    logic [31:0] data;
+    logic [1:0] response;
+    start_up(MODE_FUNC);
+    resync_now();
+    commit(0, random_settings(1'b1, 1'b1, 1'b0), block);
+    stage(1, random_settings(1'b1, 1'b1, 1'b0));
+    run_frames(60);
+
+    // reset with a read response outstanding
+    axi_step();
+    axi_araddr = ADDRESS_ID;
+    axi_arvalid = 1'b1;
+    read_phase = 1;
+    waited = 0;
+    forever begin
+      #(AXI_SETTLE);
+      seen = axi_arready === 1'b1;
+      axi_step();
+      if (seen)
+        break;
+      if (++waited > AXI_TIMEOUT)
+        finish_run();
+    end
+    axi_arvalid = 1'b0;
+    read_phase = 2;
+    waited = 0;
+    do begin
+      axi_step();
+      #(AXI_SETTLE);
+      if (++waited > AXI_TIMEOUT)
+        finish_run();
+    end while (axi_rvalid !== 1'b1);
+    axi_step();
+    axi_aresetn = 1'b0;
+    axi_fall_cycle = cycle;
+    read_phase = 0;
+    repeat (6) axi_step();
+    axi_aresetn = 1'b1;
+    read_expect(partition_address(ADDRESS_WINDOW, 1), RESET_SETTINGS.window, OKAY);
+    read_expect(partition_address(ADDRESS_CONTROL, 1), {12'h0, RESET_SETTINGS.control}, OKAY);
+    read_expect(partition_address(ADDRESS_COMMIT, 0), 32'h0, OKAY);
+    foreach (staged[p])
+      staged[p] = RESET_SETTINGS;
+    $display("CASE reset_axi: read response dropped, registers back to reset values, blocks unchanged");
+
+    // reset with a write response outstanding, and an access in the first cycle after it
+    axi_step();
+    axi_awaddr = partition_address(ADDRESS_WINDOW, 2);
+    axi_wdata = 32'h0102_0304;
+    axi_wstrb = 4'hf;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    write_phase = 1;
+    waited = 0;
+    while (axi_awvalid || axi_wvalid) begin
+      #(AXI_SETTLE);
+      if (axi_awready === 1'b1 && axi_wready === 1'b1) begin
+        axi_step();
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+      end else begin
+        axi_step();
+      end
+      if (++waited > AXI_TIMEOUT)
+        finish_run();
+    end
+    write_phase = 2;
+    repeat (3) axi_step();
+    axi_aresetn = 1'b0;
+    axi_fall_cycle = cycle;
+    write_phase = 0;
+    repeat (4) axi_step();
+    axi_aresetn = 1'b1;
+    axi_araddr = partition_address(ADDRESS_WINDOW, 2);
+    axi_arvalid = 1'b1;
+    axi_read_started(data, response);
+    expect_equal("WINDOW_2 after AXI reset", data, RESET_SETTINGS.window);
+    expect_equal("read response after AXI reset", response, OKAY);
+    if (accepted_after < 3 || accepted_after > 5)
+      fail($sformatf("acceptance after AXI reset: read held over the reset accepted at clk_axi edge %0d after axi_aresetn rose", accepted_after));
+    $display("CASE reset_axi: write response dropped, read in the first cycle after the reset");
+
+    commit(1, random_settings(1'b1, 1'b1, 1'b0), block);
+    run_frames(200);
+    drain();
+    check_counters("reset_axi");
+  endtask
+
+  // AR, AW and W offered in one cycle; a read taken in the same cycle as the write sees the old value
+  task automatic read_write_together(logic [11:0] address, logic [31:0] old_value, logic [31:0] new_value);
+    bit address_done;
+    bit data_done;
+    bit read_done;
+    bit response_done;
+    bit data_seen;
+    int read_edge;
+    int write_edge;
+    int step;
+    int waited;
+    axi_step();
+    axi_awaddr = address;
+    axi_wdata = new_value;
+    axi_wstrb = 4'hf;
+    axi_araddr = address;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    axi_arvalid = 1'b1;
+    write_phase = 1;
+    read_phase = 1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    read_done = 1'b0;
+    response_done = 1'b0;
+    read_edge = -1;
+    write_edge = -1;
+    step = 0;
+    waited = 0;
+    while (!(response_done && read_done)) begin
+      #(AXI_SETTLE);
+      if (axi_awvalid && axi_awready === 1'b1)
+        address_done = 1'b1;
+      if (axi_wvalid && axi_wready === 1'b1)
+        data_done = 1'b1;
+      if (axi_arvalid && axi_arready === 1'b1) begin
+        read_phase = 2;
+        read_edge = step;
+      end
+      if (address_done && data_done && write_phase == 1) begin
+        write_phase = 2;
+        write_edge = step;
+      end
+      data_seen = axi_rready && axi_rvalid === 1'b1;
+      if (data_seen)
+        expect_equal("read of a register written in the same cycle", axi_rdata,
+                     read_edge <= write_edge ? old_value : new_value);
+      if (axi_bready && axi_bvalid === 1'b1)
+        response_done = 1'b1;
+      if (data_seen)
+        read_done = 1'b1;
+      axi_step();
+      step++;
+      if (address_done)
+        axi_awvalid = 1'b0;
+      if (data_done)
+        axi_wvalid = 1'b0;
+      if (read_phase == 2)
+        axi_arvalid = 1'b0;
+      axi_bready = write_phase == 2 && !response_done;
+      axi_rready = read_phase == 2 && !read_done;
+      if (response_done)
+        write_phase = 0;
+      if (read_done)
+        read_phase = 0;
+      if (++waited > AXI_TIMEOUT) begin
+        fail("read and write of one register did not complete");
+        finish_run();
+      end
+    end
+    if (read_edge != write_edge)
+      $display("note: read taken %0d cycles from the write, not in the same cycle", read_edge - write_edge);
+    read_expect(address, new_value, OKAY);
+  endtask
+
+  // completes the address and data handshakes of a write already offered
+  task automatic finish_write_request();
+    bit address_done;
+    bit data_done;
+    int steps;
+    address_done = !axi_awvalid;
+    data_done = !axi_wvalid;
+    steps = 0;
+    while (!(address_done && data_done)) begin
+      #(AXI_SETTLE);
+      if (axi_awvalid && axi_awready === 1'b1)
+        address_done = 1'b1;
+      if (axi_wvalid && axi_wready === 1'b1)
+        data_done = 1'b1;
+      axi_step();
+      if (address_done)
+        axi_awvalid = 1'b0;
+      if (data_done)
+        axi_wvalid = 1'b0;
+      if (++steps > AXI_TIMEOUT) begin
+        fail("write not accepted: second write");
+        finish_run();
+      end
+    end
+    write_phase = 2;
+  endtask
+
+  // a second write or read offered while the first waits for its response is not taken
+  task automatic one_outstanding(logic [31:0] first_value, logic [31:0] second_value);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit seen;
+    axi_step();
+    axi_awaddr = partition_address(ADDRESS_WINDOW, 1);
+    axi_wdata = first_value;
+    axi_wstrb = 4'hf;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    write_phase = 1;
+    finish_write_request();
+    axi_awaddr = partition_address(ADDRESS_WINDOW, 2);
+    axi_wdata = second_value;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      #(AXI_SETTLE);
+      if (axi_awready === 1'b1 || axi_wready === 1'b1)
+        fail("second write: accepted before the B handshake of the first");
+      axi_step();
+    end
+    take_response(1'b1, 0, data, response);
+    expect_equal("first write response", response, OKAY);
+    write_phase = 1;
+    finish_write_request();
+    take_response(1'b1, 0, data, response);
+    expect_equal("second write response", response, OKAY);
+    write_phase = 0;
+
+    axi_araddr = ADDRESS_ID;
+    axi_arvalid = 1'b1;
+    read_phase = 1;
+    do begin
+      #(AXI_SETTLE);
+      seen = axi_arready === 1'b1;
+      axi_step();
+    end while (!seen);
+    read_phase = 2;
+    axi_araddr = partition_address(ADDRESS_WINDOW, 1);
+    for (int i = 0; i < 4; i++) begin
+      #(AXI_SETTLE);
+      if (axi_arready === 1'b1)
+        fail("second read: accepted before the R handshake of the first");
+      axi_step();
+    end
+    take_response(1'b0, 0, data, response);
+    expect_equal("first read", data, ID_VALUE);
+    read_phase = 1;
+    axi_read_started(data, response);
+    expect_equal("second read", data, first_value);
+    read_expect(partition_address(ADDRESS_WINDOW, 2), second_value, OKAY);
+  endtask
+
+  // every register, errors, strobes and orders
+  task automatic test_axi();
+    logic [31:0] value;
+    logic [31:0] update;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [3:0] strobe;
+    logic [11:0] unmapped[$];
+    logic [11:0] read_only[$];
+    int block;
+    start_up(MODE_FUNC);
+    resync_now();
+    traffic.late_percent = 25;
+    traffic.tag_error_percent = 3;
+    traffic.cluster_percent = 80;
+
+    read_expect(ADDRESS_ID | 12'h3, ID_VALUE, OKAY);
+    expect_status(1'b1, 1'b1, 1'b1);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      read_expect(partition_address(ADDRESS_WINDOW, p), RESET_SETTINGS.window, OKAY);
+      read_expect(partition_address(ADDRESS_CONTROL, p), {12'h0, RESET_SETTINGS.control}, OKAY);
+      read_expect(partition_address(ADDRESS_COMMIT, p), 32'h0, OKAY);
+    end
+
+    // byte strobes
+    for (int p = 0; p < PARTITIONS; p++) begin
+      value = $urandom & 32'hf7f7_f7f7;
+      write_expect(partition_address(ADDRESS_WINDOW, p), value, 4'hf, OKAY);
+      for (int i = 0; i < 3; i++) begin
+        update = $urandom & 32'hf7f7_f7f7;
+        strobe = 4'($urandom);
+        axi_write(partition_address(ADDRESS_WINDOW, p), update, strobe, response);
+        expect_equal("WINDOW write response", response, OKAY);
+        for (int b = 0; b < 4; b++)
+          if (strobe[b])
+            value[8 * b +: 8] = update[8 * b +: 8];
+        read_expect(partition_address(ADDRESS_WINDOW, p), value, OKAY);
+      end
+      staged[p].window = value;
+      value = $urandom & 32'h000f_0f07;
+      write_expect(partition_address(ADDRESS_CONTROL, p), value, 4'hf, OKAY);
+      update = $urandom & 32'h000f_0f07;
+      strobe = 4'b0101;
+      axi_write(partition_address(ADDRESS_CONTROL, p), update, strobe, response);
+      value[7:0] = update[7:0];
+      value[23:16] = update[23:16];
+      read_expect(partition_address(ADDRESS_CONTROL, p), value, OKAY);
+      staged[p].control = value[19:0];
+    end
+    $display("CASE axi: WINDOW and CONTROL byte strobes");
+
+    // address and data in either order
+    for (int order = 0; order < 3; order++)
+      for (int gap = 1; gap <= 3; gap++) begin
+        value = $urandom & 32'hf7f7_f7f7;
+        axi_write_ordered(partition_address(ADDRESS_WINDOW, 3), value, 4'hf, response, order, gap, gap - 1);
+        expect_equal("ordered write response", response, OKAY);
+        read_expect(partition_address(ADDRESS_WINDOW, 3), value, OKAY);
+        staged[3].window = value;
+      end
+    $display("CASE axi: AW and W together, AW first and W first");
+
+    // one write and one read outstanding
+    value = $urandom & 32'hf7f7_f7f7;
+    update = $urandom & 32'hf7f7_f7f7;
+    one_outstanding(value, update);
+    staged[1].window = value;
+    staged[2].window = update;
+    $display("CASE axi: no second write or read taken while a response waits");
+
+    // one register read and written in the same cycle
+    value = $urandom & 32'hf7f7_f7f7;
+    read_write_together(partition_address(ADDRESS_WINDOW, 0), staged[0].window, value);
+    staged[0].window = value;
+    $display("CASE axi: read and write of WINDOW_0 together, read returns the old value");
+
+    // unmapped addresses and read-only registers
+    unmapped = '{12'h008, 12'h00c, 12'h014, 12'h0fc, 12'h10c, 12'h11c, 12'h180, 12'h1fc, 12'h214, 12'h21c,
+                 12'h2f8, 12'h318, 12'h400, 12'hffc};
+    foreach (unmapped[i])
+      read_expect(unmapped[i], 32'h0, SLVERR);
+    foreach (unmapped[i])
+      write_expect(unmapped[i], 32'hffff_ffff, 4'hf, SLVERR);
+    read_only = '{ADDRESS_ID, ADDRESS_STATUS, ADDRESS_COUNT, ADDRESS_COUNT + 12'h0e4, ADDRESS_STUB_DROP + 12'h4,
+                  ADDRESS_BLOCK_DROP, ADDRESS_BLOCKS};
+    foreach (read_only[i])
+      write_expect(read_only[i], 32'hffff_ffff, 4'hf, SLVERR);
+    read_expect(ADDRESS_ID, ID_VALUE, OKAY);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      read_expect(partition_address(ADDRESS_WINDOW, p), staged[p].window, OKAY);
+      read_expect(partition_address(ADDRESS_CONTROL, p), {12'h0, staged[p].control}, OKAY);
+    end
+    read_expect(ADDRESS_COUNTER_CLEAR, 32'h0, OKAY);
+    $display("CASE axi: SLVERR on unmapped addresses and read-only writes, no effect");
+
+    // commit of what the strobes left, then counters with and without a clear
+    for (int p = 0; p < PARTITIONS; p++) begin
+      stage(p, staged[p]);
+      commit_write(p);
+      commit_resolve(p, block);
+    end
+    run_frames(150);
+    drain();
+    check_counters("before clear");
+    counter_clear();
+    check_counters("after clear");
+    traffic = new();
+    traffic.late_percent = 20;
+    run_frames(100);
+    drain();
+    check_counters("after clear and traffic");
+    $display("CASE axi: COUNTER_CLEAR; counters stay far below 65535 in this run, so saturation is not reached");
+    $display("CASE review 2 (S2): AXI driven and sampled on clk_axi_out, which had an edge at %0d core edges checked", clock_checks);
+  endtask
+
+  // PLL bypass, then functional traffic on the scan clock
+  task automatic test_bypass();
+    int block;
+    start_up(MODE_BYPASS);
+    resync_now();
+    for (int p = 0; p < PARTITIONS; p++)
+      commit(p, random_settings(1'b1, 1'b1, 1'b1), block);
+    run_frames(300);
+    drain();
+    check_counters("bypass");
+    $display("CASE bypass: core on clk_ref with the PLL off, blocks match the model");
+
+    core_reset_assert();
+    axi_aresetn = 1'b0;
+    axi_fall_cycle = cycle;
+    test_mode = 1'b1;
+    scan_running = 1'b1;
+    clock_mode = MODE_SCAN;
+    wait_cycles(4);
+    rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    wait_cycles(12);
+    clock_check = 1'b1;
+    expect_status(1'b0, 1'b1, 1'b0);
+    foreach (staged[p])
+      staged[p] = RESET_SETTINGS;
+    traffic = new();
+    resync_now();
+    commit(1, random_settings(1'b1, 1'b1, 1'b0), block);
+    run_frames(80);
+    // counter reads are not specified in test_mode, where the AXI and core domains share scan_clk
+    drain();
+    $display("CASE bypass: functional traffic on scan_clk in test_mode, clk_axi_out follows scan_clk");
+  endtask
+
+  // ring hazards, stub limits and neighbour matches
+  task automatic test_ring();
+    int block;
+    int first;
+    int chip;
+    settings_t settings;
+    start_up(MODE_FUNC);
+    resync_now();
+    run_frames(30);
+
+    // R1 with no injection, single and double errors
+    for (int mode = 0; mode < 3; mode++) begin
+      chip = 2 * mode + 1 - mode % 2;
+      commit(chip / 2, with_control(RESET_SETTINGS, 0, 15, chip % 2 == 0 ? mode : 0, chip % 2 == 1 ? mode : 0), block);
+      first = block_ahead(1) + 2;
+      directed.hold(first, first + 29);
+      directed.add(chip, first, 0, 100, 0, 0);
+      directed.add(chip, first, 0, 140, 0, 1);
+      directed.add(chip, first + 14, 0, 60, 0, 0);
+      directed.add(chip, first + 12, 2, 70, 0, 0);
+      directed.add(chip, first, 14, 102, 0, 1);
+      directed.add(chip, first, 15, 141, 0, 0);
+      directed.add(chip, first + 14, 1, 61, 0, 1);
+      directed.add(chip, first + 12, 3, 71, 0, 1);
+      mark_case(first, $sformatf("R1 close read against frames c+14 and c+15, chip %0d, injection %0d", chip, mode));
+      wait_checked(first + 14);
+      expect_crossing("R1", first, mode == 2 ? 0 : 2, -1, 0);
+    end
+    commit_all(RESET_SETTINGS);
+
+    // R2: six seeds on chip 2 reaching both neighbours, bends +6 +7 -2 +2 -1 +3
+    settings = with_window(RESET_SETTINGS, 0, 0, 7, -8);
+    settings = with_window(settings, 0, 1, 7, 7);
+    settings = with_window(settings, 1, 1, 7, 7);
+    commit(1, settings, block);
+    first = block_ahead(1) + 1;
+    directed.hold(first, first + 40);
+    directed.add(2, first, 0, 1, 0, 0);
+    directed.add(2, first, 0, 0, 0, 0);
+    directed.add(2, first, 0, 9, 0, 0);
+    directed.add(2, first, 1, 245, 0, 0);
+    directed.add(2, first, 1, 248, 0, 0);
+    directed.add(2, first, 1, 244, 0, 0);
+    directed.add(1, first, 0, 253, 0, 1);
+    directed.add(3, first, 0, 0, 0, 1);
+    // with CLUSTERS below 6 only the first CLUSTERS of the six seeds are stored
+    mark_case(first, "R2 six seeds sent on chip 2, none on chip 3, every stored seed kept");
+
+    // R2: six matching seeds on both chips of partition 1
+    for (int i = 0; i < 6; i++) begin
+      directed.add(2, first + 3, i / 3, 2 * i, 0, 0);
+      directed.add(3, first + 3, i / 3, 253 - 2 * i, 0, 0);
+    end
+    directed.add(1, first + 3, 0, 253, 0, 1);
+    directed.add(1, first + 3, 0, 251, 0, 1);
+    directed.add(4, first + 3, 0, 0, 0, 1);
+    directed.add(4, first + 3, 0, 2, 0, 1);
+    mark_case(first + 3, "R2 six matching seeds sent on both chips, eight stiffest of the stored kept");
+    wait_checked(first + 3);
+    expect_crossing("R2", first, CLUSTERS, 1, 0);
+    expect_crossing("R2", first + 3, 8, 1, 2 * CLUSTERS - 8);
+    commit(1, RESET_SETTINGS, block);
+
+    // review 1: as many stubs as the ring holds on every chip in one crossing, then over 40 in a block
+    first = block_ahead(1);
+    directed.hold(first, first + 30);
+    for (int k = 0; k < CHIPS; k++) begin
+      add_pair(k, first + 1, 0, 30, 31);
+      add_pair(k, first + 1, 1, 90, 88);
+    end
+    mark_case(first + 1, "review 1 (S1) two stubs on each of eight chips, all 16 in the block");
+    for (int k = 0; k < CHIPS; k++) begin
+      add_pair(k, first + 8, 0, 20 + k, 21 + k);
+      add_pair(k, first + 8, 1, 80, 78);
+      add_pair(k, first + 9, 2, 140, 143);
+      add_pair(k, first + 9, 3, 200 - k, 200 - k);
+      add_pair(k, first + 10, 4, 110, 110);
+      add_pair(k, first + 10, 5, 230, 229);
+    end
+    mark_case(first + 8, "review 1 (S1) 48 stubs in one block, the last eight dropped");
+    wait_checked(first + 10);
+    expect_crossing("review 1", first + 1, 16, 0, 0);
+    expect_crossing("review 1", first + 8, 16, 0, 0);
+    expect_crossing("review 1", first + 9, 16, 0, 0);
+    expect_crossing("review 1", first + 10, 16, 0, 0);
+
+    // neighbour matches across every chip boundary, export limited to three clusters
+    first = block_ahead(1) + 4;
+    directed.hold(first, first + 20);
+    for (int k = 0; k < CHIPS - 1; k++) begin
+      directed.add(k + 1, first, 0, 1, 0, 0);
+      directed.add(k, first, 0, 252, 0, 1);
+      directed.add(k, first + 1, 0, 252, 0, 0);
+      directed.add(k + 1, first + 1, 0, 1, 0, 1);
+    end
+    mark_case(first, "seeds matching the west neighbour across every chip boundary");
+    mark_case(first + 1, "seeds matching the east neighbour across every chip boundary");
+    wait_checked(first + 1);
+    expect_crossing("neighbours", first, 7, -1, 0);
+    expect_crossing("neighbours", first + 1, 7, -1, 0);
+    settings = with_window(RESET_SETTINGS, 0, 0, 3, -8);
+    commit(2, settings, block);
+    first = block_ahead(1) + 2;
+    directed.hold(first, first + 20);
+    directed.add(4, first, 0, 0, 0, 0);
+    directed.add(3, first, 0, 245, 0, 1);
+    directed.add(3, first, 0, 250, 0, 1);
+    directed.add(3, first, 0, 251, 0, 1);
+    directed.add(3, first, 1, 253, 0, 1);
+    directed.add(5, first, 0, 253, 0, 0);
+    directed.add(6, first, 0, 1, 1, 1);
+    mark_case(first, "edge export holds only the three outer clusters nearest each edge");
+    wait_checked(first);
+    expect_crossing("edge export", first, 1, -1, 0);
+    commit(2, RESET_SETTINGS, block);
+    $display("CASE ring: seeds matched outer clusters across all seven chip boundaries");
+
+    run_frames(300);
+    drain();
+    check_counters("ring");
+  endtask
