@@ -1,0 +1,111 @@
+Runs
+====
+
+Every run that decided something, failed ones included. Timing is the slow corner (1.08 V, 125 C)
+with 5% derates and 250 ps setup uncertainty, ideal clocks before the tree. Utilization is the
+partition's standard-cell area over the rows outside the SRAM halos and the side-margin
+blockages. Runs before the first RTL commit used RTL that was still changing, and say so in the
+commit column. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - std-cell area (um2)
+     - commit
+     - record
+   * - sf-s1
+     - stub_finder
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 371,500 without buffers
+     - uncommitted RTL
+     - :doc:`sizing`
+   * - sf-p1
+     - stub_finder
+     - placement, 790 x 1710 um
+     - -2.97
+     - -3215.8
+     - \-
+     - \-
+     - \-
+     - 442,400
+     - uncommitted RTL
+     - :doc:`sf-p1-scan-enable`
+   * - sf-p2
+     - stub_finder
+     - placement, 790 x 1710 um
+     - 0.00 (+0.47)
+     - 0.00
+     - \-
+     - \-
+     - \-
+     - 442,350
+     - uncommitted RTL
+     - :doc:`sf-p1-scan-enable`
+   * - sf-c
+     - stub_finder
+     - placement, 790 x 1300 um
+     - -1.34
+     - -30.2
+     - \-
+     - \-
+     - \-
+     - 446,600 (84.8%)
+     - uncommitted RTL
+     - :doc:`sizing`
+   * - sf-p7
+     - stub_finder
+     - clock tree, 790 x 1592 um
+     - 0.00 (+0.13)
+     - 0.00
+     - +0.03
+     - \-
+     - \-
+     - 387,700 placed (51.4%)
+     - uncommitted RTL
+     - :doc:`sizing`
+   * - sf-s2
+     - stub_finder
+     - synthesis, CLUSTERS 4, 5, 6
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 225,000 at CLUSTERS = 4
+     - ddee6fb with CLUSTERS set on the command line
+     - :doc:`sizing`
+   * - sf-p8
+     - stub_finder
+     - placement, 790 x 1300 um
+     - 0.00 (+0.54)
+     - 0.00
+     - \-
+     - \-
+     - \-
+     - 264,015 (50.1%)
+     - e386f26
+     - :doc:`sizing`
+   * - ev-p1
+     - event_builder
+     - placement, trial 3320 x 2000 um
+     - -3.70
+     - -226.5
+     - \-
+     - \-
+     - \-
+     - \-
+     - RTL of 169f95a before its last edit
+     - :doc:`ev-p1-merger`

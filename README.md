@@ -1,0 +1,74 @@
+# Strip-cluster event builder
+
+The event builder is the strip-cluster event builder of a tracker concentrator ASIC in IHP SG13G2.
+It receives the cluster frames of eight front-end strip chips on 16-bit links, stores each chip's
+clusters in an SRAM ring by bunch crossing, pairs inner with outer clusters into stubs as each
+crossing closes, ranks them by bend and streams one 768-bit block per eight crossings to the
+serializer. It runs at 120.24 MHz from a PLL that triples the 40.08 MHz reference, and holds an
+AXI4-Lite register file with event counters. The top level `event_builder` contains four hardened
+`stub_finder` partitions (two chips each, four two-port 256x32 SRAMs each) and the PLL macro
+`clock_pll`.
+
+<img src="runs/pictures/stub_finder_p8_placed.png" width="240" alt="stub_finder placed, run sf-p8">
+
+The picture shows one `stub_finder` after detailed placement (run sf-p8): the four SRAMs in grey,
+bands A and B with the decoders and rings between them, and band C with the correlator and sorter
+at the bottom.
+
+The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
+[doc/interface.rst](doc/interface.rst), the review table in
+[doc/design_review.rst](doc/design_review.rst) and the hand-off notes in
+[doc/integration.rst](doc/integration.rst). Runs are recorded in [runs/](runs/index.rst).
+
+## Status
+
+The design is not signed off. The RTL, the reference model and the testbench are complete, the
+partition places on the planned 790 x 1300 um outline with setup met at the slow corner, and the
+top has been taken through placement only on trial outlines. Nothing has been routed yet.
+
+## Targets and results
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| throughput, cycles per frame | 3.0 | 3 | bench run workload, b4b4f3b |
+| latency, pins to block header | 90 cycles | 89 | bench run workload, b4b4f3b |
+| bench runs (RTL) | all pass | 10 of 10 at both levels | signoff --only lock,design,bench, b4b4f3b |
+| partition cells, first synthesis | 15,000 planned | 15,235 without buffers (16,612 with) at CLUSTERS = 4 | sf-s2, e386f26 |
+| top cells, first synthesis | 13,000 planned | 21,481 without buffers (23,270 with), partitions and PLL excluded | ev-s1, 169f95a |
+| partition utilization | 52% | 50.1% after detailed placement | sf-p8, e386f26 |
+| partition setup at placement, slow corner | WNS at least -0.42 ns | WNS 0, worst slack +0.54 ns, TNS 0 | sf-p8, e386f26 |
+| top setup at placement, slow corner | met | -3.70 ns on a trial 3320 x 2000 um die, merger lane fill | ev-p1, 169f95a |
+| channels between partitions | 40 um at most | 39.92 um (floorplan, stand-in partition) | ev-d1, 169f95a |
+| insertion delay from the PLL output | 5.1 ns | not measured (no routed tree) | |
+| static IR drop | 1% per level, 2% per rail | not measured | |
+| PLL keep-out, supply isolation, interface timing | clean in every mode | keep-out and PLL supply in the floorplan scripts; not yet checked by sign-off | |
+| flat timing with extracted parasitics | met | not run | |
+| sign-off | SIGNOFF PASS at both levels | not run beyond lock, design, bench, mutants and --early | |
+
+`CLUSTERS` is 4, the value of 4 to 6 that comes nearest the planned 15,000 cells per partition
+(20,264 at 5 and 25,274 at 6, run sf-s2). With four clusters per chip the two chips of a partition
+give at most eight stubs per crossing, so the partition never drops a stub and `STUB_DROP_p`
+reads 0.
+
+The top is 65% over its planned 13,000 cells. The stub merger (about 8,600 cells in a Yosys count)
+holds the four ranked lists of a crossing in an input register, a three-entry queue and a working
+set, because a crossing can now carry more than twelve stubs. The event counters (46 saturating
+16-bit counters) and the double-buffered block builder take most of the rest.
+
+## Building
+
+Tools: the `signoff` command (the project's sign-off, required), OpenROAD and OpenROAD-flow-scripts
+with the ihp-sg13g2 platform, Yosys with read_slang, Verilator, Icarus Verilog and KLayout. The kit
+is read from `$PDK_ROOT/ihp-sg13g2`.
+
+| command | what it does |
+|---|---|
+| `.ci/run` | the test command: `make ci` |
+| `make function` | lock, design and bench checks of both levels |
+| `make mutants` | the mutation check of the top's bench |
+| `make stub_finder-place` | the partition through detailed placement (other stages: `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
+| `make stub_finder-check-floorplan` | holds the placed partition to the floorplan and scan targets |
+| `make event_builder-synth`, `-floorplan`, `-place` | the top's stages |
+| `make stub_finder-early`, `make event_builder-early` | `signoff run --early` on each level |
+
+`build/` holds every result and is made anew by these targets.
