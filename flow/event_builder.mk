@@ -1,0 +1,73 @@
+TOP_WORK := $(CURDIR)/build/event_builder
+TOP_VARIANT ?= base
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/event_builder/$(TOP_VARIANT)
+TOP_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/event_builder/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=4
+TOP_EARLY_INPUT ?= $(TOP_RESULTS)/1_2_yosys.v
+
+PARTITION_WORK := $(TOP_WORK)/partition
+PARTITION_SOURCE ?= $(CURDIR)/build/stub_finder/results/ihp-sg13g2/stub_finder/base
+PARTITION_STAGE ?= $(if $(wildcard $(PARTITION_SOURCE)/4_cts.odb),4_cts,3_place)
+PARTITION_ABSTRACT := $(PARTITION_WORK)/results/ihp-sg13g2/stub_finder/base
+
+.PHONY: event_builder-abstract event_builder-views event_builder-synth event_builder-floorplan event_builder-place \
+  event_builder-cts event_builder-route event_builder-final event_builder-early event_builder-signoff \
+  event_builder-function
+
+# pll views: OpenSTA and Yosys read each Liberty file, OpenROAD reads the LEF with the kit
+event_builder-views:
+	mkdir -p $(TOP_WORK)/views
+	for corner in slow typ fast; do \
+	  echo "read_liberty views/clock_pll_$$corner.lib" > $(TOP_WORK)/views/sta_$$corner.tcl; \
+	  echo "report_lib_cell clock_pll" >> $(TOP_WORK)/views/sta_$$corner.tcl; \
+	  sta -no_init -exit $(TOP_WORK)/views/sta_$$corner.tcl > $(TOP_WORK)/views/sta_$$corner.log 2>&1 || exit 1; \
+	  ! grep -qi "error\|warning" $(TOP_WORK)/views/sta_$$corner.log || exit 1; \
+	  TMPDIR=/tmp yosys -q -l $(TOP_WORK)/views/yosys_$$corner.log -p "read_liberty -lib views/clock_pll_$$corner.lib" || exit 1; \
+	done
+	openroad -no_init -exit -log $(TOP_WORK)/views/openroad_lef.log flow/event_builder/check_pll_lef.tcl
+
+# partition abstract
+# the views are written from the partition's own database, one corner a session, because
+# with several corners loaded the fast view gets the slow clock-to-output. The driving
+# cells are taken out of its constraints so that no arc includes the clock port's driver,
+# and each library is named after its corner so that the corners can be loaded together.
+event_builder-abstract:
+	mkdir -p $(PARTITION_ABSTRACT)
+	cp $(PARTITION_SOURCE)/$(PARTITION_STAGE).odb $(PARTITION_ABSTRACT)/
+	grep -v '^set_driving_cell' $(PARTITION_SOURCE)/$(PARTITION_STAGE).sdc > $(PARTITION_ABSTRACT)/$(PARTITION_STAGE).sdc
+	for corner in fast typ slow; do \
+	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/stub_finder/config.mk \
+	    WORK_HOME=$(PARTITION_WORK) ABSTRACT_SOURCE=$(PARTITION_STAGE) CORNERS=$$corner NUM_CORES=4 \
+	    do-generate_abstract || exit 1; \
+	  sed -i "1s/^library (stub_finder)/library (stub_finder_$$corner)/" $(PARTITION_ABSTRACT)/stub_finder_$$corner.lib; \
+	done
+
+# the netlist alone, which needs no partition view
+event_builder-synth:
+	$(TOP_MAKE) $(TOP_RESULTS)/1_2_yosys.v
+
+event_builder-floorplan:
+	$(TOP_MAKE) floorplan
+
+event_builder-place:
+	$(TOP_MAKE) place
+
+event_builder-cts:
+	$(TOP_MAKE) cts
+
+event_builder-route:
+	$(TOP_MAKE) route
+
+event_builder-final:
+	$(TOP_MAKE) final
+
+# constraints on the netlist, or on a placed database given as TOP_EARLY_INPUT, with the
+# partition's views written afresh from its latest database
+event_builder-early: event_builder-abstract
+	signoff run signoff/event_builder.toml --early $(TOP_EARLY_INPUT) --out $(TOP_WORK)/early
+
+event_builder-function:
+	signoff run signoff/event_builder.toml --only lock,design,bench --out $(TOP_WORK)/function
+
+event_builder-signoff:
+	signoff run signoff/event_builder.toml --out $(TOP_WORK)/signoff

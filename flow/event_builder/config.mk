@@ -1,0 +1,77 @@
+TOP_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = event_builder
+export DESIGN_NICKNAME = event_builder
+
+# sources, as listed in the design description
+# the partition and the pll are black boxes whose RTL gives only their ports.
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/, \
+  $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = stub_finder clock_pll
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_canonicalize.tcl
+export SDC_FILE = $(PROJECT_ROOT)/constraints/event_builder_func.sdc
+export TOP_SDC = $(SDC_FILE)
+
+# macro views
+PLL_VIEWS = $(PROJECT_ROOT)/views
+# the partition's abstract is written by the event_builder-abstract target, and its
+# views are taken only once they exist.
+STUB_FINDER_RESULTS ?= $(PROJECT_ROOT)/build/stub_finder/results/ihp-sg13g2/stub_finder/base
+STUB_FINDER_ABSTRACT ?= $(PROJECT_ROOT)/build/event_builder/partition/results/ihp-sg13g2/stub_finder/base
+STUB_FINDER_LEF ?= $(wildcard $(STUB_FINDER_ABSTRACT)/stub_finder.lef)
+STUB_FINDER_GDS ?= $(wildcard $(STUB_FINDER_RESULTS)/6_final.gds)
+STUB_FINDER_SLOW_LIB ?= $(wildcard $(STUB_FINDER_ABSTRACT)/stub_finder_slow.lib)
+STUB_FINDER_FAST_LIB ?= $(wildcard $(STUB_FINDER_ABSTRACT)/stub_finder_fast.lib)
+STUB_FINDER_TYP_LIB ?= $(wildcard $(STUB_FINDER_ABSTRACT)/stub_finder_typ.lib)
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STDCELL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+export LOAD_ADDITIONAL_FILES = 0
+export ADDITIONAL_LEFS = $(PLL_VIEWS)/clock_pll.lef $(STUB_FINDER_LEF)
+export ADDITIONAL_GDS = $(STUB_FINDER_GDS) $(SRAM_VIEWS)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+export SLOW_LIB_FILES = $(STDCELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLL_VIEWS)/clock_pll_slow.lib $(STUB_FINDER_SLOW_LIB)
+export FAST_LIB_FILES = $(STDCELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLL_VIEWS)/clock_pll_fast.lib $(STUB_FINDER_FAST_LIB)
+export TYP_LIB_FILES = $(STDCELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(PLL_VIEWS)/clock_pll_typ.lib $(STUB_FINDER_TYP_LIB)
+# synthesis maps with the slow views and takes the partition's ports from its RTL, since its
+# Liberty view has no CLUSTERS parameter to match the instances. The sram's view is read
+# only so that the partition's RTL, which is parsed but not built, can be resolved.
+export LIB_FILES = $(STDCELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(PLL_VIEWS)/clock_pll_slow.lib \
+                   $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+export CORNERS = slow fast
+
+# synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 8317
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+export DIE_AREA ?= 0 0 3320 1590
+export CORE_AREA ?= 20.16 11.34 3300.0 1564.92
+export MAKE_TRACKS = $(TOP_FLOW)/tracks.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pll_supply.tcl
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+
+# placement
+export PLACE_DENSITY ?= 0.55
+export HOLD_SLACK_MARGIN = 0.03
+export SETUP_SLACK_MARGIN = 0.0
+
+# clock tree
+# the partitions' internal latency is left out of the balancing: with it, the tree builder put
+# a chain of some thirty delay buffers ahead of the merger's clock gates
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
