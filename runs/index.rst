@@ -98,6 +98,17 @@ commit column. A dash means the stage did not produce the figure.
      - 264,015 (50.1%)
      - e386f26
      - :doc:`sizing`
+   * - sf-p9
+     - stub_finder
+     - placement, 790 x 1300 um
+     - 0.00 (+0.57)
+     - 0.00
+     - \-
+     - \-
+     - \-
+     - 263,921 (50.1%)
+     - the commit that replaced the scan_en multicycle
+     - :doc:`sf-p1-scan-enable`
    * - ev-p1
      - event_builder
      - placement, trial 3320 x 2000 um
