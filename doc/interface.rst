@@ -604,6 +604,10 @@ Where requests meet
    * - ``axi_aresetn`` alone
      - ``axi_bvalid`` and ``axi_rvalid`` go low at once and any outstanding response is dropped. The
        core, the counters and ``ser_data`` continue.
+   * - ``rst_n`` and ``axi_aresetn`` together
+     - The outcomes of both resets apply. In func and bypass ``clk_axi_out`` is low while both are
+       low. It rises at the third core clock edge after the first of the two is released and then at
+       every second core clock edge.
    * - the reference domain
      - It has no reset. ``pll_lock`` and the PLL pins follow their inputs through all resets.
    * - an access while the logic behind a port is in reset

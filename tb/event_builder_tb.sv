@@ -198,6 +198,8 @@ module event_builder_tb;
   settings_t staged[PARTITIONS];
   int unresolved;
   int commit_cycle[PARTITIONS];
+  int applied_block[PARTITIONS];
+  bit commit_open[PARTITIONS];
 
   // link driver state
   traffic_generator traffic;
@@ -763,6 +765,7 @@ module event_builder_tb;
   task automatic commit_write(int partition);
     write_expect(partition_address(ADDRESS_COMMIT, partition), $urandom, 4'($urandom_range(15)), OKAY);
     commit_cycle[partition] = last_write_cycle;
+    commit_open[partition] = 1'b1;
     unresolved++;
   endtask
 
@@ -795,6 +798,8 @@ module event_builder_tb;
                      partition, commit_cycle[partition], block, first, last));
     current.add_apply(partition, block, staged[partition]);
     active[partition] = staged[partition];
+    applied_block[partition] = block;
+    commit_open[partition] = 1'b0;
     unresolved--;
   endtask
 
@@ -889,7 +894,29 @@ module event_builder_tb;
       fail($sformatf("counter: BLOCKS read %0d, %0d..%0d blocks sent (%s)", data, low, high, label));
     counter_errors = errors - counter_errors;
     $display("counters checked (%s): 46 registers, %0d non-zero, %0d blocks, %0d wrong", label, nonzero, data, counter_errors);
+    check_commits(label);
   endtask
+
+  // COMMIT_p keeps the block of its last applied commit until the next one
+  task automatic check_commits(string label);
+    logic [31:0] data;
+    logic [1:0] response;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (commit_open[p])
+        continue;
+      axi_read(partition_address(ADDRESS_COMMIT, p), data, response);
+      expect_equal($sformatf("read response of COMMIT_%0d (%s)", p, label), response, OKAY);
+      expect_equal($sformatf("COMMIT_%0d long after its commit was applied (%s)", p, label), data, applied_block[p]);
+    end
+  endtask
+
+  // the AXI reset returns the staging registers and COMMIT_p to their reset values
+  function automatic void axi_reset_taken();
+    foreach (staged[p]) begin
+      staged[p] = RESET_SETTINGS;
+      applied_block[p] = 0;
+    end
+  endfunction
 
   task automatic counter_clear();
     event_counts certain;
@@ -921,8 +948,10 @@ module event_builder_tb;
     clear_base.clear();
     blocks_base_early = blocks_seen;
     blocks_base_late = blocks_seen;
-    foreach (active[p])
+    foreach (active[p]) begin
       active[p] = RESET_SETTINGS;
+      commit_open[p] = 1'b0;
+    end
     #1.0;
     if (ser_start !== 1'b0 || ser_data !== 32'h0)
       fail("output in core reset: ser_data or ser_start not low at once");
@@ -1090,6 +1119,8 @@ module event_builder_tb;
     foreach (active[p]) begin
       active[p] = RESET_SETTINGS;
       staged[p] = RESET_SETTINGS;
+      applied_block[p] = 0;
+      commit_open[p] = 1'b0;
     end
 
     if (!$value$plusargs("test=%s", test_name))

@@ -1,5 +1,9 @@
   int case_errors;
 
+  localparam int EDGE_SETS = 24;
+  localparam int COUNT_SETS = 30;
+  localparam int SPLITS = (CLUSTERS + 1) * (CLUSTERS + 1) - 1;
+
   function automatic string verdict(int count);
     return count == 0 ? "matches" : $sformatf("%0d errors", count);
   endfunction
@@ -37,6 +41,95 @@
     result = base;
     result.control = {2'(inject_b), 2'(inject_a), 4'h0, 4'(max_late), 5'h0, 3'(cut)};
     return result;
+  endfunction
+
+  // three outer clusters at one chip edge and a seed at the other, stored in slot `slot`. Under
+  // offsets -3 (half 0) and +3 (half 1) the seed's nearest candidate is export entry `entry` of
+  // the neighbour, counted from that neighbour's edge.
+  function automatic void add_edge_set(int chip, int target, bit seed_high, int entry, int slot);
+    int address;
+    int layer;
+    int outer;
+    outer = 0;
+    for (int i = 0; i < CLUSTERS; i++) begin
+      if (i == slot) begin
+        address = seed_high ? LAST_ADDRESS - 2 + entry : 2 - entry;
+        layer = 0;
+      end else begin
+        address = seed_high ? outer : LAST_ADDRESS - outer;
+        layer = 1;
+        outer++;
+      end
+      directed.add(chip, target, i / 3, address, 0, layer);
+    end
+  endfunction
+
+  function automatic void add_shuffled(int chip, int target, int addresses[$], int layers[$]);
+    int order[$];
+    for (int i = 0; i < addresses.size(); i++)
+      order.push_back(i);
+    order.shuffle();
+    foreach (order[i])
+      directed.add(chip, target, i / 3, addresses[order[i]], 0, layers[order[i]]);
+  endfunction
+
+  // seeds near the high edge of chip A and near the low edge of chip B, the rest of both chips
+  // outer clusters at the same edges. Every seed then finds a candidate inside the partition
+  // unless both chips hold seeds alone, so the partition gives one stub for each seed.
+  function automatic void add_partition_set(int partition, int target, int split);
+    int seeds_a;
+    int seeds_b;
+    int addresses[$];
+    int layers[$];
+    seeds_a = split / (CLUSTERS + 1);
+    seeds_b = split % (CLUSTERS + 1);
+    if (seeds_a == CLUSTERS && seeds_b == CLUSTERS)
+      return;
+    for (int i = 0; i < CLUSTERS; i++) begin
+      addresses.push_back(i < seeds_a ? random_between(LAST_ADDRESS - 3, LAST_ADDRESS)
+                                      : (seeds_b == CLUSTERS ? LAST_ADDRESS : random_between(LAST_ADDRESS - 2, LAST_ADDRESS)));
+      layers.push_back(i < seeds_a ? 0 : 1);
+    end
+    add_shuffled(2 * partition, target, addresses, layers);
+    addresses.delete();
+    layers.delete();
+    for (int i = 0; i < CLUSTERS; i++) begin
+      addresses.push_back(i < seeds_b ? random_between(0, 2) : (seeds_a == CLUSTERS ? 0 : random_between(0, 2)));
+      layers.push_back(i < seeds_b ? 0 : 1);
+    end
+    add_shuffled(2 * partition + 1, target, addresses, layers);
+  endfunction
+
+  // eight seeds in partition p, matched across both partition boundaries
+  function automatic void add_full_partition(int partition, int target);
+    for (int i = 0; i < CLUSTERS; i++) begin
+      directed.add(2 * partition - 1, target, i / 3, random_between(LAST_ADDRESS - 2, LAST_ADDRESS), 0, 1);
+      directed.add(2 * partition, target, i / 3, random_between(0, 3), 0, 0);
+      directed.add(2 * partition + 1, target, i / 3, random_between(LAST_ADDRESS - 3, LAST_ADDRESS), 0, 0);
+      directed.add(2 * partition + 2, target, i / 3, random_between(0, 2), 0, 1);
+    end
+  endfunction
+
+  function automatic settings_t edge_settings();
+    settings_t settings;
+    settings = RESET_SETTINGS;
+    for (int local_chip = 0; local_chip < 2; local_chip++) begin
+      settings = with_window(settings, local_chip, 0, 3, -3);
+      settings = with_window(settings, local_chip, 1, 3, 3);
+    end
+    return settings;
+  endfunction
+
+  function automatic void partition_stub_counts(int crossing, ref int counts[PARTITIONS]);
+    stub_t merged[$];
+    int drops[PARTITIONS];
+    int corrected[CHIPS];
+    int uncorrectable[CHIPS];
+    current.crossing_stubs(crossing, merged, drops, corrected, uncorrectable);
+    foreach (counts[p])
+      counts[p] = 0;
+    foreach (merged[i])
+      counts[merged[i].chip / 2]++;
   endfunction
 
   // bench self-check: the model must see the directed pattern as intended
@@ -200,6 +293,14 @@
   task automatic test_config();
     int block;
     int first_block;
+    bit offset_seen[BLOCK_WORDS];
+    int offset;
+    int lead;
+    int reachable;
+    bit any_parity;
+    int partition;
+    int next_start;
+    int request_cycle;
     settings_t settings;
     settings_t first_settings;
     start_up(MODE_FUNC);
@@ -254,6 +355,7 @@
     wait_crossing(BLOCK_CROSSINGS * first_block + 1);
     current.add_apply(2, first_block, first_settings);
     active[2] = first_settings;
+    applied_block[2] = first_block;
     unresolved--;
     commit_write(2);
     commit_resolve(2, block);
@@ -261,6 +363,51 @@
       fail($sformatf("review 3: second commit applied from block %0d, first from block %0d", block, first_block));
     mark_case(BLOCK_CROSSINGS * first_block, "review 3 (S3) first of two commits in successive blocks");
     mark_case(BLOCK_CROSSINGS * block, "review 3 (S3) second of two commits in successive blocks");
+
+    // commit writes at every core cycle offset before a block start. The clk_axi edges keep one
+    // parity against the block starts of a stream, so a resync on slot 0 word 0 flips it.
+    foreach (offset_seen[d])
+      offset_seen[d] = 1'b0;
+    lead = 3;
+    any_parity = 1'b1;
+    for (int attempt = 0; attempt < 4 * BLOCK_WORDS; attempt++) begin
+      offset = 0;
+      for (int d = 1; d <= BLOCK_WORDS; d++)
+        if (!offset_seen[d - 1] && (any_parity || d % 2 == reachable)) begin
+          offset = d;
+          break;
+        end
+      if (offset == 0) begin
+        if (offset_seen.and())
+          break;
+        resync(0, 0, frame_crossing + 2);
+        any_parity = 1'b1;
+        continue;
+      end
+      partition = attempt % PARTITIONS;
+      stage(partition, random_settings(1'b1, 1'b1, 1'b0));
+      next_start = current.start_cycle;
+      while (next_start < cycle + 10 + offset + lead)
+        next_start += BLOCK_WORDS;
+      while (cycle < next_start - offset - lead)
+        wait_cycles(1);
+      request_cycle = cycle;
+      commit_write(partition);
+      lead = commit_cycle[partition] - request_cycle;
+      next_start = current.start_cycle;
+      while (next_start <= commit_cycle[partition])
+        next_start += BLOCK_WORDS;
+      offset = next_start - commit_cycle[partition];
+      offset_seen[offset - 1] = 1'b1;
+      reachable = offset % 2;
+      any_parity = 1'b0;
+      commit_resolve(partition, block);
+      run_frames(random_between(2, 10));
+    end
+    foreach (offset_seen[d])
+      if (!offset_seen[d])
+        fail($sformatf("bench setup of commit offsets: no commit write %0d cycles before a block start", d + 1));
+    $display("CASE config: commit writes 1 to %0d core cycles before a block start, each applied within its window", BLOCK_WORDS);
 
     // random commits
     for (int i = 0; i < 12; i++) begin
@@ -339,6 +486,7 @@
       begin
         write_expect(partition_address(ADDRESS_COMMIT, 0), 32'h1, 4'hf, OKAY);
         commit_cycle[0] = last_write_cycle;
+        commit_open[0] = 1'b1;
       end
       begin
         wait_cycles(20);
@@ -407,6 +555,22 @@
       fail($sformatf("bench: fc_resync at cycle %0d, rst_n rose in cycle %0d", current.start_cycle - 1, rst_rise_cycle));
     mark_case(0, "reset wins over fc_resync; fc_resync taken at the fifth edge after rst_n rises");
     run_frames(60);
+
+    // core reset at each word of a frame while crossings close
+    traffic.cluster_percent = 90;
+    for (int word = 0; word < 3; word++) begin
+      run_frames(20);
+      while (frame_word != word)
+        wait_cycles(1);
+      core_reset_assert();
+      wait_cycles(2 + word);
+      core_reset_release();
+      wait_cycles(8);
+      resync_now();
+      mark_case(0, $sformatf("first block after a core reset at link word %0d during close reads", word));
+      run_frames(40);
+    end
+    traffic = new();
     drain();
     check_counters("reset_core");
     if (lock_drops == 0 && lock_state == 2)
@@ -420,6 +584,7 @@
     bit seen;
     logic [31:0] data;
     logic [1:0] response;
+    string first_released;
     start_up(MODE_FUNC);
     resync_now();
     commit(0, random_settings(1'b1, 1'b1, 1'b0), block);
@@ -459,8 +624,7 @@
     read_expect(partition_address(ADDRESS_WINDOW, 1), RESET_SETTINGS.window, OKAY);
     read_expect(partition_address(ADDRESS_CONTROL, 1), {12'h0, RESET_SETTINGS.control}, OKAY);
     read_expect(partition_address(ADDRESS_COMMIT, 0), 32'h0, OKAY);
-    foreach (staged[p])
-      staged[p] = RESET_SETTINGS;
+    axi_reset_taken();
     $display("CASE reset_axi: read response dropped, registers back to reset values, blocks unchanged");
 
     // reset with a write response outstanding, and an access in the first cycle after it
@@ -504,6 +668,49 @@
     run_frames(200);
     drain();
     check_counters("reset_axi");
+
+    // both resets together, released in either order
+    traffic = new();
+    for (int axi_first = 1; axi_first >= 0; axi_first--) begin
+      first_released = axi_first ? "axi_aresetn" : "rst_n";
+      case_errors = errors;
+      clock_check = 1'b0;
+      core_reset_assert();
+      axi_aresetn = 1'b0;
+      axi_fall_cycle = cycle;
+      axi_reset_taken();
+      for (int i = 0; i < 6; i++) begin
+        wait_cycles(1);
+        if (clk_axi_out !== 1'b0)
+          fail("both resets: clk_axi_out not low while rst_n and axi_aresetn are low");
+      end
+      if (axi_first)
+        axi_aresetn = 1'b1;
+      else
+        core_reset_release();
+      for (int edges = 1; edges <= 8; edges++) begin
+        wait_cycles(1);
+        if (clk_axi_out !== 1'(edges >= 3 && edges % 2 == 1))
+          fail($sformatf("both resets: clk_axi_out %b at core edge %0d after the first release", clk_axi_out, edges));
+        if (edges == 4 && axi_first)
+          core_reset_release();
+        else if (edges == 4)
+          axi_aresetn = 1'b1;
+      end
+      clock_check = 1'b1;
+      wait_cycles(12);
+      expect_status(1'b1, 1'b1, 1'b0);
+      read_expect(partition_address(ADDRESS_WINDOW, 3), RESET_SETTINGS.window, OKAY);
+      read_expect(partition_address(ADDRESS_COMMIT, 1), 32'h0, OKAY);
+      $display("CASE both resets, %s released first: clk_axi_out low, then rising at the third core edge, %s",
+               first_released, verdict(errors - case_errors));
+      resync_now();
+      mark_case(0, $sformatf("first block after both resets, %s released first", first_released));
+      commit(2, random_settings(1'b1, 1'b1, 1'b0), block);
+      run_frames(60);
+    end
+    drain();
+    check_counters("both resets");
   endtask
 
   // AR, AW and W offered in one cycle; a read taken in the same cycle as the write sees the old value
@@ -803,8 +1010,7 @@
     wait_cycles(12);
     clock_check = 1'b1;
     expect_status(1'b0, 1'b1, 1'b0);
-    foreach (staged[p])
-      staged[p] = RESET_SETTINGS;
+    axi_reset_taken();
     traffic = new();
     resync_now();
     commit(1, random_settings(1'b1, 1'b1, 1'b0), block);
@@ -819,6 +1025,10 @@
     int block;
     int first;
     int chip;
+    int counts[PARTITIONS];
+    int seen[PARTITIONS][STUBS_PER_PARTITION + 1];
+    int pair;
+    string line;
     settings_t settings;
     start_up(MODE_FUNC);
     resync_now();
@@ -930,6 +1140,55 @@
     expect_crossing("edge export", first, 1, -1, 0);
     commit(2, RESET_SETTINGS, block);
     $display("CASE ring: seeds matched outer clusters across all seven chip boundaries");
+
+    // each export entry of every chip boundary in both directions, with the seed in each slot
+    for (int p = 0; p < PARTITIONS; p++)
+      commit(p, edge_settings(), block);
+    first = block_ahead(1);
+    directed.hold(first, first + 2 * EDGE_SETS + 15);
+    for (int i = 0; i < EDGE_SETS; i++) begin
+      for (int k = 0; k < CHIPS; k++)
+        add_edge_set(k, first + 2 * i, i >= EDGE_SETS / 2, i % 3, (i / 3) % CLUSTERS);
+      if (i % 4 == 0)
+        mark_case(first + 2 * i, $sformatf("%s export, entries by seed slot, part %0d", i >= EDGE_SETS / 2 ? "west" : "east",
+                                           (i % (EDGE_SETS / 2)) / 4 + 1));
+    end
+    wait_checked(first + 2 * EDGE_SETS);
+    for (int i = 0; i < EDGE_SETS; i++)
+      expect_crossing("export entries", first + 2 * i, CHIPS - 1, -1, 0);
+
+    // every stub count of each partition, with the clusters of each chip in random slot order
+    first = block_ahead(1) + 1;
+    directed.hold(first - 1, first + BLOCK_CROSSINGS * COUNT_SETS + 15);
+    pair = 0;
+    for (int i = 0; i < COUNT_SETS; i++) begin
+      if (i % 6 == 5) begin
+        add_full_partition(1 + (i / 6) % 2, first + BLOCK_CROSSINGS * i);
+      end else begin
+        for (int p = 0; p < PARTITIONS; p++)
+          add_partition_set(p, first + BLOCK_CROSSINGS * i, (pair + 7 * p) % SPLITS);
+        pair++;
+      end
+    end
+    mark_case(first, "stub counts 0 to 8 in each partition");
+    wait_checked(first + BLOCK_CROSSINGS * (COUNT_SETS - 1));
+    foreach (seen[p, n])
+      seen[p][n] = 0;
+    for (int i = 0; i < COUNT_SETS; i++) begin
+      partition_stub_counts(first + BLOCK_CROSSINGS * i, counts);
+      foreach (counts[p])
+        seen[p][counts[p]]++;
+    end
+    // partitions 0 and 3 have one neighbour, which leaves them at most seven stubs
+    foreach (seen[p, n])
+      if (seen[p][n] == 0 && (n < STUBS_PER_PARTITION || p == 1 || p == 2))
+        fail($sformatf("bench setup of stub counts: partition %0d never gave %0d stubs", p, n));
+    for (int p = 0; p < PARTITIONS; p++) begin
+      line = "";
+      for (int n = 0; n <= STUBS_PER_PARTITION; n++)
+        line = {line, $sformatf(" %0d", seen[p][n])};
+      $display("CASE ring: partition %0d crossings by stub count 0 to 8:%s", p, line);
+    end
 
     run_frames(300);
     drain();
