@@ -107,8 +107,19 @@ commit column. A dash means the stage did not produce the figure.
      - \-
      - \-
      - 263,921 (50.1%)
-     - the commit that replaced the scan_en multicycle
+     - 029e1fb
      - :doc:`sf-p1-scan-enable`
+   * - sf-r1
+     - stub_finder
+     - final (routed, GDS)
+     - -1.59 slow
+     - -25.48
+     - -0.03 fast
+     - 0
+     - 0 (router)
+     - 299,088
+     - 029e1fb with the routing hooks of the next commit
+     - :doc:`sf-r1-routing`
    * - ev-p1
      - event_builder
      - placement, trial 3320 x 2000 um
