@@ -118,7 +118,7 @@ commit column. A dash means the stage did not produce the figure.
      - 0
      - 0 (router)
      - 299,088
-     - 029e1fb with the routing hooks of the next commit
+     - 754f51f
      - :doc:`sf-r1-routing`
    * - ev-p1
      - event_builder

@@ -9,11 +9,11 @@ AXI4-Lite register file with event counters. The top level `event_builder` conta
 `stub_finder` partitions (two chips each, four two-port 256x32 SRAMs each) and the PLL macro
 `clock_pll`.
 
-<img src="runs/pictures/stub_finder_p8_placed.png" width="240" alt="stub_finder placed, run sf-p8">
+<img src="runs/pictures/stub_finder_r1_routed.png" width="240" alt="stub_finder routed, run sf-r1">
 
-The picture shows one `stub_finder` after detailed placement (run sf-p8): the four SRAMs in grey,
-bands A and B with the decoders and rings between them, and band C with the correlator and sorter
-at the bottom.
+The picture shows one `stub_finder` after routing (run sf-r1): the four SRAMs in yellow, bands A
+and B with the decoders and rings below SRAM A1 and below SRAM B1, and band C with the correlator
+and sorter at the bottom.
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -22,9 +22,10 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-The design is not signed off. The RTL, the reference model and the testbench are complete, the
-partition places on the planned 790 x 1300 um outline with setup met at the slow corner, and the
-top has been taken through placement only on trial outlines. Nothing has been routed yet.
+The design is not signed off. The RTL, the reference model and the testbench are complete and
+pass. The partition places on the planned 790 x 1300 um outline with setup met at the slow corner,
+and routes with no router violation, but misses setup by 1.59 ns after extraction (run sf-r1). The
+top places on the planned 3320 x 1590 um outline with the partition's abstract and is not routed.
 
 ## Targets and results
 
@@ -35,8 +36,11 @@ top has been taken through placement only on trial outlines. Nothing has been ro
 | bench runs (RTL) | all pass | 10 of 10 at both levels | signoff --only lock,design,bench, b4b4f3b |
 | partition cells, first synthesis | 15,000 planned | 15,235 without buffers (16,612 with) at CLUSTERS = 4 | sf-s2, e386f26 |
 | top cells, first synthesis | 13,000 planned | 21,481 without buffers (23,270 with), partitions and PLL excluded | ev-s1, 169f95a |
-| partition utilization | 52% | 50.1% after detailed placement | sf-p8, e386f26 |
-| partition setup at placement, slow corner | WNS at least -0.42 ns | WNS 0, worst slack +0.54 ns, TNS 0 | sf-p8, e386f26 |
+| partition utilization | 52% | 50.1% after detailed placement | sf-p9, 029e1fb |
+| partition setup at placement, slow corner | WNS at least -0.42 ns | WNS 0, worst slack +0.57 ns, TNS 0 | sf-p9, 029e1fb |
+| partition setup after routing, extracted, slow corner | met | -1.59 ns, TNS -25.48 ns, 103 endpoints | sf-r1, 754f51f |
+| partition hold after routing, fast corner | met | -0.03 ns, 24 endpoints | sf-r1, 754f51f |
+| partition routing violations (detailed router) | 0 | 0, global route without overflow | sf-r1, 754f51f |
 | top setup at placement, slow corner | met | -3.70 ns on a trial 3320 x 2000 um die, merger lane fill | ev-p1, 169f95a |
 | channels between partitions | 40 um at most | 39.92 um (floorplan, stand-in partition) | ev-d1, 169f95a |
 | insertion delay from the PLL output | 5.1 ns | not measured (no routed tree) | |
