@@ -23,18 +23,23 @@ module block_builder (
   localparam int WORDS = 24;
 
   // a partition gives the drop count of a crossing with the stub set of the
-  // crossing before, so a block's window ends when its last stub set arrives.
+  // crossing before. The merger marks the last crossing two cycles after its
+  // strobe, so the drops are delayed by as much and a block's window ends with its
+  // last stub set.
+  logic drop_arrived;
   logic drop_seen;
   logic finder_overflow;
   logic pending_finder;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      drop_arrived    <= 1'b0;
       drop_seen       <= 1'b0;
       finder_overflow <= 1'b0;
       pending_finder  <= 1'b0;
     end else begin
-      drop_seen <= (|stub_drop) & ~resync;
+      drop_arrived <= (|stub_drop) & ~resync;
+      drop_seen    <= drop_arrived & ~resync;
       if (resync) begin
         finder_overflow <= 1'b0;
       end else if (crossing_last) begin
@@ -92,7 +97,7 @@ module block_builder (
       if (resync) begin
         countdown <= '0;
       end else if (block_close) begin
-        countdown <= 3'd5;
+        countdown <= 3'd4;
       end else if (countdown != 3'd0) begin
         countdown <= countdown - 3'd1;
       end
