@@ -131,3 +131,14 @@ commit column. A dash means the stage did not produce the figure.
      - \-
      - RTL of 169f95a before its last edit
      - :doc:`ev-p1-merger`
+   * - ev-p4
+     - event_builder
+     - placement, 3320 x 1590 um
+     - 0.00 (+0.39)
+     - 0.00
+     - \-
+     - \-
+     - \-
+     - \-
+     - f0a8477
+     - :doc:`ev-p4-planned-outline`

@@ -35,14 +35,14 @@ top places on the planned 3320 x 1590 um outline with the partition's abstract a
 | latency, pins to block header | 90 cycles | 89 | bench run workload, b4b4f3b |
 | bench runs (RTL) | all pass | 10 of 10 at both levels | signoff --only lock,design,bench, b4b4f3b |
 | partition cells, first synthesis | 15,000 planned | 15,235 without buffers (16,612 with) at CLUSTERS = 4 | sf-s2, e386f26 |
-| top cells, first synthesis | 13,000 planned | 21,481 without buffers (23,270 with), partitions and PLL excluded | ev-s1, 169f95a |
+| top cells, first synthesis | 13,000 planned | 19,594 without buffers (21,368 with), partitions and PLL excluded | ev-p4, f0a8477 |
 | partition utilization | 52% | 50.1% after detailed placement | sf-p9, 029e1fb |
 | partition setup at placement, slow corner | WNS at least -0.42 ns | WNS 0, worst slack +0.57 ns, TNS 0 | sf-p9, 029e1fb |
 | partition setup after routing, extracted, slow corner | met | -1.59 ns, TNS -25.48 ns, 103 endpoints | sf-r1, 754f51f |
 | partition hold after routing, fast corner | met | -0.03 ns, 24 endpoints | sf-r1, 754f51f |
 | partition routing violations (detailed router) | 0 | 0, global route without overflow | sf-r1, 754f51f |
-| top setup at placement, slow corner | met | -3.70 ns on a trial 3320 x 2000 um die, merger lane fill | ev-p1, 169f95a |
-| channels between partitions | 40 um at most | 39.92 um (floorplan, stand-in partition) | ev-d1, 169f95a |
+| top setup at placement, slow corner | met | WNS 0, worst slack +0.39 ns, TNS 0, on the planned 3320 x 1590 um die | ev-p4, f0a8477 |
+| channels between partitions | 40 um at most | 39.92 um | ev-p4, f0a8477 |
 | insertion delay from the PLL output | 5.1 ns | not measured (no routed tree) | |
 | static IR drop | 1% per level, 2% per rail | not measured | |
 | PLL keep-out, supply isolation, interface timing | clean in every mode | keep-out and PLL supply in the floorplan scripts; not yet checked by sign-off | |
@@ -54,7 +54,7 @@ top places on the planned 3320 x 1590 um outline with the partition's abstract a
 give at most eight stubs per crossing, so the partition never drops a stub and `STUB_DROP_p`
 reads 0.
 
-The top is 65% over its planned 13,000 cells. The stub merger (about 8,600 cells in a Yosys count)
+The top is 51% over its planned 13,000 cells. The stub merger (about 8,600 cells in a Yosys count)
 holds the four ranked lists of a crossing in an input register, a three-entry queue and a working
 set, because a crossing can now carry more than twelve stubs. The event counters (46 saturating
 16-bit counters) and the double-buffered block builder take most of the rest.
