@@ -27,8 +27,9 @@ builder interface*.
      - Six seeds on chip 2 with bends +6, +7, -2, +2, -1, +3 by slot and none on chip 3. Keeping the
        first four seeds of each chip drops -1 and +3 while four network inputs stay empty.
      - serious
-     - The eight stiffest stubs of both chips are kept.
-     - bench run ring
+     - The eight stiffest stubs of both chips are kept. With ``CLUSTERS`` = 4 a partition gives at
+       most eight stubs, so the case can no longer arise.
+     - bench run ring (every stored seed kept, with crossings of 0 to 8 stubs per partition)
    * - R3
      - With ``max_late`` = 5 and one cluster of offset 8 in each frame, one-cycle event pulses on the
        divided clock alternate between its two phases, so half are lost. Three late clusters in one

@@ -26,7 +26,7 @@ cycle before word 0 of crossing 0 on all links and restarts the crossing count e
 In each partition a frame decoder per chip assembles the three words of a frame, checks its
 crossing tag and splits it into three cluster words. A cluster carries a crossing offset, because
 it can arrive up to 15 crossings late. The decoder hands it to the chip's
-cluster ring, which keeps 64 crossings of up to six clusters in two interleaved SRAM banks, one
+cluster ring, which keeps 64 crossings of up to ``CLUSTERS`` clusters in two interleaved SRAM banks, one
 cluster per word with SEC-DED.
 
 A crossing closes once the last frame that can still carry its clusters has arrived. The ring
@@ -108,7 +108,9 @@ Partitions and units
      - 16-bit saturating counters on ``clk_core``
 
 ``CLUSTERS`` is the sizing parameter of the partition (clusters per crossing per chip, 4 to 6). The
-design is built with ``CLUSTERS`` = 6, the default in the RTL, and the top does not override it. SRAMs,
+design is built with ``CLUSTERS`` = 4, the default in the RTL, and the top does not override it. Of
+the permitted values it comes nearest the planned 15,000 cells per partition at the first
+synthesis (the README gives the counts and the run). SRAMs,
 clock gates, clock multiplexers and synchronizers are instantiated only through the wrappers
 ``sram_2p_256x32``, ``clock_gate``, ``clock_mux``, ``synchronizer`` and ``reset_synchronizer``.
 
@@ -184,7 +186,8 @@ Stubs are ordered by the key {absolute bend, chip, address, sign}, with the nega
 where the rest is equal. The smaller key is the stiffer stub. Stubs equal in all four fields are
 identical, so the order is total. The two chips of a partition give up to 2 x ``CLUSTERS`` stubs per
 crossing. The eight stiffest are kept and ranked on the stub bus, and the rest are dropped and
-counted (``STUB_DROP_p``).
+counted (``STUB_DROP_p``). At ``CLUSTERS`` = 4 no more than eight stubs can arise, so nothing is
+dropped there and ``STUB_DROP_p`` stays at 0.
 
 Blocks
 ~~~~~~
@@ -351,8 +354,8 @@ Memories
 
 Each partition holds four SRAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``), two banks for each chip, 16 in
 all. Port A writes and port B reads. The BIST pins are tied off, ``A_DLY`` and ``B_DLY`` are tied to 1
-and the bit masks are tied to all ones. At ``CLUSTERS`` = 6 the ring uses three of every four words
-(k div 2 is 0 to 2). The macro has no conflict handling, which is why the ring does not read a word in
+and the bit masks are tied to all ones. At ``CLUSTERS`` = 4 the ring uses two of every four words
+(k div 2 is 0 or 1), and three at ``CLUSTERS`` = 6. The macro has no conflict handling, which is why the ring does not read a word in
 the cycle in which it is written (forwarding, above).
 
 The read path binds. At the slow corner the clock-to-output is 5.25 ns of the 8.317 ns period, so
@@ -693,7 +696,8 @@ in the top's bench.
      - ``rst_n`` alone mid-traffic without and then with a following ``fc_resync``, AXI held off
        during the core reset, an access in the first cycle after it, PLL pins unchanged
    * - reset_axi
-     - ``axi_aresetn`` alone mid-traffic, an access in the first cycle after it
+     - ``axi_aresetn`` alone mid-traffic, an access in the first cycle after it, both resets
+       together with the restart phase of ``clk_axi_out``
    * - axi
      - all registers, SLVERR, ``wstrb``, all orders of AW and W, a read and a write of one register
        together, counter clear
