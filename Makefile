@@ -24,7 +24,7 @@ function: tools
 	$(SIGNOFF) run signoff/stub_finder.toml --only lock,design,bench --out $(CI_OUT)/stub_finder_function
 
 mutants: tools
-	$(SIGNOFF) run signoff/event_builder.toml --only mutants --out $(CI_OUT)/event_builder_mutants
+	$(SIGNOFF) run signoff/event_builder.toml --only mutants -j 6 --out $(CI_OUT)/event_builder_mutants
 
 CI_STEPS := function mutants stub_finder-ci stub_finder-place stub_finder-check-floorplan \
   stub_finder-check-floorplan-fault stub_finder-early event_builder-synth event_builder-early
