@@ -27,7 +27,8 @@ mutants: tools
 	$(SIGNOFF) run signoff/event_builder.toml --only mutants -j 6 --out $(CI_OUT)/event_builder_mutants
 
 CI_STEPS := function mutants stub_finder-ci stub_finder-place stub_finder-check-floorplan \
-  stub_finder-check-floorplan-fault stub_finder-early event_builder-synth event_builder-early
+  stub_finder-check-floorplan-fault stub_finder-check-logs-fault stub_finder-early event_builder-synth \
+  event_builder-early
 
 ci: tools
 	scripts/ci.sh $(CI_STEPS)

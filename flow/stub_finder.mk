@@ -57,3 +57,7 @@ stub_finder-picture: $(FINDER_PLACED)
 
 $(FINDER_RESULTS)/3_place.odb $(FINDER_RESULTS)/3_3_place_gp.odb:
 	$(FINDER_FLOW) $@
+
+.PHONY: stub_finder-check-logs-fault
+stub_finder-check-logs-fault:
+	sh tests/cases/check_flow_logs_stub_finder_fault.sh $(FINDER_LOGS)
