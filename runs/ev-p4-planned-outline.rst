@@ -8,8 +8,10 @@ above its partition's link pins. The partition is read through its abstract, wri
 clock-tree database one corner a session.
 
 Run ev-p3 placed the top with the stub merger as it stood during its rework and missed setup by
-1.11 ns. Run ev-p4 placed it with the reworked merger, whose lane fill is split over two register
-stages and whose stub bus inputs are plain registers::
+1.11 ns. Run ev-p4 placed it with the reworked merger: its stub bus input register feeds only
+register inputs, the block accounting moves to a new count stage paid for by a shorter header
+countdown, and the lane fill, still one stage, picks candidates by one-hot heads and rank bounds
+on sorted prefixes instead of adders::
 
     worst slack max 0.39
     wns max 0.00
