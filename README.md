@@ -47,6 +47,7 @@ top places on the planned 3320 x 1590 um outline with the partition's abstract a
 | static IR drop | 1% per level, 2% per rail | not measured | |
 | PLL keep-out, supply isolation, interface timing | clean in every mode | keep-out and PLL supply in the floorplan scripts; not yet checked by sign-off | |
 | flat timing with extracted parasitics | met | not run | |
+| mutants, top bench | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | runs/mutants.rst, f0a8477 |
 | sign-off | SIGNOFF PASS at both levels | not run beyond lock, design, bench, mutants and --early | |
 
 `CLUSTERS` is 4, the value of 4 to 6 that comes nearest the planned 15,000 cells per partition
@@ -72,7 +73,15 @@ is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make mutants` | the mutation check of the top's bench |
 | `make stub_finder-place` | the partition through detailed placement (other stages: `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
 | `make stub_finder-check-floorplan` | holds the placed partition to the floorplan and scan targets |
+| `make stub_finder-check-floorplan-fault`, `make stub_finder-check-logs-fault` | show the floorplan check and the flow log check failing on planted faults |
 | `make event_builder-synth`, `-floorplan`, `-place` | the top's stages |
 | `make stub_finder-early`, `make event_builder-early` | `signoff run --early` on each level |
+
+`make ci` runs, in turn, the function checks of both levels, the mutation check, the partition's
+flow through global placement with its log check (an unconstrained endpoint, a constraint that
+matches nothing, an illegal macro or an unconnected supply fails it), detailed placement with the
+floorplan and scan check, the two fault cases, `signoff run --early` on the placed partition, and
+the top's synthesis with `signoff run --early` on its netlist. It takes about 14 minutes and ends
+with one line of the form `ci: N passed, N failed`.
 
 `build/` holds every result and is made anew by these targets.
