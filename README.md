@@ -31,9 +31,9 @@ top places on the planned 3320 x 1590 um outline with the partition's abstract a
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, cycles per frame | 3.0 | 3 | bench run workload, b4b4f3b |
-| latency, pins to block header | 90 cycles | 89 | bench run workload, b4b4f3b |
-| bench runs (RTL) | all pass | 10 of 10 at both levels | signoff --only lock,design,bench, b4b4f3b |
+| throughput, cycles per frame | 3.0 | 3 | bench run workload, f0a8477 |
+| latency, pins to block header | 90 cycles | 89 | bench run workload, f0a8477 |
+| bench runs (RTL) | all pass | 10 of 10 at both levels | signoff --only lock,design,bench, f0a8477 |
 | partition cells, first synthesis | 15,000 planned | 15,235 without buffers (16,612 with) at CLUSTERS = 4 | sf-s2, e386f26 |
 | top cells, first synthesis | 13,000 planned | 19,594 without buffers (21,368 with), partitions and PLL excluded | ev-p4, f0a8477 |
 | partition utilization | 52% | 50.1% after detailed placement | sf-p9, 029e1fb |
