@@ -250,7 +250,7 @@ because its header waits for the block's last crossing N+7, which closes after f
      - 66
    * - frame N+22 at the pins
      - 66 to 68
-   * - close read of N+7 issued to both banks, slots 0 and 1, then 2 and 3, then 4 and 5
+   * - close read of N+7 issued to both banks, one slot pair per cycle (pairs 0 to 2 at ``CLUSTERS`` = 6)
      - 68 to 70
    * - frame N+22 in the partition input register and decoded
      - 70
