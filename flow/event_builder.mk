@@ -7,7 +7,7 @@ TOP_EARLY_INPUT ?= $(TOP_RESULTS)/1_2_yosys.v
 
 PARTITION_WORK := $(TOP_WORK)/partition
 PARTITION_SOURCE ?= $(CURDIR)/build/stub_finder/results/ihp-sg13g2/stub_finder/base
-PARTITION_STAGE ?= $(if $(wildcard $(PARTITION_SOURCE)/4_cts.odb),4_cts,3_place)
+PARTITION_STAGE ?= $(if $(wildcard $(PARTITION_SOURCE)/6_final.odb),6_final,$(if $(wildcard $(PARTITION_SOURCE)/4_cts.odb),4_cts,3_place))
 PARTITION_ABSTRACT := $(PARTITION_WORK)/results/ihp-sg13g2/stub_finder/base
 
 .PHONY: event_builder-abstract event_builder-views event_builder-synth event_builder-floorplan event_builder-place \
@@ -35,6 +35,7 @@ event_builder-abstract:
 	mkdir -p $(PARTITION_ABSTRACT)
 	cp $(PARTITION_SOURCE)/$(PARTITION_STAGE).odb $(PARTITION_ABSTRACT)/
 	grep -v '^set_driving_cell' $(PARTITION_SOURCE)/$(PARTITION_STAGE).sdc > $(PARTITION_ABSTRACT)/$(PARTITION_STAGE).sdc
+	if [ -f $(PARTITION_SOURCE)/$(PARTITION_STAGE).spef ]; then cp $(PARTITION_SOURCE)/$(PARTITION_STAGE).spef $(PARTITION_ABSTRACT)/; fi
 	for corner in fast typ slow; do \
 	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/stub_finder/config.mk \
 	    WORK_HOME=$(PARTITION_WORK) ABSTRACT_SOURCE=$(PARTITION_STAGE) CORNERS=$$corner NUM_CORES=4 \

@@ -1,10 +1,13 @@
 include = "signoff/stub_finder.limits.toml"
 design = "designs/stub_finder.json"
 
+[vars]
+finder = "build/stub_finder/results/ihp-sg13g2/stub_finder/base"
+
 [files]
-synth = "build/stub_finder/results/ihp-sg13g2/stub_finder/base/1_2_yosys.v"
-odb = "build/stub_finder/results/ihp-sg13g2/stub_finder/base/6_final.odb"
-gds = "build/stub_finder/results/ihp-sg13g2/stub_finder/base/6_final.gds"
+synth = "$finder/1_2_yosys.v"
+odb = "$finder/6_final.odb"
+gds = "$finder/6_final.gds"
 
 # modes, each clock file followed by the interface constraints
 [[mode]]
@@ -32,6 +35,17 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "clock_pll"
 model = ["views/clock_pll_model.sv"]
+
+# ports that the interface leaves constant or unused
+[[allow]]
+what = "constant_output"
+names = ["event_late[1]", "event_late[3]", "event_overflow[1]", "event_overflow[3]"]
+reason = "one cluster of each chip is handled a cycle, so the second flag of each chip never rises"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_window[3]", "cfg_window[11]", "cfg_window[19]", "cfg_window[27]", "cfg_control[3]", "cfg_control[4]", "cfg_control[5]", "cfg_control[6]", "cfg_control[7]", "cfg_control[12]", "cfg_control[13]", "cfg_control[14]", "cfg_control[15]"]
+reason = "reserved bits of WINDOW_p and CONTROL_p"
 
 [[inserted]]
 hold = { scan_en = 0 }
