@@ -243,6 +243,7 @@ module event_builder_tb;
   int axi_fall_cycle;
   bit clock_check;
   int clock_checks;
+  bit outputs_judged;
   real last_axi_edge;
 
   // lock monitor state: 0 low, 1 rising window, 2 high
@@ -366,6 +367,11 @@ module event_builder_tb;
     int block;
     int latency;
     int allowed_end;
+
+    // registers start from random states in gate-level runs, and those behind the
+    // synchronized core reset are cleared only by the start-up's second reset
+    if (!outputs_judged)
+      return;
 
     if (test_mode == 1'b0 && scan_out !== 8'h00)
       fail($sformatf("scan_out: %02h outside scan", scan_out));
@@ -1022,6 +1028,8 @@ module event_builder_tb;
     // with the clocks running gives every asynchronous reset its edge.
     rst_n = 1'b0;
     rst_fall_cycle = cycle;
+    #1.0;
+    outputs_judged = 1'b1;
     wait_cycles(4);
     rst_n = 1'b1;
     wait_cycles(12);
@@ -1072,6 +1080,7 @@ module event_builder_tb;
     scan_running = 1'b0;
     clock_check = 1'b0;
     clock_checks = 0;
+    outputs_judged = 1'b0;
     in_epoch = 1'b0;
     garbage = 1'b0;
     current = null;
