@@ -10,9 +10,12 @@ help:
 	@echo "make function   lock, design and bench checks of both levels"
 	@echo "make mutants    mutation check of the top bench"
 	@echo "make ci         everything that runs on each landing"
+	@echo "make signoff    both levels from the RTL to GDS, the sign-off runs and the project's own checks"
 
 -include flow/stub_finder.mk
 -include flow/event_builder.mk
+-include checks.mk
+-include verification.mk
 
 tools:
 	@for tool in $(SIGNOFF) openroad yosys verilator iverilog klayout; do \
@@ -26,9 +29,32 @@ function: tools
 mutants: tools
 	$(SIGNOFF) run signoff/event_builder.toml --only mutants -j 6 --out $(CI_OUT)/event_builder_mutants
 
-CI_STEPS := function mutants stub_finder-ci stub_finder-place stub_finder-check-floorplan \
+.PHONY: coverage-top coverage-finder
+coverage-top: tools
+	$(SIGNOFF) run signoff/event_builder.toml --only coverage --out $(CI_OUT)/event_builder_coverage
+
+coverage-finder: tools
+	$(SIGNOFF) run signoff/stub_finder.toml --only coverage --out $(CI_OUT)/stub_finder_coverage
+
+CI_STEPS := function coverage-top coverage-finder mutants stub_finder-ci stub_finder-place stub_finder-check-floorplan \
   stub_finder-check-floorplan-fault stub_finder-check-logs-fault stub_finder-early event_builder-synth \
   event_builder-early
 
 ci: tools
 	scripts/ci.sh $(CI_STEPS)
+
+# sign-off
+# Both levels are built from the RTL, the partition first since the top reads its views. The
+# sign-off runs exit with 1 on FAIL, so every step runs and the summary line counts them.
+SIGNOFF_STEPS := stub_finder-final event_builder-abstract event_builder-final signoff-stub_finder \
+  signoff-event_builder
+
+.PHONY: signoff signoff-stub_finder signoff-event_builder
+signoff: tools
+	STEP_LOGS=build/signoff/steps STEP_LABEL=signoff scripts/ci.sh $(SIGNOFF_STEPS)
+
+signoff-stub_finder:
+	$(SIGNOFF) run signoff/stub_finder.toml --out build/signoff/stub_finder
+
+signoff-event_builder:
+	$(SIGNOFF) run signoff/event_builder.toml --out build/signoff/event_builder

@@ -4,13 +4,14 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-mkdir -p build/ci
+logs="${STEP_LOGS:-build/ci}"
+mkdir -p "${logs}"
 passed=0
 failed=0
 failures=()
 
 for step in "$@"; do
-  log="build/ci/${step}.log"
+  log="${logs}/${step}.log"
   start=$(date +%s)
   echo "=== ${step}"
   if make --no-print-directory "${step}" >"${log}" 2>&1; then
@@ -28,5 +29,5 @@ done
 if [ "${failed}" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi
-echo "ci: ${passed} passed, ${failed} failed"
+echo "${STEP_LABEL:-ci}: ${passed} passed, ${failed} failed"
 [ "${failed}" -eq 0 ]
