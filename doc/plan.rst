@@ -345,7 +345,7 @@ sign-off convention, so the insertion delay cancels on all port paths.
      - 23.2 ns
 
 The link path leaves 1.7 ns of the partition's 5.0 ns outside budget for the top wire, against the
-0.2 ns planned for the straight 20 um run from the north pins, so the partition budget holds in all
+0.2 ns planned for the straight 40 um run from the north pins, so the partition budget holds in all
 four placements and leaves room for the wider fan-out of ``fc_resync``. Inputs have a minimum input
 delay of 0, so the 129 link and resync inputs need a little hold repair.
 
@@ -524,7 +524,9 @@ Floorplan
 
 The die is 3,320 um by 1,590 um. The four partitions, 790 um by 1,300 um each, stand in a row along
 the north with 40 um channels between them, in the same orientation, so each west neighbour pin
-faces the matching east pin across a channel. The south strip below them holds the PLL at the
+faces the matching east pin across a channel. Four cell rows run along the north edge above
+the partitions, where the buffers and hold cells of the link inputs are placed next to the
+partitions' link pins. The south strip below the partitions holds the PLL at the
 south-west corner and the top logic east of it, with the merger under the middle and the block
 builder toward the east edge.
 
@@ -602,7 +604,7 @@ Sizes and margins
      - 20 + 4 x 790 + 3 x 40 + 20 (edge margins, partitions, channels)
      - 3,320 um
    * - die height
-     - 20 + 1,300 + 270 (north margin, partitions, south strip)
+     - 40 + 1,300 + 250 (north margin, partitions, south strip)
      - 1,590 um
    * - partition width
      - 702.83 (SRAM) + 2 x 43.59 (side margins)
@@ -628,9 +630,12 @@ Sizes and margins
    * - PLL keep-out
      - (180 + 2 x 30) x (150 + 2 x 30)
      - 240 x 210 um
+   * - north margin
+     - 25 (die edge to core) + 4 x 3.78 (cell rows above the partitions)
+     - 40 um
    * - south strip above the keep-out
-     - 270 - 210
-     - 60 um
+     - 250 - 210
+     - 40 um
    * - insertion delay margin
      - 5.1 - 3.0 - 1.6
      - 0.5 ns
@@ -645,7 +650,7 @@ Partition utilization, measured after placement over the core less the SRAMs and
 not exceed 52%. The partition size is set by the SRAMs and the bands, not by the logic. The kit's
 scan flip-flop (``sg13g2_sdfrbpq_1``) takes 63.5 um2. With about 9 um2 for the other cells, an
 estimate, the 20.5 um2 mean holds while registers stay below about a fifth of the cells. The estimates are 15,000 cells per partition and 13,000 at the
-top, and synthesis and the partition placement give the figures. The south strip, 3,320 um by 270 um
+top, and synthesis and the partition placement give the figures. The south strip, 3,320 um by 250 um
 less the keep-out, is far larger than the top's logic needs, and its height is set by the PLL and
 the buses that run along it.
 
