@@ -46,7 +46,7 @@ ci: tools
 # sign-off
 # Both levels are built from the RTL, the partition first since the top reads its views. The
 # sign-off runs exit with 1 on FAIL, so every step runs and the summary line counts them.
-SIGNOFF_STEPS := stub_finder-final event_builder-abstract event_builder-final signoff-stub_finder \
+SIGNOFF_STEPS := stub_finder-signed event_builder-abstract event_builder-final signoff-stub_finder \
   signoff-event_builder
 
 .PHONY: signoff signoff-stub_finder signoff-event_builder

@@ -59,7 +59,9 @@ export FINDER_NEIGHBOUR_PITCH = 4.2
 export FINDER_SCAN_CHAINS = 2
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(FINDER_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FINDER_DIR)/bands.tcl
+export POST_GLOBAL_PLACE_TCL = $(FINDER_DIR)/placed.tcl
+export FINDER_BAND_INSET = 10
 export FINDER_SCAN_STRIPE = 30
 export PLACE_DENSITY ?= 0.62
 export HOLD_SLACK_MARGIN = 0.03
@@ -69,9 +71,16 @@ export SETUP_SLACK_MARGIN = 0.0
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FINDER_DIR)/cts_sram.tcl
 export POST_CTS_TCL = $(FINDER_DIR)/cts.tcl
+export FINDER_SRAM_LEAD = 0.8
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FINDER_DIR)/global_route.tcl
+
+# post-route repair
+# Clock pins are held to 0.17 ns at the slow corner, which keeps them under sign-off's 150 ps at
+# the typical one.
+export FINDER_CLOCK_SLEW = 0.17

@@ -4,6 +4,10 @@ set ::clock_tree_built 1
 source $::env(FINDER_SDC)
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] sram_clock.tcl]
+source $::env(FINDER_SDC)
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+set core [$block getCoreArea]
 set chains $::env(FINDER_SCAN_CHAINS)
 set stripe $::env(FINDER_SCAN_STRIPE)
 
@@ -96,8 +97,26 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     odb::dbNet_destroy $net
   }
 
+  # port buffer
+  # Port buffering ran before the chain existed, so a port that the last flop now drives directly
+  # gets its own buffer, placed at the pin for legalization to settle.
+  if {[string match *dbBTerm $load]} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "scan_out${chain}_buffer"]
+    set output [odb::dbNet_create $block "scan_out${chain}_port"]
+    $load connect $output
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $output
+    set pin [lindex [$load getBPins] 0]
+    set box [$pin getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], [$box xMin]))}]
+    $buffer setLocation $x [$core yMin]
+    $buffer setPlacementStatus PLACED
+  }
+
   utl::info FLW 934 "chain $chain: [llength $members] flops from [[lindex $members 0] getName] to [[lindex $members end] getName]"
 }
+
+global_connect
 
 # every new path constrained
 check_setup -verbose

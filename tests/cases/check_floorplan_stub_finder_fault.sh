@@ -1,9 +1,9 @@
 #!/bin/sh
-# usage: check_floorplan_stub_finder_fault.sh PLACED.odb
+# usage: check_floorplan_stub_finder_fault.sh PLACED.odb [OUT_DIR]
 # The floorplan check must fail on each faulty copy of the placed database, on the item that the fault breaks.
 set -u
 placed=$1
-out=build/stub_finder/fault
+out=${2:-build/stub_finder/fault}
 mkdir -p $out
 
 status=0

@@ -1,10 +1,10 @@
 #!/bin/sh
-# usage: check_flow_logs_stub_finder_fault.sh LOG_DIR
+# usage: check_flow_logs_stub_finder_fault.sh LOG_DIR [OUT_DIR]
 # The log check must fail on each copy of the flow's logs with one planted line, on the item that
 # the line belongs to.
 set -u
 logs=$1
-out=build/stub_finder/fault
+out=${2:-build/stub_finder/fault}
 mkdir -p $out
 
 status=0

@@ -1,0 +1,134 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco.odb 5_eco.sdc
+
+set ::clock_tree_built 1
+source $::env(FINDER_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# placement before repair
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# The router's guides are kept in the database, so global routing picks up where the flow left
+# it and estimates each net that repair changes. Detailed placement runs once first, because
+# insert_buffer legalizes through it and crashes (SIGFPE) when it has not been set up.
+remove_fillers
+detailed_placement
+global_route -start_incremental
+estimate_parasitics -global_routing
+
+# sign-off parasitics, one file a corner
+set spefs $::env(FINDER_ECO_SPEF)
+foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} {
+  if {$corner in $::env(CORNERS)} {
+    read_spef -corner $corner [file join $spefs $name.spef]
+  }
+}
+
+# state before repair
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# repair on the routed database
+# A later round only sizes up the drivers named in FINDER_ECO_SIZE_UP, because repair_design stops
+# on a database that was repaired once (RSZ-0074): its guides miss the diodes of the last antenna
+# repair.
+set size_up [expr {[info exists ::env(FINDER_ECO_SIZE_UP)] ? $::env(FINDER_ECO_SIZE_UP) : ""}]
+if {[llength $size_up]} {
+  foreach inst [$block getInsts] {
+    if {[string map {\\ {}} [$inst getName]] ni $size_up} {
+      continue
+    }
+    set name [[$inst getMaster] getName]
+    set bigger [string map {_1 _2 _2 _4 _4 _8} [string range $name end-1 end]]
+    set master [[ord::get_db] findMaster "[string range $name 0 end-2]$bigger"]
+    if {$master eq "NULL"} {
+      utl::error FLW 963 "no larger cell than $name"
+    }
+    $inst swapMaster $master
+    utl::info FLW 964 "[$inst getName] sized up to [$master getName]"
+  }
+} else {
+  # Sign-off holds clock pins to 150 ps of slew at the typical corner. The few registers that the
+  # tree left at the far end of a long trunk net get a buffer of their own beside them, which
+  # adds about 0.1 ns to their latency.
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $::env(FINDER_CLOCK_SLEW)} {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clock_slew_buffer_$count -net_name clock_slew_net_$count
+      incr count
+    }
+  }
+  utl::info FLW 962 "$count clock pins over $::env(FINDER_CLOCK_SLEW) ns of slew given their own buffer"
+
+  # The margins allow for the detours through the side margins, which estimates from global routing
+  # miss, so nets from band A to band C came back 7% over their capacitance limit with 20%.
+  repair_design -slew_margin 20 -cap_margin 40 -match_cell_footprint -verbose
+  repair_timing_helper -setup
+  repair_timing_helper -hold
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+# Every net on a new, resized or moved cell loses its wires, because the router would otherwise
+# keep stale segments that end on the old pin shapes.
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 961 "$changed cells changed, [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# detailed route and antennas
+set arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$arguments
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$arguments
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+# fill
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
