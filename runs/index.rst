@@ -120,6 +120,28 @@ commit column. A dash means the stage did not produce the figure.
      - 299,088
      - 754f51f
      - :doc:`sf-r1-routing`
+   * - sf-r2
+     - stub_finder
+     - final (routed, GDS), band fences
+     - -0.089 slow, sign-off
+     - -0.163
+     - -0.030 fast, sign-off
+     - 0
+     - 0 (router)
+     - 293,706
+     - 8819ffd
+     - :doc:`sf-r2-bands`
+   * - sf-r3
+     - stub_finder
+     - post-route repair, variant eco2
+     - +0.014 slow, sign-off
+     - 0
+     - +0.002 fast, sign-off
+     - \-
+     - 0 (KLayout deck)
+     - 296,068
+     - 8819ffd
+     - :doc:`sf-r3-eco`, SIGNOFF PASS
    * - ev-p1
      - event_builder
      - placement, trial 3320 x 2000 um
