@@ -631,8 +631,8 @@ Sizes and margins
      - (180 + 2 x 30) x (150 + 2 x 30)
      - 240 x 210 um
    * - north margin
-     - 25 (die edge to core) + 4 x 3.78 (cell rows above the partitions)
-     - 40 um
+     - 25.08 (die edge to core) + 4 x 3.78 (cell rows above the partitions)
+     - 40.2 um
    * - south strip above the keep-out
      - 250 - 210
      - 40 um

@@ -1,0 +1,105 @@
+CHECKS_TOP ?= build/event_builder/results/ihp-sg13g2/event_builder/base
+CHECKS_FINDER ?= build/stub_finder/results/ihp-sg13g2/stub_finder/eco2
+CHECKS_TOP_ODB ?= $(CHECKS_TOP)/6_final.odb
+CHECKS_TOP_SPEF ?= $(CHECKS_TOP)/6_final.spef
+CHECKS_FINDER_ODB ?= $(CHECKS_FINDER)/6_final.odb
+CHECKS_FINDER_SPEF ?= $(CHECKS_FINDER)/6_final.spef
+CHECKS_SDC_DIR ?= constraints
+CHECKS_MODES ?= func bypass scan
+CHECKS_CORNERS ?= slow fast
+CHECKS_OUT ?= build/checks
+CHECKS_TOP_NETLIST ?= $(CHECKS_OUT)/netlist/event_builder.v
+CHECKS_FINDER_NETLIST ?= $(CHECKS_OUT)/netlist/stub_finder.v
+
+# a flat session takes about a minute; one that hangs on a loop in the clock network is stopped
+CHECKS_TIMEOUT ?= 1800
+
+CHECKS_SESSIONS := $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(mode)_$(corner)))
+CHECKS_FLAT_LOGS := $(foreach session,$(CHECKS_SESSIONS),$(CHECKS_OUT)/flat/$(session)/session.log)
+CHECKS_INSERTION_LOGS := $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_OUT)/insertion/$(corner)/session.log)
+CHECKS_FLAT_INPUTS := $(CHECKS_TOP_NETLIST) $(CHECKS_FINDER_NETLIST) $(CHECKS_TOP_SPEF) $(CHECKS_FINDER_SPEF) \
+  scripts/check_flat_load.tcl
+CHECKS_ENV = CHECK_TOP_NETLIST=$(CHECKS_TOP_NETLIST) CHECK_TOP_SPEF=$(CHECKS_TOP_SPEF) \
+  CHECK_FINDER_NETLIST=$(CHECKS_FINDER_NETLIST) CHECK_FINDER_SPEF=$(CHECKS_FINDER_SPEF)
+
+.PHONY: checks checks-flat-timing checks-insertion checks-utilization checks-channels checks-pll \
+  checks-faults checks-flat-timing-fault checks-insertion-fault checks-utilization-fault checks-channels-fault \
+  checks-pll-fault
+
+checks: checks-flat-timing checks-insertion checks-utilization checks-channels checks-pll
+
+# netlists for flat timing
+$(CHECKS_OUT)/netlist/event_builder.v: $(CHECKS_TOP_ODB) scripts/check_flat_netlist.tcl
+	mkdir -p $(@D)
+	CHECK_NETLIST=$@ openroad -no_init -exit -db $< scripts/check_flat_netlist.tcl > $@.log 2>&1 || { tail -n 3 $@.log; rm -f $@; exit 1; }
+	tail -n 1 $@.log
+
+$(CHECKS_OUT)/netlist/stub_finder.v: $(CHECKS_FINDER_ODB) scripts/check_flat_netlist.tcl
+	mkdir -p $(@D)
+	CHECK_NETLIST=$@ openroad -no_init -exit -db $< scripts/check_flat_netlist.tcl > $@.log 2>&1 || { tail -n 3 $@.log; rm -f $@; exit 1; }
+	tail -n 1 $@.log
+
+# flat timing, one mode and corner a session
+# a session that fails still leaves its log, which the summary judges
+$(CHECKS_OUT)/flat/%/session.log: $(CHECKS_FLAT_INPUTS) scripts/check_flat_timing.tcl
+	mkdir -p $(@D)
+	$(CHECKS_ENV) CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) \
+	  CHECK_SDC=$(CHECKS_SDC_DIR)/event_builder_$(word 1,$(subst _, ,$*)).sdc CHECK_REPORTS=$(@D) \
+	  timeout $(CHECKS_TIMEOUT) sta -no_init -exit -threads 1 scripts/check_flat_timing.tcl > $@.tmp 2>&1; \
+	  mv $@.tmp $@; tail -n 1 $@
+
+checks-flat-timing: $(CHECKS_FLAT_LOGS)
+	sh scripts/check_flat_timing.sh $^ > $(CHECKS_OUT)/flat/summary.txt; \
+	  status=$$?; cat $(CHECKS_OUT)/flat/summary.txt; exit $$status
+
+# insertion delay from the pll output, in func
+$(CHECKS_OUT)/insertion/%/session.log: $(CHECKS_FLAT_INPUTS) scripts/check_insertion.tcl
+	mkdir -p $(@D)
+	$(CHECKS_ENV) CHECK_CORNER=$* CHECK_SDC=$(CHECKS_SDC_DIR)/event_builder_func.sdc CHECK_REPORTS=$(@D) \
+	  timeout $(CHECKS_TIMEOUT) sta -no_init -exit -threads 1 scripts/check_insertion.tcl > $@.tmp 2>&1; \
+	  mv $@.tmp $@; tail -n 1 $@
+
+checks-insertion: $(CHECKS_INSERTION_LOGS)
+	status=0; \
+	for log in $^; do \
+	  grep -E '^      |^(PASS|FAIL)' $$log; \
+	  tail -n 1 $$log | grep -q '^PASS  insertion' || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS  insertion delay at $(words $^) corners"; \
+	else echo "FAIL  insertion delay"; exit 1; fi
+
+# partition utilization and top channels
+checks-utilization: $(CHECKS_FINDER_ODB)
+	mkdir -p $(CHECKS_OUT)
+	openroad -no_init -exit -db $< scripts/check_partition_utilization.tcl > $(CHECKS_OUT)/utilization.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|      )' $(CHECKS_OUT)/utilization.log; exit $$status
+
+checks-channels: $(CHECKS_TOP_ODB)
+	mkdir -p $(CHECKS_OUT)
+	openroad -no_init -exit -db $< scripts/check_top_channels.tcl > $(CHECKS_OUT)/channels.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|      )' $(CHECKS_OUT)/channels.log; exit $$status
+
+# pll keep-out, supply and interface timing
+checks-pll: $(CHECKS_TOP_ODB) $(CHECKS_FLAT_LOGS)
+	sh scripts/check_pll.sh $(CHECKS_TOP_ODB) $(foreach session,$(CHECKS_SESSIONS),$(CHECKS_OUT)/flat/$(session)/pll.tsv) \
+	  > $(CHECKS_OUT)/pll.txt; status=$$?; cat $(CHECKS_OUT)/pll.txt; exit $$status
+
+# fault cases: each passes only if its check fails on the planted fault
+checks-faults: checks-flat-timing-fault checks-insertion-fault checks-utilization-fault checks-channels-fault \
+  checks-pll-fault
+
+checks-flat-timing-fault: $(CHECKS_FLAT_INPUTS)
+	$(CHECKS_ENV) sh tests/cases/check_flat_timing_fault.sh $(CHECKS_OUT)/fault/flat_timing
+
+checks-insertion-fault: $(CHECKS_FLAT_INPUTS)
+	$(CHECKS_ENV) sh tests/cases/check_insertion_fault.sh $(CHECKS_OUT)/fault/insertion
+
+checks-utilization-fault: $(CHECKS_FINDER_ODB)
+	sh tests/cases/check_partition_utilization_fault.sh $< $(CHECKS_OUT)/fault/utilization
+
+checks-channels-fault: $(CHECKS_TOP_ODB)
+	sh tests/cases/check_top_channels_fault.sh $< $(CHECKS_OUT)/fault/channels
+
+checks-pll-fault: $(CHECKS_TOP_ODB) $(CHECKS_FLAT_LOGS)
+	sh tests/cases/check_pll_fault.sh $< $(CHECKS_OUT)/fault/pll \
+	  $(foreach session,$(CHECKS_SESSIONS),$(CHECKS_OUT)/flat/$(session)/pll.tsv)
