@@ -29,14 +29,7 @@ function: tools
 mutants: tools
 	$(SIGNOFF) run signoff/event_builder.toml --only mutants -j 6 --out $(CI_OUT)/event_builder_mutants
 
-.PHONY: coverage-top coverage-finder
-coverage-top: tools
-	$(SIGNOFF) run signoff/event_builder.toml --only coverage --out $(CI_OUT)/event_builder_coverage
-
-coverage-finder: tools
-	$(SIGNOFF) run signoff/stub_finder.toml --only coverage --out $(CI_OUT)/stub_finder_coverage
-
-CI_STEPS := function coverage-top coverage-finder mutants stub_finder-ci stub_finder-place stub_finder-check-floorplan \
+CI_STEPS := function coverage four-state four-state-fault mutants stub_finder-ci stub_finder-place stub_finder-check-floorplan \
   stub_finder-check-floorplan-fault stub_finder-check-logs-fault stub_finder-early event_builder-synth \
   event_builder-early
 
@@ -47,7 +40,8 @@ ci: tools
 # Both levels are built from the RTL, the partition first since the top reads its views. The
 # sign-off runs exit with 1 on FAIL, so every step runs and the summary line counts them.
 SIGNOFF_STEPS := stub_finder-signed event_builder-abstract event_builder-final signoff-stub_finder \
-  signoff-event_builder
+  signoff-event_builder checks checks-faults scan-shift-stub_finder scan-shift-event_builder scan-shift-fault \
+  four-state four-state-fault
 
 .PHONY: signoff signoff-stub_finder signoff-event_builder
 signoff: tools

@@ -72,7 +72,8 @@
       "+test=reset_axi",
       "+test=axi",
       "+test=bypass",
-      "+test=ring"
+      "+test=ring",
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",

@@ -61,7 +61,8 @@
       "+test=reset_axi +core_period",
       "+test=axi +core_period",
       "+test=bypass +core_period",
-      "+test=ring +core_period"
+      "+test=ring +core_period",
+      "+test=saturation +core_period"
     ]
   },
   "spec": "doc/plan.rst",

@@ -3,7 +3,7 @@ design = "design.json"
 
 [vars]
 top = "build/event_builder/results/ihp-sg13g2/event_builder/base"
-finder = "build/stub_finder/results/ihp-sg13g2/stub_finder/base"
+finder = "build/stub_finder/results/ihp-sg13g2/stub_finder/eco2"
 abstract = "build/event_builder/partition/results/ihp-sg13g2/stub_finder/base"
 
 [files]
@@ -112,3 +112,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after synthesis"
+
+# coverage
+[[coverage.exclude]]
+module = "stub_merger"
+text = ["arrival_base = in_waiting", "arrival_kept = in_waiting", "arrival_tag = in_waiting", "end else if (write_late) begin"]
+reason = "A stub set waits in the input register only if the queue is full when it arrives. That needs the sets of successive crossings to hold the merge engine ten cycles beyond their three-cycle spacing. With CLUSTERS = 4 a crossing gives at most 27 stubs and a block keeps 40, which allows nine, so in_waiting never rises."

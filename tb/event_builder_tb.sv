@@ -1065,7 +1065,7 @@ module event_builder_tb;
 
   `include "event_builder_tb_tests.svh"
 
-  // watchdog, about three times the longest run
+  // watchdog, about twice the longest run
   initial begin
     #(2.5e5);
     fail("watchdog: the run did not finish");
@@ -1151,6 +1151,7 @@ module event_builder_tb;
       "axi": test_axi();
       "bypass": test_bypass();
       "ring": test_ring();
+      "saturation": test_saturation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1194,3 +1194,107 @@
     drain();
     check_counters("ring");
   endtask
+
+  // dense stub sets: one outer cluster serves the seeds of its own chip and of one neighbour, every
+  // seed within seven half-strips of it, so a window of 7 with offset 0 matches all 27 seeds
+  localparam int DENSE_SEEDS = 27;
+  localparam int DENSE_CHIP[DENSE_SEEDS] = '{0, 0, 0, 1, 1, 1, 2, 2, 2, 2, 3, 3, 3, 3, 4, 4, 4, 5, 5, 5, 5, 6, 6, 6, 7, 7, 7};
+  localparam int DENSE_ADDRESS[DENSE_SEEDS] = '{8, 9, 11, 248, 249, 251, 0, 1, 2, 3, 250, 251, 252, 253, 2, 3, 4,
+                                                250, 251, 252, 253, 0, 2, 3, 8, 9, 11};
+  localparam int DENSE_OUTER_CHIP[CHIPS] = '{0, 1, 1, 4, 4, 6, 6, 7};
+  localparam int DENSE_OUTER_ADDRESS[CHIPS] = '{10, 250, 0, 0, 1, 0, 1, 10};
+  localparam int SATURATION_CROSSINGS = 4800;
+
+  function automatic settings_t dense_settings();
+    settings_t settings;
+    settings = RESET_SETTINGS;
+    settings.window = 32'h0707_0707;
+    return settings;
+  endfunction
+
+  // a cluster of `target` in the first frame from target on with a free word
+  function automatic void place(int chip, int target, int address, int layer);
+    int offset;
+    int k;
+    offset = 0;
+    k = directed.key(target, chip);
+    while (directed.words.exists(k) && directed.words[k].size() >= 3) begin
+      offset++;
+      k = directed.key(target + offset, chip);
+    end
+    if (offset >= FORWARDED_FROM)
+      $display("ERROR bench setup: no free word for crossing %0d of chip %0d", target, chip);
+    directed.add(chip, target, offset, address, 0, layer);
+  endfunction
+
+  // the first `count` dense seeds with their outer clusters, at most `per_chip` clusters on each chip
+  function automatic int add_dense_set(int target, int count, int per_chip);
+    int used[CHIPS];
+    bit outer_sent[CHIPS];
+    int added;
+    int chip;
+    int outer;
+    int needed;
+    foreach (used[k]) begin
+      used[k] = 0;
+      outer_sent[k] = 1'b0;
+    end
+    added = 0;
+    for (int i = 0; i < DENSE_SEEDS && added < count; i++) begin
+      chip = DENSE_CHIP[i];
+      outer = DENSE_OUTER_CHIP[chip];
+      needed = outer_sent[outer] ? 0 : 1;
+      if (used[chip] + 1 + (outer == chip ? needed : 0) > per_chip || used[outer] + needed > per_chip)
+        continue;
+      if (needed == 1) begin
+        place(outer, target, DENSE_OUTER_ADDRESS[outer], 1);
+        used[outer]++;
+        outer_sent[outer] = 1'b1;
+      end
+      place(chip, target, DENSE_ADDRESS[i], 0);
+      used[chip]++;
+      added++;
+    end
+    return added;
+  endfunction
+
+  // a full merger queue, then counter saturation
+  task automatic test_saturation();
+    int first;
+    int sizes[7] = '{13, 27, 27, 4, 1, 1, 2};
+    start_up(MODE_FUNC);
+    resync_now();
+    traffic.quiet();
+    commit_all(dense_settings());
+    run_frames(10);
+
+    // 13 and 27 stubs closing block b, then 27, 4, 1, 1 and 2 opening block b + 1. The merge engine
+    // takes seven cycles for each 27-stub set, so three sets wait in its queue.
+    first = block_ahead(1) + 6;
+    directed.hold(first - 6, first + 40);
+    foreach (sizes[i])
+      if (add_dense_set(first + i, sizes[i], CLUSTERS) != sizes[i])
+        $display("ERROR bench setup: dense set %0d short of %0d stubs", i, sizes[i]);
+    mark_case(first, "13 and 27 stubs, a block filled to exactly 40");
+    mark_case(first + 2, "27, 4, 1, 1 and 2 stubs behind a 27-stub set, three sets queued in the merger");
+    wait_checked(first + 6);
+    foreach (sizes[i])
+      expect_crossing("dense sets", first + i, sizes[i], -1, 0);
+
+    // every crossing with 19 stubs, three clusters per chip: 112 stubs beyond 40 in each block
+    first = block_ahead(1);
+    directed.hold(first, first + SATURATION_CROSSINGS + 15);
+    for (int c = first; c < first + SATURATION_CROSSINGS; c++)
+      void'(add_dense_set(c, DENSE_SEEDS, 3));
+    wait_crossing(first + SATURATION_CROSSINGS + 2);
+    drain();
+    check_counters("saturated");
+    $display("CASE saturation: BLOCK_DROP held at 65535 after %0d stubs beyond 40, %s", 112 * (SATURATION_CROSSINGS / 8),
+             verdict(counter_errors));
+    counter_clear();
+    traffic = new();
+    run_frames(60);
+    drain();
+    check_counters("cleared after saturation");
+    $display("CASE saturation: the 24-bit crossing number and the upper bits of COMMIT_p need over 2^20 blocks and are not reached");
+  endtask

@@ -1,0 +1,26 @@
+VERIF_OUT := build/verif
+VERIF_JOBS ?= 2
+SCAN_FINDER_NETLIST ?= build/stub_finder/results/ihp-sg13g2/stub_finder/eco2/6_final.v
+SCAN_TOP_NETLIST ?= build/event_builder/results/ihp-sg13g2/event_builder/base/6_final.v
+
+.PHONY: coverage four-state four-state-fault scan-shift-stub_finder scan-shift-event_builder scan-shift-fault
+
+coverage: tools
+	$(SIGNOFF) run signoff/event_builder.toml --only coverage -j $(VERIF_JOBS) --out $(VERIF_OUT)/cov_top
+	$(SIGNOFF) run signoff/stub_finder.toml --only coverage -j $(VERIF_JOBS) --out $(VERIF_OUT)/cov_finder
+
+four-state: tools
+	scripts/sim/four_state.sh $(VERIF_OUT)/four_state
+
+four-state-fault: tools
+	tests/cases/four_state_fault.sh $(VERIF_OUT)/four_state_fault
+
+# the top's chains run through the partition netlist, placed four times
+scan-shift-stub_finder: tools
+	scripts/sim/scan_shift.sh $(VERIF_OUT)/scan_stub_finder stub_finder 2 $(SCAN_FINDER_NETLIST)
+
+scan-shift-event_builder: tools
+	scripts/sim/scan_shift.sh $(VERIF_OUT)/scan_event_builder event_builder 8 $(SCAN_TOP_NETLIST) $(SCAN_FINDER_NETLIST)
+
+scan-shift-fault: tools
+	tests/cases/scan_shift_fault.sh $(VERIF_OUT)/scan_shift_fault $(SCAN_FINDER_NETLIST)
