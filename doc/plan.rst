@@ -660,8 +660,10 @@ Scan
 All registers are scanned except the reference domain's (the PLL control registers and the lock
 synchronizer that drives ``pll_lock``), which stay on ``clk_ref`` in all modes. Each partition has
 two chains (``scan_in[1:0]``, ``scan_out[1:0]``), stitched after synthesis. The top has eight chains.
-Top chain i runs through a share of the top's registers and then through chain i mod 2 of
-``u_finder`` (i div 2), and ends at ``scan_out[i]``. No chain ends on the first stage of a
+Top chain i runs through chain i mod 2 of ``u_finder`` (i div 2) and then through an equal share
+of the top's registers, and ends at ``scan_out[i]``. The AXI registers, on their own clock tree,
+fill the first chains after a lockup latch (``sg13g2_dllrq_1``, open on the low phase of the core
+clock). Neither a chain nor its part ahead of a lockup latch ends on the first stage of a
 synchronizer. In func and bypass ``scan_out`` follows the last register of each chain and carries
 no meaning. Chain lengths come from the scan insertion report.
 

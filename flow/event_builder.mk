@@ -1,17 +1,23 @@
 TOP_WORK := $(CURDIR)/build/event_builder
 TOP_VARIANT ?= base
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/event_builder/$(TOP_VARIANT)
+# the pll is a black box without layout, which the GDS merge must be told, and the platform
+# sets the list after the design's configuration, so it is given on the command line
+TOP_GDS_ALLOW_EMPTY := clock_pll|RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 TOP_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/event_builder/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=4
+  DESIGN_CONFIG=$(CURDIR)/flow/event_builder/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=4 \
+  'GDS_ALLOW_EMPTY=$(TOP_GDS_ALLOW_EMPTY)'
 TOP_EARLY_INPUT ?= $(TOP_RESULTS)/1_2_yosys.v
 
 PARTITION_WORK := $(TOP_WORK)/partition
-PARTITION_SOURCE ?= $(CURDIR)/build/stub_finder/results/ihp-sg13g2/stub_finder/base
+# the signed-off partition where it exists, else the stages of its plain run (in CI, placement)
+PARTITION_SOURCE ?= $(firstword $(wildcard $(CURDIR)/build/stub_finder/results/ihp-sg13g2/stub_finder/eco2) \
+  $(CURDIR)/build/stub_finder/results/ihp-sg13g2/stub_finder/base)
 PARTITION_STAGE ?= $(if $(wildcard $(PARTITION_SOURCE)/6_final.odb),6_final,$(if $(wildcard $(PARTITION_SOURCE)/4_cts.odb),4_cts,3_place))
 PARTITION_ABSTRACT := $(PARTITION_WORK)/results/ihp-sg13g2/stub_finder/base
 
 .PHONY: event_builder-abstract event_builder-views event_builder-synth event_builder-floorplan event_builder-place \
-  event_builder-cts event_builder-route event_builder-final event_builder-early event_builder-signoff \
+  event_builder-cts event_builder-route event_builder-final event_builder-gds event_builder-early event_builder-signoff \
   event_builder-function
 
 # pll views: OpenSTA and Yosys read each Liberty file, OpenROAD reads the LEF with the kit
@@ -61,6 +67,10 @@ event_builder-route:
 
 event_builder-final:
 	$(TOP_MAKE) final
+
+# the GDS merged again, after the partition's layout changed under an unchanged abstract
+event_builder-gds:
+	$(TOP_MAKE) do-gds
 
 # constraints on the netlist, or on a placed database given as TOP_EARLY_INPUT, with the
 # partition's views written afresh from its latest database

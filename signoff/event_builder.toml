@@ -74,9 +74,9 @@ names = ["axi_rdata[27]"]
 reason = "no register has a readable bit 27"
 
 [[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "tied low until the flow stitches the chains"
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch on the scan chain where it passes from the core registers to the axi registers, which have their own clock tree"
 
 [[allow]]
 what = "unread_input"

@@ -19,7 +19,7 @@ export TOP_SDC = $(SDC_FILE)
 PLL_VIEWS = $(PROJECT_ROOT)/views
 # the partition's abstract is written by the event_builder-abstract target, and its
 # views are taken only once they exist.
-STUB_FINDER_RESULTS ?= $(PROJECT_ROOT)/build/stub_finder/results/ihp-sg13g2/stub_finder/base
+STUB_FINDER_RESULTS ?= $(PROJECT_ROOT)/build/stub_finder/results/ihp-sg13g2/stub_finder/eco2
 STUB_FINDER_ABSTRACT ?= $(PROJECT_ROOT)/build/event_builder/partition/results/ihp-sg13g2/stub_finder/base
 STUB_FINDER_LEF ?= $(wildcard $(STUB_FINDER_ABSTRACT)/stub_finder.lef)
 STUB_FINDER_GDS ?= $(wildcard $(STUB_FINDER_RESULTS)/6_final.gds)
@@ -57,21 +57,31 @@ export MAKE_TRACKS = $(TOP_FLOW)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/pll_supply.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/scan.tcl
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 
 # placement
-export PLACE_DENSITY ?= 0.55
+# The strip holds the top's logic at about 64% once the flops are scan flops, so the density
+# is set just above that, and the placer's routability mode spreads the block builder, where
+# global routing overflowed without it.
+export PLACE_DENSITY ?= 0.66
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/clock_muxes.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/placed.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW)/resize_pre.tcl
 export HOLD_SLACK_MARGIN = 0.03
 export SETUP_SLACK_MARGIN = 0.0
 
 # clock tree
-# the partitions' internal latency is left out of the balancing: with it, the tree builder put
-# a chain of some thirty delay buffers ahead of the merger's clock gates
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+# the partitions hang on a trunk of their own, so the tree builder's latency balancing sees only
+# the top's registers and clock gates
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -sink_clustering_size 8 -distance_between_buffers 200
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
+export TOP_PARTITION_SLOW_LIB = $(STUB_FINDER_SLOW_LIB)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_pre.tcl

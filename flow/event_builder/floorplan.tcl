@@ -47,18 +47,20 @@ if {[llength $partitions] != 4} {
 }
 
 # partition row along the north edge
-# the row fills the core's width with channels of just under 40 um, and its top edge is
-# the core's, so standard cells are placed only in the south strip and the channels
+# the row fills the core's width with channels of just under 40 um. It stands four rows
+# below the core's top edge, so that the buffers and hold cells of the link inputs find
+# rows right above the partitions' link pins.
 set partition_master [[lindex $partitions 0 1] getMaster]
 set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
 set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
 set pitch [on_track [expr {$partition_width + 40.0}] 0.48]
 set channel [expr {$pitch - $partition_width}]
+set north_strip [expr {4 * 3.78}]
 set row_x [on_track [ord::dbu_to_microns [$core xMin]] 0.48 up]
-set row_y [on_track [expr {[ord::dbu_to_microns [$core yMax]] - $partition_height}] 0.42]
+set row_y [on_track [expr {[ord::dbu_to_microns [$core yMax]] - $north_strip - $partition_height}] 0.42]
 set south_strip [expr {$row_y - [ord::dbu_to_microns [$core yMin]]}]
-if {$south_strip < 240.0} {
-  utl::error FLW 914 [format "%.0f um tall partitions leave a south strip of %.0f um, under the 240 um that the pll and the top logic need" \
+if {$south_strip < 230.0} {
+  utl::error FLW 914 [format "%.0f um tall partitions leave a south strip of %.0f um, under the 230 um that the pll's keep-out and the top logic need" \
     $partition_height $south_strip]
 }
 
@@ -72,15 +74,14 @@ foreach entry $partitions {
 }
 
 # channels
-# left open, the channels fill with top logic and global routing overflows in them, so soft
-# blockages keep them for wires and repair buffers. The top 60 um stay open for the buffers
-# of the link ports above.
-set channel_open 60.0
+# left open, the channels fill with top logic and global routing overflows in them, with
+# their lower 600 um open it overflowed by 10,000 on the upright layers. Soft blockages keep
+# them for wires and repair buffers over their whole height, since the rows above the
+# partitions now take the link ports' buffers.
 for {set index 1} {$index < 4} {incr index} {
   set left [expr {$row_x + $index * $pitch - $channel}]
   set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $left] [ord::microns_to_dbu $row_y] \
-    [ord::microns_to_dbu [expr {$left + $channel}]] \
-    [ord::microns_to_dbu [expr {$row_y + $partition_height - $channel_open}]]]
+    [ord::microns_to_dbu [expr {$left + $channel}]] [$core yMax]]
   $blockage setSoft
 }
 

@@ -65,8 +65,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 6.0 -pitch 60.0 -offset 27.0 \
-  -extend_to_boundary
+# The TopMetal2 pairs are set so that one lies over the rows above the partitions, which
+# pdngen otherwise reports as a channel without a VSS strap.
+set partition_top [ord::dbu_to_microns [[[lindex $partitions 0] getBBox] yMax]]
+set top_strap_width 5.0
+set top_strap_spacing 3.0
+set top_strap_offset [expr {fmod($partition_top + 1.5 + $top_strap_width / 2.0 - [ord::dbu_to_microns [$core yMin]], 60.0)}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $top_strap_width -spacing $top_strap_spacing -pitch 60.0 \
+  -offset $top_strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

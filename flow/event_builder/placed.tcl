@@ -1,0 +1,39 @@
+# cells in the channels and above the partitions
+# The strip is full, and the placer spills logic into the rows above the partitions and into
+# the channels, from where its nets cross the partitions, over which only TopMetal1 is free.
+# Every cell there that does not serve a north port goes back to the top of the strip at the
+# same x, and the legalizer spreads them.
+set block [ord::get_db_block]
+set die_top [[$block getDieArea] yMax]
+set partition_bottom ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "stub_finder"} {
+    set partition_bottom [[$inst getBBox] yMin]
+  }
+}
+
+set north_nets {}
+foreach port [$block getBTerms] {
+  if {[[$port getBBox] yMax] >= $die_top} {
+    dict set north_nets [[$port getNet] getName] 1
+  }
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+  lassign [$inst getLocation] x y
+  if {$y < $partition_bottom} continue
+  set serves_port 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [dict exists $north_nets [[$iterm getNet] getName]]} {
+      set serves_port 1
+    }
+  }
+  if {$serves_port} continue
+  $inst setLocation $x [expr {$partition_bottom - [ord::microns_to_dbu 12.0]}]
+  incr moved
+}
+utl::info FLW 946 "$moved cells moved from the channels and the north rows into the strip"
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
