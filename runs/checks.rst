@@ -66,10 +66,97 @@ Utilization counts every standard cell but fillers and decaps, antenna diodes in
 has no tap cells. The SRAM halo is 9.015 um on the north and south sides, as in the size
 derivation of the specification, and overlapping halos count once.
 
-Results
--------
+Results on the routed top
+-------------------------
 
-No routed top existed at the end of this round, so the checks were run on the newest top
+``make -k checks CHECKS_OUT=build/checks/final`` ran on the routed top of run ev-r3 and the final
+partition (``eco2``), both with the flow's extracted SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - failing
+     - hold WNS (ns)
+     - hold TNS (ns)
+     - failing
+     - partition ports over 5.0 ns
+   * - func, slow
+     - -1.163
+     - -10.95
+     - 39
+     - -0.557
+     - -34.70
+     - 120
+     - 2, 1, 0, 1
+   * - func, fast
+     - +2.763
+     - 0
+     - 0
+     - -0.303
+     - -26.68
+     - 298
+     - 0, 0, 0, 0
+   * - bypass, slow
+     - +7.005
+     - 0
+     - 0
+     - -3.424
+     - -38.13
+     - 121
+     - 1, 1, 0, 1
+   * - bypass, fast
+     - +7.596
+     - 0
+     - 0
+     - -1.628
+     - -28.30
+     - 299
+     - 0, 0, 0, 0
+   * - scan, slow
+     - +7.668
+     - 0
+     - 0
+     - -1.880
+     - -163.21
+     - 173
+     - 37 each, reported only
+   * - scan, fast
+     - +7.869
+     - 0
+     - 0
+     - -1.004
+     - -110.94
+     - 368
+     - 37 each, reported only
+
+The port over its budget is ``fc_resync``, 5.52 to 5.68 ns after the partition's mean clock in
+u_finder0, u_finder1 and u_finder3 at the slow corner (u_finder0 also leaves ``stub_strobe`` 4.72
+ns outside). Every loaded driver is annotated in all six sessions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - insertion delay
+     - PASS, 4.791 ns at most at the slow corner and 2.294 ns at the fast one, limit 5.1 ns; SRAM
+       clock pins at a mean of 3.23 ns (slow); partition registers 0.27 ns after the top's on
+       average
+   * - partition utilization
+     - PASS, 50.57% (296,068 um2 of 585,508 um2)
+   * - channels and margins
+     - PASS, channels 39.92 um, north margin 40.52 um against the plan's 40.2 um
+   * - PLL
+     - FAIL: keep-out, supply shapes and pins, and func and scan timing pass, ``pll_lock`` misses
+       hold in bypass by 3.424 ns (slow) and 1.628 ns (fast)
+
+Results at global route
+-----------------------
+
+Before the top was routed, the checks were run on the newest top
 database, the global-route stage of run ev-r2 (``5_1_grt.odb``, 22:47 UTC). Its SPEF comes from
 ``estimate_parasitics -global_routing`` with the platform's layer RC, so the top's timing figures
 are estimates. That SPEF was written by an OpenROAD session that read the slow Liberty files of

@@ -164,3 +164,36 @@ commit column. A dash means the stage did not produce the figure.
      - \-
      - f0a8477
      - :doc:`ev-p4-planned-outline`
+   * - ev-r1
+     - event_builder
+     - global route, stopped
+     - -0.34 after the tree
+     - \-
+     - +0.01 after the tree
+     - 1,613
+     - \-
+     - 566,358 after the tree
+     - uncommitted scripts of 8033ce7
+     - :doc:`ev-r1-routing`
+   * - ev-r2
+     - event_builder
+     - global route, stopped, channels opened
+     - -0.09 after the tree
+     - \-
+     - +0.02 after the tree
+     - 33,307
+     - \-
+     - 568,651 after the tree
+     - uncommitted scripts of 8033ce7
+     - :doc:`ev-r1-routing`
+   * - ev-r3
+     - event_builder
+     - final (routed, GDS)
+     - -1.727 slow, sign-off
+     - \-
+     - -0.262 fast, sign-off (-3.39 bypass)
+     - 0
+     - 0 (KLayout deck)
+     - 596,020
+     - 8033ce7 without its scan stitching change
+     - :doc:`ev-r1-routing`, :doc:`checks`, whole sign-off run ev-so1: SIGNOFF FAIL

@@ -9,11 +9,12 @@ AXI4-Lite register file with event counters. The top level `event_builder` conta
 `stub_finder` partitions (two chips each, four two-port 256x32 SRAMs each) and the PLL macro
 `clock_pll`.
 
-<img src="runs/pictures/stub_finder_r1_routed.png" width="240" alt="stub_finder routed, run sf-r1">
+<img src="runs/pictures/event_builder_r3_routed.png" width="640" alt="event_builder routed, run ev-r3">
 
-The picture shows one `stub_finder` after routing (run sf-r1): the four SRAMs in yellow, bands A
-and B with the decoders and rings below SRAM A1 and below SRAM B1, and band C with the correlator
-and sorter at the bottom.
+The picture shows the top after routing (run ev-r3): the four `stub_finder` partitions in a row
+along the north, each with its four SRAMs in yellow, and the south strip with the top logic and the
+PLL at the south-west corner. The partition alone, routed, is in
+[runs/pictures/stub_finder_r3_routed.png](runs/pictures/stub_finder_r3_routed.png).
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -22,10 +23,39 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-The design is not signed off. The RTL, the reference model and the testbench are complete and
-pass. The partition places on the planned 790 x 1300 um outline with setup met at the slow corner,
-and routes with no router violation, but misses setup by 1.59 ns after extraction (run sf-r1). The
-top places on the planned 3320 x 1590 um outline with the partition's abstract and is not routed.
+The design is not signed off. The partition `stub_finder` is signed off: a whole `signoff run` of its final
+layout gives SIGNOFF PASS (run sf-r3, variant eco2, scripts of 8819ffd, verdict in
+[runs/signoff_stub_finder.txt](runs/signoff_stub_finder.txt)).
+
+The top `event_builder` is routed with its four partitions and streamed to GDS (run ev-r3, made
+with the scripts of 8033ce7 less its change to the scan stitching, and with two settings given on
+the command line, see [runs/ev-r1-routing.rst](runs/ev-r1-routing.rst)). A whole `signoff run` of
+it (run ev-so1, verdict in [runs/signoff_event_builder.txt](runs/signoff_event_builder.txt)) gives
+SIGNOFF FAIL. DRC, LVS, routing, antennas, the grid, IR drop, gate-level simulation, equivalence
+and the levels check pass. Setup, hold, port skew, slew on the test enables and one reset crossing
+on the scan chain fail. The structure check failed there on the lockup latch, which the
+configuration now lists (it passes since, on the same database). Every open item stands in
+[signoff/pending](signoff/pending) with its figure and cause.
+
+## RTL freeze
+
+The RTL is frozen at commit f0a8477. The runs of this pass (partition sf-r2 and sf-r3, top ev-r3,
+the sign-off runs and the project's own checks) called for no change to it. A later RTL change
+needs a reason from a report, a review or a failing test, given in its commit.
+
+The final partition holds 296,068 um2 of standard cells (sign-off's `cell_area_um2`, fillers and
+decaps excluded). The partition's own utilization check measures 585,508 um2 of core outside the
+SRAMs and their halos, so the present outline runs at 50.6%. At 52% the cells need 569,362 um2,
+which five cell rows less of band C give (570,757 um2, 51.9%).
+
+| outline at 52% utilization | width (um) | height (um) | area (um2) |
+|---|---|---|---|
+| partition `stub_finder` | 790.00 | 1,281.10 (1,300 less 5 x 3.78) | 1,012,069 |
+| die `event_builder` | 3,320.00 | 1,571.10 (40.2 + 1,281.10 + 250) | 5,216,052 |
+
+The die keeps the planned north margin and south strip. The strip holds the top's logic at about
+75% after the tree and repair (run ev-r3), so a die of this outline leaves the top no more room
+than now, and global routing met no overflow only with the placer's routability mode.
 
 ## Targets and results
 
@@ -33,22 +63,26 @@ top places on the planned 3320 x 1590 um outline with the partition's abstract a
 |---|---|---|---|
 | throughput, cycles per frame | 3.0 | 3 | bench run workload, f0a8477 |
 | latency, pins to block header | 90 cycles | 89 | bench run workload, f0a8477 |
-| bench runs (RTL) | all pass | 10 of 10 at both levels | signoff --only lock,design,bench, f0a8477 |
-| partition cells, first synthesis | 15,000 planned | 15,235 without buffers (16,612 with) at CLUSTERS = 4 | sf-s2, e386f26 |
-| top cells, first synthesis | 13,000 planned | 19,594 without buffers (21,368 with), partitions and PLL excluded | ev-p4, f0a8477 |
-| partition utilization | 52% | 50.1% after detailed placement | sf-p9, 029e1fb |
-| partition setup at placement, slow corner | WNS at least -0.42 ns | WNS 0, worst slack +0.57 ns, TNS 0 | sf-p9, 029e1fb |
-| partition setup after routing, extracted, slow corner | met | -1.59 ns, TNS -25.48 ns, 103 endpoints | sf-r1, 754f51f |
-| partition hold after routing, fast corner | met | -0.03 ns, 24 endpoints | sf-r1, 754f51f |
-| partition routing violations (detailed router) | 0 | 0, global route without overflow | sf-r1, 754f51f |
-| top setup at placement, slow corner | met | WNS 0, worst slack +0.39 ns, TNS 0, on the planned 3320 x 1590 um die | ev-p4, f0a8477 |
-| channels between partitions | 40 um at most | 39.92 um | ev-p4, f0a8477 |
-| insertion delay from the PLL output | 5.1 ns | not measured (no routed tree) | |
-| static IR drop | 1% per level, 2% per rail | not measured | |
-| PLL keep-out, supply isolation, interface timing | clean in every mode | keep-out and PLL supply in the floorplan scripts; not yet checked by sign-off | |
-| flat timing with extracted parasitics | met | not run | |
-| mutants, top bench | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | runs/mutants.rst, f0a8477 |
-| sign-off | SIGNOFF PASS at both levels | not run beyond lock, design, bench, mutants and --early | |
+| bench runs (RTL) | all pass | 11 of 11 at both levels | signoff run, 864c88c |
+| coverage, lines and branches | 90% | 100% and 100% at both levels, one exclusion | build/verif cov_top_new and cov_finder_new, 864c88c |
+| mutants, top bench | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | runs/verification.rst, 864c88c |
+| partition cells, first synthesis | 15,000 planned | 15,235 without buffers at CLUSTERS = 4 (16,608 in the final netlist's count) | sf-s2, e386f26 |
+| top cells, first synthesis | 13,000 planned | 19,594 without buffers, partitions and PLL excluded | ev-p4, f0a8477 |
+| partition utilization | 52% | 50.6% routed (296,068 um2 of 585,508 um2) | own check on sf-r3 eco2, 6426028 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.014 ns slow, hold +0.002 ns fast, DRC and LVS clean | sf-r3 eco2, 8819ffd |
+| partition power | none | 15.5 mW on the workload | sf-r3 eco2, 8819ffd |
+| top setup, sign-off, slow corner | met | -1.727 ns, 110 endpoints (block builder to `ser_data`) | ev-r3, 8033ce7 |
+| top hold, sign-off, fast corner | met | -0.262 ns in func (counter reads into the AXI registers), -3.39 ns on `pll_lock` in bypass, -1.72 ns in scan | ev-r3, 8033ce7 |
+| top routing violations | 0 | 0 (detailed router), global route without overflow | ev-r3, 8033ce7 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, slack, clocks, electrical and crossings fail (structure passes since, with the lockup latch listed) | ev-r3, 8033ce7 |
+| channels between partitions | 40 um at most | 39.92 um | own check on ev-r3, 6426028 |
+| insertion delay from the PLL output | 5.1 ns | 4.79 ns slow, 2.29 ns fast | own check on ev-r3 with sf-r3, 6426028 |
+| flat timing with extracted parasitics | met | setup -1.163 ns (func, slow), hold -0.557 to -3.424 ns over the six sessions | own check on ev-r3 with sf-r3, 6426028 |
+| partition port budgets, four placements | 5.0 ns | `fc_resync` 5.66 ns after the mean clock, over in three placements; every other port within | own check on ev-r3 with sf-r3, 6426028 |
+| PLL keep-out, supply isolation, interface timing | clean in every mode | keep-out, supply isolation and func and scan timing pass; `pll_lock` hold -3.42 ns in bypass | own check on ev-r3, 6426028 |
+| scan shift through every chain | all chains | partition 956 and 955 flops, top eight chains of 1,631 to 1,633 flops, all pass | scripts/sim/scan_shift.sh on sf-r3 eco2 and ev-r3, 864c88c |
+| no unknown control output after reset (R5) | none | none in func and bypass | scripts/sim/four_state.sh, 864c88c |
+| static IR drop | 1% per level | partition 0.07% (0.86 mV on VDD); top 0.11% (1.34 mV on VDD, fed over every TopMetal2 strap) | sign-off ir, sf-r3 eco2 and ev-so1 on ev-r3 |
 
 `CLUSTERS` is 4, the value of 4 to 6 that comes nearest the planned 15,000 cells per partition
 (20,264 at 5 and 25,274 at 6, run sf-s2). With four clusters per chip the two chips of a partition
@@ -69,19 +103,26 @@ is read from `$PDK_ROOT/ihp-sg13g2`.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` |
+| `make signoff` | both levels from the RTL to GDS, the whole sign-off run of each, the own checks and the scan shift and four-state simulations (several hours) |
 | `make function` | lock, design and bench checks of both levels |
-| `make mutants` | the mutation check of the top's bench |
-| `make stub_finder-place` | the partition through detailed placement (other stages: `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
+| `make coverage`, `make mutants` | the coverage check of both levels, the mutation check of the top's bench |
+| `make four-state`, `make four-state-fault` | the Icarus run from an all-unknown start, and its planted fault |
+| `make scan-shift-stub_finder`, `make scan-shift-event_builder`, `make scan-shift-fault` | a pattern shifted through every chain of the routed netlists, and the planted fault |
+| `make checks`, `make checks-faults` | flat timing, insertion delay, utilization, channels and the PLL checks on the final layouts, and their planted faults |
+| `make stub_finder-signed` | the partition from synthesis to its signed-off variant eco2 (stages: `stub_finder-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-final`, `-eco`) |
+| `make event_builder-abstract` | the partition's LEF and Liberty views, one corner a session |
+| `make event_builder-final` | the top from synthesis to GDS (stages: `event_builder-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-gds`) |
 | `make stub_finder-check-floorplan` | holds the placed partition to the floorplan and scan targets |
 | `make stub_finder-check-floorplan-fault`, `make stub_finder-check-logs-fault` | show the floorplan check and the flow log check failing on planted faults |
-| `make event_builder-synth`, `-floorplan`, `-place` | the top's stages |
 | `make stub_finder-early`, `make event_builder-early` | `signoff run --early` on each level |
 
-`make ci` runs, in turn, the function checks of both levels, the mutation check, the partition's
-flow through global placement with its log check (an unconstrained endpoint, a constraint that
-matches nothing, an illegal macro or an unconnected supply fails it), detailed placement with the
-floorplan and scan check, the two fault cases, `signoff run --early` on the placed partition, and
-the top's synthesis with `signoff run --early` on its netlist. It takes about 14 minutes and ends
-with one line of the form `ci: N passed, N failed`.
+`make ci` runs, in turn, the function checks of both levels, the coverage check of both levels,
+the four-state simulation and its fault case, the mutation check, the partition's flow through
+global placement with its log check (an unconstrained endpoint, a constraint that matches nothing,
+an illegal macro or an unconnected supply fails it), detailed placement with the floorplan and
+scan check, the two fault cases, `signoff run --early` on the placed partition, and the top's
+synthesis with `signoff run --early` on its netlist. It takes about 18 minutes and ends
+with one line of the form `ci: N passed, N failed`. `make signoff` ends the same way with
+`signoff: N passed, N failed`, and its step logs are in `build/signoff/steps`.
 
 `build/` holds every result and is made anew by these targets.
