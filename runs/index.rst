@@ -197,3 +197,14 @@ commit column. A dash means the stage did not produce the figure.
      - 596,020
      - 8033ce7 without its scan stitching change
      - :doc:`ev-r1-routing`, :doc:`checks`, whole sign-off run ev-so1: SIGNOFF FAIL
+   * - ev-r4
+     - event_builder
+     - post-route repair of ev-r3, stopped in detailed routing
+     - +0.07 in the repair session
+     - \-
+     - +0.05 in the repair session
+     - \-
+     - 1,140 (router, when stopped)
+     - \-
+     - this commit's eco.tcl before two later edits
+     - :doc:`ev-r4-eco`

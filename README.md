@@ -66,15 +66,15 @@ than now, and global routing met no overflow only with the placer's routability 
 | bench runs (RTL) | all pass | 11 of 11 at both levels | signoff run, 864c88c |
 | coverage, lines and branches | 90% | 100% and 100% at both levels, one exclusion | build/verif cov_top_new and cov_finder_new, 864c88c |
 | mutants, top bench | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | runs/verification.rst, 864c88c |
-| partition cells, first synthesis | 15,000 planned | 15,235 without buffers at CLUSTERS = 4 (16,608 in the final netlist's count) | sf-s2, e386f26 |
+| partition cells, first synthesis | 15,000 planned | 15,235 without buffers at CLUSTERS = 4 (16,608 in sign-off's count of the final synthesis) | sf-s2, e386f26 |
 | top cells, first synthesis | 13,000 planned | 19,594 without buffers, partitions and PLL excluded | ev-p4, f0a8477 |
 | partition utilization | 52% | 50.6% routed (296,068 um2 of 585,508 um2) | own check on sf-r3 eco2, 6426028 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.014 ns slow, hold +0.002 ns fast, DRC and LVS clean | sf-r3 eco2, 8819ffd |
 | partition power | none | 15.5 mW on the workload | sf-r3 eco2, 8819ffd |
-| top setup, sign-off, slow corner | met | -1.727 ns, 110 endpoints (block builder to `ser_data`) | ev-r3, 8033ce7 |
-| top hold, sign-off, fast corner | met | -0.262 ns in func (counter reads into the AXI registers), -3.39 ns on `pll_lock` in bypass, -1.72 ns in scan | ev-r3, 8033ce7 |
+| top setup, sign-off, slow corner | met | -1.727 ns, 110 endpoints (block builder to `ser_data`) | ev-so1 on ev-r3, 8033ce7 |
+| top hold, sign-off, fast corner | met | -0.262 ns in func (counter reads into the AXI registers), -3.39 ns on `pll_lock` in bypass, -1.72 ns in scan | ev-so1 on ev-r3, 8033ce7 |
 | top routing violations | 0 | 0 (detailed router), global route without overflow | ev-r3, 8033ce7 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, slack, clocks, electrical and crossings fail (structure passes since, with the lockup latch listed) | ev-r3, 8033ce7 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, slack, clocks, electrical and crossings fail (structure passes since, with the lockup latch listed) | ev-so1 on ev-r3, 8033ce7 |
 | channels between partitions | 40 um at most | 39.92 um | own check on ev-r3, 6426028 |
 | insertion delay from the PLL output | 5.1 ns | 4.79 ns slow, 2.29 ns fast | own check on ev-r3 with sf-r3, 6426028 |
 | flat timing with extracted parasitics | met | setup -1.163 ns (func, slow), hold -0.557 to -3.424 ns over the six sessions | own check on ev-r3 with sf-r3, 6426028 |
