@@ -196,7 +196,7 @@ commit column. A dash means the stage did not produce the figure.
      - 0 (KLayout deck)
      - 596,020
      - 8033ce7 without its scan stitching change
-     - :doc:`ev-r1-routing`, :doc:`checks`, whole sign-off run ev-so1: SIGNOFF FAIL
+     - :doc:`ev-r1-routing`, :doc:`checks`, whole sign-off runs ev-so1 (SIGNOFF FAIL) and ev-so2 (SIGNOFF OPEN, with the lockup latch listed and the misses pending)
    * - ev-r4
      - event_builder
      - post-route repair of ev-r3, stopped in detailed routing
@@ -206,5 +206,5 @@ commit column. A dash means the stage did not produce the figure.
      - \-
      - 1,140 (router, when stopped)
      - \-
-     - this commit's eco.tcl before two later edits
+     - eco.tcl of ed6e379 before its two last edits
      - :doc:`ev-r4-eco`

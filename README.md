@@ -30,12 +30,12 @@ layout gives SIGNOFF PASS (run sf-r3, variant eco2, scripts of 8819ffd, verdict 
 The top `event_builder` is routed with its four partitions and streamed to GDS (run ev-r3, made
 with the scripts of 8033ce7 less its change to the scan stitching, and with two settings given on
 the command line, see [runs/ev-r1-routing.rst](runs/ev-r1-routing.rst)). A whole `signoff run` of
-it (run ev-so1, verdict in [runs/signoff_event_builder.txt](runs/signoff_event_builder.txt)) gives
-SIGNOFF FAIL. DRC, LVS, routing, antennas, the grid, IR drop, gate-level simulation, equivalence
-and the levels check pass. Setup, hold, port skew, slew on the test enables and one reset crossing
-on the scan chain fail. The structure check failed there on the lockup latch, which the
-configuration now lists (it passes since, on the same database). Every open item stands in
-[signoff/pending](signoff/pending) with its figure and cause.
+it (run ev-so2, verdict in [runs/signoff_event_builder.txt](runs/signoff_event_builder.txt)) gives
+SIGNOFF OPEN: 27 checks pass, DRC, LVS, routing, antennas, the grid, IR drop, gate-level
+simulation, equivalence, structure, the levels check and the record among them. Setup, hold, port
+skew, slew on the test enables and one reset crossing on the scan chain stay open, each in
+[signoff/pending](signoff/pending) with its figure and cause. The first whole run (ev-so1, with
+`--record`) had also failed structure on the lockup latch, which the configuration now lists.
 
 ## RTL freeze
 
@@ -71,10 +71,10 @@ than now, and global routing met no overflow only with the placer's routability 
 | partition utilization | 52% | 50.6% routed (296,068 um2 of 585,508 um2) | own check on sf-r3 eco2, 6426028 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.014 ns slow, hold +0.002 ns fast, DRC and LVS clean | sf-r3 eco2, 8819ffd |
 | partition power | none | 15.5 mW on the workload | sf-r3 eco2, 8819ffd |
-| top setup, sign-off, slow corner | met | -1.727 ns, 110 endpoints (block builder to `ser_data`) | ev-so1 on ev-r3, 8033ce7 |
-| top hold, sign-off, fast corner | met | -0.262 ns in func (counter reads into the AXI registers), -3.39 ns on `pll_lock` in bypass, -1.72 ns in scan | ev-so1 on ev-r3, 8033ce7 |
+| top setup, sign-off, slow corner | met | -1.727 ns, 110 endpoints (block builder to `ser_data`) | ev-so1 and ev-so2 on ev-r3, 8033ce7 |
+| top hold, sign-off, fast corner | met | -0.262 ns in func (counter reads into the AXI registers), -3.39 ns on `pll_lock` in bypass, -1.72 ns in scan | ev-so1 and ev-so2 on ev-r3, 8033ce7 |
 | top routing violations | 0 | 0 (detailed router), global route without overflow | ev-r3, 8033ce7 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, slack, clocks, electrical and crossings fail (structure passes since, with the lockup latch listed) | ev-so1 on ev-r3, 8033ce7 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, slack, clocks, electrical and crossings open | ev-so2 on ev-r3, f0975c3 |
 | channels between partitions | 40 um at most | 39.92 um | own check on ev-r3, 6426028 |
 | insertion delay from the PLL output | 5.1 ns | 4.79 ns slow, 2.29 ns fast | own check on ev-r3 with sf-r3, 6426028 |
 | flat timing with extracted parasitics | met | setup -1.163 ns (func, slow), hold -0.557 to -3.424 ns over the six sessions | own check on ev-r3 with sf-r3, 6426028 |
@@ -82,7 +82,7 @@ than now, and global routing met no overflow only with the placer's routability 
 | PLL keep-out, supply isolation, interface timing | clean in every mode | keep-out, supply isolation and func and scan timing pass; `pll_lock` hold -3.42 ns in bypass | own check on ev-r3, 6426028 |
 | scan shift through every chain | all chains | partition 956 and 955 flops, top eight chains of 1,631 to 1,633 flops, all pass | scripts/sim/scan_shift.sh on sf-r3 eco2 and ev-r3, 864c88c |
 | no unknown control output after reset (R5) | none | none in func and bypass | scripts/sim/four_state.sh, 864c88c |
-| static IR drop | 1% per level | partition 0.07% (0.86 mV on VDD); top 0.11% (1.34 mV on VDD, fed over every TopMetal2 strap) | sign-off ir, sf-r3 eco2 and ev-so1 on ev-r3 |
+| static IR drop | 1% per level | partition 0.07% (0.86 mV on VDD); top 0.11% (1.34 mV on VDD, fed over every TopMetal2 strap) | sign-off ir, sf-r3 eco2 and ev-so2 on ev-r3 |
 
 `CLUSTERS` is 4, the value of 4 to 6 that comes nearest the planned 15,000 cells per partition
 (20,264 at 5 and 25,274 at 6, run sf-s2). With four clusters per chip the two chips of a partition
