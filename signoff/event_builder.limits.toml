@@ -76,3 +76,8 @@ max = 3.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 90
+
+# outline at 52% partition utilization: 3,320 x 1,571.10 um
+[[goal]]
+figure = "die_area_um2"
+max = 5216100
