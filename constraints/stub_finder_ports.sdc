@@ -14,37 +14,24 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock]
 
-# front-end links and fast control
-set links [get_ports {fea_data[*] feb_data[*] fc_resync}]
-set_input_delay {*}$outside -max 5.0 $links
-set_input_delay {*}$outside -min 0.0 $links
+# port budgets
+# every port takes the outside share that the budget table gives for this mode, which the
+# mode's clock names; inputs may change from the mean clock arrival on, and outputs must hold
+# until it.
+source [file join [file dirname [info script]] stub_finder_budgets.tcl]
+set budget_mode [finder_budget::mode $clock]
+foreach {group spec} $finder_budget::groups {
+  lassign $spec direction patterns
+  set ports [get_ports $patterns]
+  set share [finder_budget::share $budget_mode $group]
+  set_${direction}_delay {*}$outside -max $share $ports
+  set_${direction}_delay {*}$outside -min 0.0 $ports
+}
 
-# neighbour links
-set neighbour_in [get_ports {west_in_* east_in_*}]
-set neighbour_out [get_ports {west_out_* east_out_*}]
-set_input_delay {*}$outside -max 5.0 $neighbour_in
-set_input_delay {*}$outside -min 0.0 $neighbour_in
-set_output_delay {*}$outside -max 5.0 $neighbour_out
-set_output_delay {*}$outside -min 0.0 $neighbour_out
-
-# configuration
-set configuration [get_ports {cfg_window[*] cfg_control[*] cfg_commit}]
-set_input_delay {*}$outside -max 5.0 $configuration
-set_input_delay {*}$outside -min 0.0 $configuration
-set_output_delay {*}$outside -max 5.0 [get_ports cfg_applied]
-set_output_delay {*}$outside -min 0.0 [get_ports cfg_applied]
-
-# core reset, released at the top in step with the clock
-set_input_delay {*}$outside -max 5.0 [get_ports rst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
-
-# stub bus and event counts
-set results [get_ports {stub_* event_*}]
-set_output_delay {*}$outside -max 5.0 $results
-set_output_delay {*}$outside -min 0.0 $results
-
-# scan
-set_input_delay {*}$outside -max 5.0 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 5.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+# every port but the clock belongs to a budget group
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name ne "clk"} {
+    finder_budget::group_of $name
+  }
+}

@@ -2,7 +2,7 @@ Event builder integration notes
 ===============================
 
 The event builder is handed to chip integration as one hard block, ``event_builder``, of 3,320 um
-by 1,590 um in IHP SG13G2. It contains four hardened ``stub_finder`` partitions, 16 SRAMs of the kit
+by 1,571.10 um in IHP SG13G2. It contains four hardened ``stub_finder`` partitions, 16 SRAMs of the kit
 and the PLL ``clock_pll`` as a black box (instance ``u_pll``). The block uses all routing layers, up
 to TopMetal2 for its supply, so nothing is routed over it. Its ports, formats and registers are
 specified in *Event builder interface*.
@@ -106,6 +106,94 @@ pin. Its outputs may change from that edge on and must be stable 7.5 ns after it
 outputs change no earlier than that edge and are stable 7.5 ns before the next one. The wire and
 clock delays between the pin and the master's registers are the integrator's and must fit these
 budgets in func and bypass.
+
+Partition budgets
+-----------------
+
+Each ``stub_finder`` partition is signed off against the port budgets below, in the three modes
+of the block, and the block's flat timing check holds every partition pin in each of the four
+placements to the same figures. The table lives in ``constraints/stub_finder_budgets.tcl``, which
+the partition's constraints and the flat check both read. The outside share counts from the mean
+clock arrival at the partition's registers. For an input it is the latest arrival at the pin, and
+for an output the part of the period that the outside keeps before the next capture edge. The
+inside share is the rest of the period after 0.25 ns of setup uncertainty. Inputs may change from
+the mean clock arrival on, and outputs must hold until it. Every input is driven by
+``sg13g2_buf_4`` and every pin is loaded with 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - direction
+     - func outside / inside (ns)
+     - bypass outside / inside (ns)
+     - scan outside / inside (ns)
+   * - links
+     - ``fea_data``, ``feb_data``
+     - in
+     - 5.0 / 3.067
+     - 5.0 / 19.70
+     - 20.0 / 19.75
+   * - resync
+     - ``fc_resync``
+     - in
+     - 6.3 / 1.767
+     - 6.3 / 18.40
+     - 20.0 / 19.75
+   * - neighbour inputs
+     - ``west_in_*``, ``east_in_*``
+     - in
+     - 5.0 / 3.067
+     - 5.0 / 19.70
+     - 20.0 / 19.75
+   * - neighbour outputs
+     - ``west_out_*``, ``east_out_*``
+     - out
+     - 5.0 / 3.067
+     - 5.0 / 19.70
+     - 20.0 / 19.75
+   * - configuration
+     - ``cfg_window``, ``cfg_control``, ``cfg_commit``
+     - in
+     - 5.0 / 3.067
+     - 5.0 / 19.70
+     - 20.0 / 19.75
+   * - configuration applied
+     - ``cfg_applied``
+     - out
+     - 5.0 / 3.067
+     - 5.0 / 19.70
+     - 20.0 / 19.75
+   * - reset
+     - ``rst_n``
+     - in
+     - 5.0 / 3.067
+     - 5.0 / 19.70
+     - 20.0 / 19.75
+   * - results
+     - ``stub_*``, ``event_*``
+     - out
+     - 5.0 / 3.067
+     - 5.0 / 19.70
+     - 20.0 / 19.75
+   * - scan inputs
+     - ``scan_en``, ``scan_in``
+     - in
+     - 5.0 / 3.067
+     - 5.0 / 19.70
+     - 20.0 / 19.75
+   * - scan outputs
+     - ``scan_out``
+     - out
+     - 5.0 / 3.067
+     - 5.0 / 19.70
+     - 20.0 / 19.75
+
+``fc_resync`` reaches the four partitions from one pin of the block, across the die, so it has the
+larger outside share. The partition takes it into one register placed right below its pin.
+Scan runs at 40 ns, and half of the period on each side covers the block's 10 ns pin budgets in
+scan and its wires to the four partitions.
 
 Reset sequencing
 ----------------

@@ -1,8 +1,12 @@
 # usage: CHECK_MODE=func CHECK_CORNER=slow CHECK_SDC=... CHECK_TOP_NETLIST=... CHECK_TOP_SPEF=...
 #   CHECK_FINDER_NETLIST=... CHECK_FINDER_SPEF=... CHECK_REPORTS=DIR sta -no_init -exit scripts/check_flat_timing.tcl
 
-set port_budget 5.0
 set mode $::env(CHECK_MODE)
+if {[info exists ::env(CHECK_BUDGETS)]} {
+  source $::env(CHECK_BUDGETS)
+} else {
+  source [file join [file dirname [info script]] .. constraints stub_finder_budgets.tcl]
+}
 set reports $::env(CHECK_REPORTS)
 file mkdir $reports
 
@@ -84,13 +88,12 @@ verdict [expr {![llength $inner]}] constrained \
   "[llength $inner] unconstrained endpoints in the partitions [lrange $inner 0 2], [expr {[llength $unconstrained] - [llength $inner]}] at the top [lrange [lsearch -all -inline -not $unconstrained u_finder*] 0 2]"
 
 # clock reference of each partition
-# the 5.0 ns budgets belong to the core period, so scan, whose top pins alone take 10 ns of the
-# 40 ns period, is reported but not held to them
-# the budgets count from the mean clock arrival at the partition's registers, midway between
-# early and late, with the srams left out as in the partition's own constraints
+# each partition port is held to the budget table that the partition was signed off against,
+# in every mode; the budgets count from the mean clock arrival at the partition's registers,
+# midway between early and late, with the srams left out as in the partition's own constraints
 set register_pins [all_registers -clock_pins]
 set boundary [open $reports/boundary.tsv w]
-puts $boundary "instance\tport\tdirection\tarrival_from_clock_pin_ns\tarrival_from_mean_ns\tleft_outside_ns\tsetup_slack_ns\thold_slack_ns\tresult"
+puts $boundary "instance\tport\tdirection\tarrival_from_clock_pin_ns\tarrival_from_mean_ns\tleft_outside_ns\tbudget_ns\tsetup_slack_ns\thold_slack_ns\tresult"
 foreach index {0 1 2 3} {
   set instance u_finder$index
   set latencies {}
@@ -137,7 +140,7 @@ foreach index {0 1 2 3} {
       set hold [expr {min($hold, [get_property $pin slack_min])}]
     }
     if {$arrival < -1e20} {
-      puts $boundary "$instance\t$port_name\t$direction\t-\t-\t-\t-\t-\tunclocked"
+      puts $boundary "$instance\t$port_name\t$direction\t-\t-\t-\t-\t-\t-\tunclocked"
       continue
     }
     if {$setup < [lindex $setup_slack 0]} {
@@ -148,6 +151,7 @@ foreach index {0 1 2 3} {
     }
     set from_pin [expr {$arrival - $clock_pin}]
     set from_mean [expr {$arrival - $reference}]
+    set port_budget [finder_budget::outside_of $mode $port_name]
     if {$direction eq "input"} {
       set ok [expr {$from_mean <= $port_budget}]
       if {$from_mean > [lindex $worst_input 0]} {
@@ -165,20 +169,16 @@ foreach index {0 1 2 3} {
     if {!$ok} {
       incr over
     }
-    puts $boundary [format "%s\t%s\t%s\t%.3f\t%.3f\t%s\t%.3f\t%.3f\t%s" $instance $port_name $direction $from_pin $from_mean \
-      $left $setup $hold [expr {$ok ? "met" : "over budget"}]]
+    puts $boundary [format "%s\t%s\t%s\t%.3f\t%.3f\t%s\t%.1f\t%.3f\t%.3f\t%s" $instance $port_name $direction $from_pin $from_mean \
+      $left $port_budget $setup $hold [expr {$ok ? "met" : "over budget"}]]
   }
   puts [format "      %-22s setup slack %.3f ns (%s), hold slack %.3f ns (%s) on paths through the ports" \
     "crossing $instance" {*}$setup_slack {*}$hold_slack]
   set text [format \
-    "latest input %.3f ns after the mean clock (%s), least left outside %.3f ns (%s), clock pin %.3f ns before the mean, %d ports over %.1f ns" \
+    "latest input %.3f ns after the mean clock (%s), least left outside %.3f ns (%s), clock pin %.3f ns before the mean, %d ports over budget" \
     [lindex $worst_input 0] [lindex $worst_input 1] [lindex $least_left 0] [lindex $least_left 1] \
-    [expr {$reference - $clock_pin}] $over $port_budget]
-  if {$mode eq "scan"} {
-    puts [format "      %-22s %s, not judged" "budgets $instance" $text]
-  } else {
-    verdict [expr {$over == 0}] "budgets $instance" $text
-  }
+    [expr {$reference - $clock_pin}] $over]
+  verdict [expr {$over == 0}] "budgets $instance" $text
 }
 close $boundary
 

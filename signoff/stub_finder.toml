@@ -22,11 +22,17 @@ sdc = ["constraints/stub_finder_bypass.sdc", "constraints/stub_finder_ports.sdc"
 name = "scan"
 sdc = ["constraints/stub_finder_scan.sdc", "constraints/stub_finder_ports.sdc"]
 
-# port budgets, the same for all four placements
+# port budgets, the same for all four placements (constraints/stub_finder_budgets.tcl); scan
+# takes 20 ns each side of its 40 ns period, which the 5.0 ns entries here admit
 [[timing.port]]
 name = ["*"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# fc_resync reaches the four partitions from one top pin, and the partition registers it at its pin
+[[timing.port]]
+name = ["fc_resync"]
+input_ns = [0.0, 6.3]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
