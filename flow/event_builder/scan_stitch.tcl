@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] .. common scan_out.tcl]
 set chains 8
 set stripe 30.0
 
@@ -137,42 +138,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set launch_clock [[$inst findITerm CLK] getNet]
   }
 
-  # The port is tied low in the RTL: the load that the tie cell drives on the way to the port
-  # moves to the chain's last flop, and the tie cell goes if nothing else uses it.
-  set load [$block findBTerm "scan_out\[$chain\]"]
-  set net [$load getNet]
-  while 1 {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      utl::error FLW 943 "scan_out\[$chain\] has no driver"
-    }
-    set master [[$driver getInst] getMaster]
-    set inputs 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
-        incr inputs
-      }
-    }
-    if {!$inputs} {
-      break
-    }
-    if {![string match sg13g2_buf_* [$master getName]]} {
-      utl::error FLW 944 "scan_out\[$chain\] is driven by [$master getName], not by a tie cell"
-    }
-    set load [[$driver getInst] findITerm A]
-    set net [$load getNet]
-  }
-  $load disconnect
-  $load connect $previous
-  if {![llength [$net getITerms]] || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
-    odb::dbInst_destroy [$driver getInst]
-    odb::dbNet_destroy $net
-  }
+  connect_scan_out $block $chain $previous
 
   utl::info FLW 945 [format "chain %d: %s scan_out\[%d\], then %d core and %d axi flops%s, from %s to %s" \
     $chain [$partition getName] [expr {$chain % 2}] [llength $core_part($chain)] [llength $axi_part($chain)] \
