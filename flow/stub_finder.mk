@@ -3,7 +3,7 @@ FINDER_RESULTS = $(FINDER_WORK)/results/ihp-sg13g2/stub_finder/base
 FINDER_LOGS = $(FINDER_WORK)/logs/ihp-sg13g2/stub_finder/base
 FINDER_PLACED ?= $(FINDER_RESULTS)/3_place.odb
 FINDER_PYTHON ?= $(or $(PYTHON_EXE),python3)
-NUM_CORES ?= 6
+NUM_CORES ?= 8
 FINDER_FLOW = env TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/stub_finder/config.mk WORK_HOME=$(FINDER_WORK) NUM_CORES=$(NUM_CORES)
 

@@ -38,8 +38,8 @@ export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL ?= 0
 
 # floorplan
-export DIE_AREA ?= 0 0 790 1300
-export CORE_AREA ?= 4.8 3.78 785.28 1296.54
+export DIE_AREA ?= 0 0 790 1281.10
+export CORE_AREA ?= 4.8 3.78 785.28 1277.64
 export MAKE_TRACKS = $(FINDER_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FINDER_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FINDER_DIR)/scan.tcl
