@@ -5,7 +5,7 @@ TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/event_builder/$(TOP_VARIANT)
 # sets the list after the design's configuration, so it is given on the command line
 TOP_GDS_ALLOW_EMPTY := clock_pll|RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 TOP_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/event_builder/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=4 \
+  DESIGN_CONFIG=$(CURDIR)/flow/event_builder/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=8 \
   'GDS_ALLOW_EMPTY=$(TOP_GDS_ALLOW_EMPTY)'
 TOP_EARLY_INPUT ?= $(TOP_RESULTS)/1_2_yosys.v
 
@@ -48,6 +48,12 @@ event_builder-abstract:
 	    do-generate_abstract || exit 1; \
 	  sed -i "1s/^library (stub_finder)/library (stub_finder_$$corner)/" $(PARTITION_ABSTRACT)/stub_finder_$$corner.lib; \
 	done
+	PARTITION_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib" \
+	  PARTITION_ODB=$(PARTITION_ABSTRACT)/$(PARTITION_STAGE).odb PARTITION_SPEF=$(PARTITION_ABSTRACT)/$(PARTITION_STAGE).spef \
+	  PARTITION_SDC=$(PARTITION_ABSTRACT)/$(PARTITION_STAGE).sdc PARTITION_LATENCY=$(PARTITION_ABSTRACT)/stub_finder_latency_slow.txt \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  openroad -no_init -exit -log $(PARTITION_ABSTRACT)/latency.log flow/event_builder/partition_latency.tcl
 
 # the netlist alone, which needs no partition view
 event_builder-synth:
@@ -59,13 +65,23 @@ event_builder-floorplan:
 event_builder-place:
 	$(TOP_MAKE) place
 
+# the flow times the slow corner alone, and hold at the fast corner is repaired after the tree
+# in a session of its own
+TOP_FAST_HOLD_MARGIN ?= 0.03
 event_builder-cts:
 	$(TOP_MAKE) cts
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/4_2_hold.odb
+
+$(TOP_RESULTS)/4_2_hold.odb: $(TOP_RESULTS)/4_1_cts.odb
+	$(TOP_MAKE) CORNERS=fast HOLD_SLACK_MARGIN=$(TOP_FAST_HOLD_MARGIN) RUN_SCRIPT=$(CURDIR)/flow/event_builder/hold_fast.tcl \
+	  RUN_LOG_NAME_STEM=4_2_hold run
+	cp $(TOP_RESULTS)/4_2_hold.odb $(TOP_RESULTS)/4_cts.odb
+	cp $(TOP_RESULTS)/4_2_hold.sdc $(TOP_RESULTS)/4_cts.sdc
 
 event_builder-route:
 	$(TOP_MAKE) route
 
-event_builder-final:
+event_builder-final: event_builder-cts
 	$(TOP_MAKE) final
 
 # the GDS merged again, after the partition's layout changed under an unchanged abstract

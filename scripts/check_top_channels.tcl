@@ -1,10 +1,10 @@
 # usage: openroad -no_init -exit -db FINAL.odb scripts/check_top_channels.tcl
 
 set partition_master stub_finder
-set partition_size {790.0 1300.0}
+set partition_size {790.0 1281.1}
 set channel_width 40.0
 set side_margin 20.0
-set north_margin 40.2
+set north_margin 40.52
 set tolerance 0.5
 
 set block [ord::get_db_block]

@@ -43,7 +43,10 @@ export TYP_LIB_FILES = $(STDCELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
 # only so that the partition's RTL, which is parsed but not built, can be resolved.
 export LIB_FILES = $(STDCELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(PLL_VIEWS)/clock_pll_slow.lib \
                    $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-export CORNERS = slow fast
+# The flow times the slow corner alone. With both corners in one session the axi clock takes the
+# slow corner's latency up to its divider at the fast corner too, which misleads the tree's
+# balance and hold repair, so hold at the fast corner has a step of its own after the tree.
+export CORNERS = slow
 
 # synthesis
 export ABC_CLOCK_PERIOD_IN_PS = 8317
@@ -51,8 +54,8 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
-export DIE_AREA ?= 0 0 3320 1590
-export CORE_AREA ?= 20.16 11.34 3300.0 1564.92
+export DIE_AREA ?= 0 0 3320 1571.10
+export CORE_AREA ?= 20.16 11.34 3300.0 1546.02
 export MAKE_TRACKS = $(TOP_FLOW)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
@@ -77,7 +80,7 @@ export SETUP_SLACK_MARGIN = 0.0
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -sink_clustering_size 8 -distance_between_buffers 200
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
-export TOP_PARTITION_SLOW_LIB = $(STUB_FINDER_SLOW_LIB)
+export TOP_PARTITION_LATENCY = $(STUB_FINDER_ABSTRACT)/stub_finder_latency_slow.txt
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 

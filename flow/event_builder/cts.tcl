@@ -12,7 +12,8 @@ foreach pin [get_pins -of_objects [get_cells u_axi_registers.*] -filter "is_cloc
   set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] found x y
   set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
-  if {$nearest eq "" || $distance < $nearest} {
+  set loads [llength [lsearch -all -inline -not [lmap term [[$iterm getNet] getITerms] {$term isInputSignal}] 0]]
+  if {$loads < 8 && ($nearest eq "" || $distance < $nearest)} {
     set nearest $distance
     set leaf [[$iterm getNet] getName]
   }
@@ -35,24 +36,18 @@ $driver setPlacementStatus PLACED
 utl::info FLW 932 "clk_axi_out driven from $leaf"
 
 # balance against the partitions
-# A partition's registers see its clock pin's arrival plus its own tree, which its Liberty view
-# gives as min_clock_tree_path and max_clock_tree_path. Balanced to the late figure, the top's
-# registers came out well after the partitions' port registers, so the target is the pins'
-# arrival plus the early figure. The pins are first brought level with each other, then the
-# core tree is held back by a delay chain at its root where it is earlier, all at the slow
-# corner.
+# The partition's budgets count from the mean clock arrival at its registers, so the top's
+# registers are balanced to the partitions' clock pins plus the partition's own mean register
+# latency, which the abstract step reads from its routed database. The pins are first brought
+# level with each other, then the core tree is held back by a delay chain at its root where it
+# is earlier, all at the slow corner.
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 estimate_parasitics -placement
 
-set liberty [read [set file [open $::env(TOP_PARTITION_SLOW_LIB)]]]
+set file [open $::env(TOP_PARTITION_LATENCY)]
+set partition_tree [string trim [read $file]]
 close $file
-set partition_tree {}
-foreach edge {rise fall} {
-  regexp [format {min_clock_tree_path;\s*cell_%s\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $edge] $liberty -> value
-  lappend partition_tree $value
-}
-set partition_tree [expr {([lindex $partition_tree 0] + [lindex $partition_tree 1]) / 2.0}]
 
 # the partition's clock pin has no arrival of its own in the timer, so its driver's is taken
 proc pin_arrival {name} {
@@ -109,7 +104,7 @@ set partition_arrival [tcl::mathfunc::max {*}[lmap pin $partition_pins {pin_arri
 lassign [$root_driver getAvgXY] found root_x root_y
 set chain_nets [list $root_net]
 set target [expr {$partition_arrival + $partition_tree}]
-for {set stage 0} {$stage < 16} {incr stage} {
+for {set stage 0} {$stage < 40} {incr stage} {
   set gap [expr {$target - $core_mean}]
   if {$gap < 0.08} break
   set input [lindex $chain_nets end]
@@ -121,7 +116,7 @@ for {set stage 0} {$stage < 16} {incr stage} {
       $iterm connect $output
     }
   }
-  clock_cell clk_core_delay_$stage [expr {$gap > 1.5 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_8"}] \
+  clock_cell clk_core_delay_$stage sg13g2_buf_8 \
     $input $output $root_x [expr {$root_y + [ord::microns_to_dbu [expr {4.0 * ($stage + 1)}]]}]
   lappend chain_nets $output
   estimate_parasitics -placement
@@ -131,11 +126,17 @@ for {set stage 0} {$stage < 16} {incr stage} {
 # axi divider tap
 # The divided clock leaves the core tree at the divider, a register, a multiplexer and a tree
 # later than the core registers. The divider is clocked from the net on its way up the core
-# tree and the delay chain that brings the axi registers nearest the core registers.
+# tree and the delay chain that brings the axi registers nearest to the core registers without
+# passing them.
+proc tap_gap {core_mean} {
+  set gap [expr {$core_mean - [mean_clock_arrival clk_axi slow]}]
+  return [expr {$gap < -0.05 ? 1e9 : $gap}]
+}
+
 set divider [sta::sta_to_db_pin [get_pins -of_objects [get_cells u_clock_reset.axi_divider*] \
   -filter "direction == input && is_clock == 1"]]
 set best_net [$divider getNet]
-set best_gap [expr {abs([mean_clock_arrival clk_axi slow] - $core_mean)}]
+set best_gap [tap_gap $core_mean]
 set taps {}
 set net $best_net
 while {$net ne $root_net} {
@@ -148,7 +149,7 @@ foreach net $taps {
   $divider disconnect
   $divider connect $net
   estimate_parasitics -placement
-  set gap [expr {abs([mean_clock_arrival clk_axi slow] - $core_mean)}]
+  set gap [tap_gap $core_mean]
   if {$gap < $best_gap} {
     set best_gap $gap
     set best_net $net
@@ -158,7 +159,110 @@ $divider disconnect
 $divider connect $best_net
 estimate_parasitics -placement
 
-utl::info FLW 937 [format "partition pins %s ns, partition tree %.2f ns, core registers %.2f ns after %d delay stages, axi registers %.2f ns with the divider on %s (slow)" \
+# the tap is the nearest one ahead of the core registers, and small buffers make up the rest
+lassign [$divider getAvgXY] found divider_x divider_y
+for {set stage 0} {$stage < 8} {incr stage} {
+  if {$core_mean - [mean_clock_arrival clk_axi slow] < 0.08} break
+  set output [odb::dbNet_create $block clk_divider_delayed_$stage]
+  $output setSigType CLOCK
+  set input [$divider getNet]
+  $divider disconnect
+  $divider connect $output
+  clock_cell clk_divider_delay_$stage sg13g2_buf_2 $input $output \
+    [expr {$divider_x + [ord::microns_to_dbu [expr {4.0 * ($stage + 1)}]]}] $divider_y
+  estimate_parasitics -placement
+}
+
+# reference registers
+# In bypass the core runs from clk_ref through the multiplexers, the delay chain and the core
+# tree, while the eleven clk_ref registers sat at the root of clk_ref, over 4 ns ahead of the
+# core registers on the port paths. A delay chain in front of them brings them to the core's
+# mean arrival in that mode. In func they then launch the PLL's configuration about 4 ns after
+# clk_ref, well inside the PLL's setup and hold on the 24.95 ns period.
+proc arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set reference_target [expr {[arrival u_clock_reset.u_bypass_mux.u_cell/A1] + $core_mean \
+  - [arrival u_clock_reset.u_bypass_mux.u_cell/A0]}]
+
+# the chain goes between the reference tree's leaf buffers and the net that feeds them
+# the registers that clk_ref alone reaches in this mode
+set reference_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[lmap clock [get_property $pin clocks] {get_name $clock}] eq "clk_ref"} {
+    lappend reference_pins $pin
+  }
+}
+proc reference_mean {pins} {
+  return [mean_of [lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
+set reference_leaves [dict create]
+foreach pin $reference_pins {
+  set leaf [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  dict set reference_leaves [[$leaf getInst] getName] [$leaf getInst]
+}
+set reference_leaves [dict values $reference_leaves]
+set reference_parents [lsort -unique [lmap leaf $reference_leaves {[[$leaf findITerm A] getNet] getName}]]
+if {[llength $reference_parents] != 1} {
+  utl::error FLW 941 "the clk_ref leaf buffers hang on [llength $reference_parents] nets"
+}
+set reference_root [$block findNet [lindex $reference_parents 0]]
+set reference_x [expr {round([mean_of [lmap leaf $reference_leaves {lindex [$leaf getLocation] 0}]])}]
+set reference_y [expr {round([mean_of [lmap leaf $reference_leaves {lindex [$leaf getLocation] 1}]])}]
+
+set reference_input $reference_root
+for {set stage 0} {$stage < 48} {incr stage} {
+  set gap [expr {$reference_target - [reference_mean $reference_pins]}]
+  if {$gap < 0.08} break
+  set output [odb::dbNet_create $block clk_ref_delayed_$stage]
+  $output setSigType CLOCK
+  foreach leaf $reference_leaves {
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $output
+  }
+  clock_cell clk_ref_delay_$stage [expr {$gap > 1.5 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_8"}] \
+    $reference_input $output $reference_x [expr {$reference_y - [ord::microns_to_dbu [expr {4.0 * ($stage + 1)}]]}]
+  set reference_input $output
+  estimate_parasitics -placement
+}
+utl::info FLW 939 [format "%d clk_ref registers %.2f ns after %d delay stages, target %.2f ns (slow)" \
+  [llength $reference_pins] [reference_mean $reference_pins] $stage $reference_target]
+
+# axi scan branch
+# In scan both multiplexers pass scan_clk straight on, so the axi registers lose the delay chain
+# and the upper core tree that the divider tap gives them in func, and came out 2.7 ns ahead of
+# the core registers. A chain on the axi multiplexer's scan input makes up the difference, which
+# is measured here with a probe clock on scan_clk that exists only for this step.
+set axi_mean [mean_clock_arrival clk_axi slow]
+set scan_gap [expr {($core_mean - [arrival u_clock_reset.u_test_mux.u_cell/X]) \
+  - ($axi_mean - [arrival u_clock_reset.u_axi_mux.u_cell/X])}]
+create_clock -name scan_probe -period 40.0 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_probe]
+set axi_scan_input [[$block findInst u_clock_reset.u_axi_mux.u_cell] findITerm A1]
+lassign [$axi_scan_input getAvgXY] found scan_x scan_y
+for {set stage 0} {$stage < 48} {incr stage} {
+  set gap [expr {$scan_gap - ([arrival u_clock_reset.u_axi_mux.u_cell/A1] - [arrival u_clock_reset.u_test_mux.u_cell/A1])}]
+  if {$gap < 0.08} break
+  set input [$axi_scan_input getNet]
+  set output [odb::dbNet_create $block clk_scan_axi_$stage]
+  $output setSigType CLOCK
+  $axi_scan_input disconnect
+  $axi_scan_input connect $output
+  clock_cell clk_scan_axi_delay_$stage [expr {$gap > 1.5 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_8"}] \
+    $input $output [expr {$scan_x + [ord::microns_to_dbu [expr {6.0 * ($stage + 1)}]]}] $scan_y
+  estimate_parasitics -placement
+}
+utl::info FLW 940 [format "axi scan input %.2f ns after the core's after %d delay stages, target %.2f ns (slow)" \
+  [expr {[arrival u_clock_reset.u_axi_mux.u_cell/A1] - [arrival u_clock_reset.u_test_mux.u_cell/A1]}] $stage $scan_gap]
+delete_clock [get_clocks scan_probe]
+
+utl::info FLW 937 [format "partition pins %s ns, partition registers %.2f ns after their pin, core registers %.2f ns after %d delay stages, axi registers %.2f ns with the divider on %s (slow)" \
   [join [lmap pin $partition_pins {format %.2f [pin_arrival $pin]}] /] $partition_tree $core_mean \
   [expr {[llength $chain_nets] - 1}] [mean_clock_arrival clk_axi slow] [$best_net getName]]
 
@@ -167,16 +271,9 @@ utl::info FLW 937 [format "partition pins %s ns, partition tree %.2f ns, core re
 source $::env(TOP_SDC)
 estimate_parasitics -placement
 
-# With both corners loaded, the axi clock takes the slow corner's latency up to the divider at
-# the fast corner too, so paths from the core into the axi registers and the axi ports show
-# hold misses of several ns that do not exist at either corner alone. Their hold is left to
-# sign-off, which loads one corner at a time, and is not repaired here.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_axi]
-set_false_path -hold -from [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready
-  axi_arvalid axi_araddr[*] axi_rready}]
-set_false_path -hold -to [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid
-  axi_rdata[*] axi_rresp[*]}]
-
+# The tree and its repair see the slow corner alone, since with both corners in one session the
+# axi clock takes the slow corner's latency up to the divider at the fast corner too. Hold at the
+# fast corner is repaired in a session of its own (hold_fast.tcl).
 repair_timing_helper
 
 if {[catch {detailed_placement -max_displacement {1000 200}} message]} {

@@ -134,3 +134,14 @@ foreach gate [$block getInsts] {
   }
   utl::info FLW 938 "[$gate getName] split into $groups gates of up to $size registers"
 }
+
+# test enables
+# The clones share their gates' enable and test enable nets, which repair_design had buffered
+# before the clones existed, and it leaves nets under case analysis alone. With test_mode and
+# scan_en held at 0 in this mode, the test enables reached 5.4 ns of slew on the clones' SCE
+# pins, so the case is lifted while the design is repaired again.
+set test_enables [get_ports {test_mode scan_en}]
+unset_case_analysis $test_enables
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 $test_enables

@@ -36,4 +36,34 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 946 "$moved cells moved from the channels and the north rows into the strip"
 
+# serializer registers at their pins
+# ser_data and ser_start leave the strip on its east edge with 4.2 ns of the period outside, so
+# each output register stands beside its pin, with only the port buffer after it. Timing-driven
+# placement may have buffered the outputs already, so the walk passes single-input buffers.
+set die_right [[$block getDieArea] xMax]
+set core_right [[$block getCoreArea] xMax]
+set placed_registers 0
+foreach port [$block getBTerms] {
+  if {![regexp {^ser_(data\[\d+\]|start)$} [$port getName]]} continue
+  set driver [[$port getNet] getFirstOutput]
+  while {$driver ne "NULL" && [[[$driver getInst] getMaster] findMTerm CLK] eq "NULL"} {
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      set driver NULL
+      break
+    }
+    set driver [[$input getNet] getFirstOutput]
+  }
+  if {$driver eq "NULL"} {
+    utl::error FLW 947 "no register drives [$port getName]"
+  }
+  set register [$driver getInst]
+  set box [$port getBBox]
+  set width [[$register getMaster] getWidth]
+  $register setLocation [expr {$core_right - $width - [ord::microns_to_dbu 6.0]}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}]
+  incr placed_registers
+}
+utl::info FLW 948 "$placed_registers serializer registers placed at their pins"
+
 source [file join [file dirname [info script]] scan_stitch.tcl]
