@@ -16,6 +16,7 @@ help:
 -include flow/event_builder.mk
 -include checks.mk
 -include verification.mk
+-include flow/handoff.mk
 
 tools:
 	@for tool in $(SIGNOFF) openroad yosys verilator iverilog klayout; do \
