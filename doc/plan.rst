@@ -522,7 +522,7 @@ discarded.
 Floorplan
 ---------
 
-The die is 3,320 um by 1,590 um. The four partitions, 790 um by 1,300 um each, stand in a row along
+The die is 3,320 um by 1,571.10 um. The four partitions, 790 um by 1,281.10 um each, stand in a row along
 the north with 40 um channels between them, in the same orientation, so each west neighbour pin
 faces the matching east pin across a channel. Four cell rows run along the north edge above
 the partitions, where the buffers and hold cells of the link inputs are placed next to the
@@ -548,7 +548,7 @@ builder toward the east edge.
      - decoder and ring of chip B
    * - SRAM B0, pins facing north
      - chip B bank 0
-   * - band C, 380 um
+   * - band C, 361.10 um
      - correlator, sorter and control
 
 The SRAMs block Metal1 to Metal4, and Metal5 runs east and west. The side margins beside the SRAMs
@@ -604,8 +604,8 @@ Sizes and margins
      - 20 + 4 x 790 + 3 x 40 + 20 (edge margins, partitions, channels)
      - 3,320 um
    * - die height
-     - 40 + 1,300 + 250 (north margin, partitions, south strip)
-     - 1,590 um
+     - 40.52 + 1,281.10 + 249.48 (north margin, partitions, south strip)
+     - 1,571.10 um
    * - partition width
      - 702.83 (SRAM) + 2 x 43.59 (side margins)
      - 790 um
@@ -613,29 +613,29 @@ Sizes and margins
      - (790 - 702.83) / 2, at least 40 um of it free for wiring
      - 43.59 um
    * - partition height
-     - 4 x 136.97 (SRAMs) + 150 + 150 + 380 (bands) + 8 x 9.015 (halos)
-     - 1,300 um
+     - 4 x 136.97 (SRAMs) + 150 + 150 + 361.10 (bands) + 8 x 9.015 (halos)
+     - 1,281.10 um
    * - SRAM halo on the long sides
-     - (1,300 - 1,227.88) / 8
+     - (1,281.10 - 1,208.98) / 8
      - 9.015 um
    * - standard-cell area of a partition
-     - 790 x 1,300 - 4 x 702.83 x (136.97 + 2 x 9.015)
-     - 591,245 um2
+     - 790 x 1,281.10 - 4 x 702.83 x (136.97 + 2 x 9.015)
+     - 576,315 um2
    * - cell area at 52% utilization
-     - 0.52 x 591,245
-     - 307,448 um2
+     - 0.52 x 576,315
+     - 299,684 um2
    * - mean cell area for 15,000 cells
-     - 307,448 / 15,000
-     - 20.5 um2
+     - 299,684 / 15,000
+     - 20.0 um2
    * - PLL keep-out
      - (180 + 2 x 30) x (150 + 2 x 30)
      - 240 x 210 um
    * - north margin
-     - 25.08 (die edge to core) + 4 x 3.78 (cell rows above the partitions)
-     - 40.2 um
+     - 25.08 (die edge to core) + 4 x 3.78 (cell rows above the partitions), with the row placed on a 0.42 um track
+     - 40.52 um
    * - south strip above the keep-out
-     - 250 - 210
-     - 40 um
+     - 249.48 - 210
+     - 39.48 um
    * - insertion delay margin
      - 5.1 - 3.0 - 1.6
      - 0.5 ns
