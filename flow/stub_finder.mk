@@ -41,7 +41,12 @@ stub_finder-eco: $(FINDER_ECO_SOURCE)/6_final.odb
 	cp $(FINDER_ECO_SOURCE)/6_final.sdc $(FINDER_ECO_RESULTS)/5_eco.sdc
 	cp $(FINDER_ECO_SOURCE)/6_final.sdc $(FINDER_ECO_RESULTS)/6_final.sdc
 	cp $(FINDER_ECO_SOURCE)/1_2_yosys.v $(FINDER_ECO_SOURCE)/1_2_yosys.sdc $(FINDER_ECO_RESULTS)/
+	$(if $(FINDER_ECO_MEND),$(FINDER_FLOW) FLOW_VARIANT=$(FINDER_ECO_VARIANT) CORNERS="slow fast typ" \
+	  ECO_SDC=$(CURDIR)/constraints/stub_finder.sdc ECO_SPEF=$(abspath $(FINDER_ECO_SPEF)) \
+	  ECO_VIOLATORS=$(FINDER_ECO_RESULTS)/violators.txt \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_violators.tcl RUN_LOG_NAME_STEM=6_0_violators run)
 	$(FINDER_FLOW) FLOW_VARIANT=$(FINDER_ECO_VARIANT) FINDER_ECO_SPEF=$(abspath $(FINDER_ECO_SPEF)) \
+	  ECO_VIOLATORS=$(FINDER_ECO_RESULTS)/violators.txt \
 	  CORNERS="slow fast typ" HOLD_SLACK_MARGIN=0.08 SETUP_SLACK_MARGIN=0.1 \
 	  RUN_SCRIPT=$(CURDIR)/flow/stub_finder/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -s $(FINDER_ECO_RESULTS)/6_1_fill.odb
@@ -49,17 +54,16 @@ stub_finder-eco: $(FINDER_ECO_SOURCE)/6_final.odb
 
 # the signed-off partition
 # The routed base gets two rounds of post-route repair, each on sign-off's extraction of the
-# round before. The second round only sizes up the one flop that the first left 0.5 fF over its
-# capacitance limit, since a full repair on a repaired database stops on the stored guides.
+# round before. The second round only mends the pins that the first left over their limits,
+# since a full repair on a repaired database stops on the stored guides.
 FINDER_VARIANTS = $(FINDER_WORK)/results/ihp-sg13g2/stub_finder
-FINDER_ECO2_SIZE_UP = g_chip[0].u_ring.g_close[1].slot_valid$$_DFF_PN0_
 .PHONY: stub_finder-signed
 stub_finder-signed:
 	$(FINDER_FLOW) finish
 	signoff run signoff/stub_finder.toml -D finder=$(FINDER_VARIANTS)/base --only parasitics --out $(FINDER_WORK)/so
 	$(MAKE) --no-print-directory stub_finder-eco
 	signoff run signoff/stub_finder.toml -D finder=$(FINDER_VARIANTS)/eco --only parasitics --out $(FINDER_WORK)/so_eco
-	FINDER_ECO_SIZE_UP='$(FINDER_ECO2_SIZE_UP)' $(MAKE) --no-print-directory stub_finder-eco \
+	FINDER_ECO_MEND=1 $(MAKE) --no-print-directory stub_finder-eco \
 	  FINDER_ECO_FROM=eco FINDER_ECO_VARIANT=eco2 FINDER_ECO_SPEF=$(FINDER_WORK)/so_eco/parasitics
 
 .PHONY: stub_finder-clean

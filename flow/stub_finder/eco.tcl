@@ -18,7 +18,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 detailed_placement
 global_route -start_incremental
-estimate_parasitics -global_routing
+# the mended nets have no guides yet, and they are short enough to be timed without parasitics
+if {[info exists ::env(FINDER_ECO_MEND)]} {
+  source [file join [file dirname [info script]] .. common eco_mend.tcl]
+} else {
+  estimate_parasitics -global_routing
+}
 
 # sign-off parasitics, one file a corner
 set spefs $::env(FINDER_ECO_SPEF)
@@ -35,24 +40,9 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
 # repair on the routed database
-# A later round only sizes up the drivers named in FINDER_ECO_SIZE_UP, because repair_design stops
-# on a database that was repaired once (RSZ-0074): its guides miss the diodes of the last antenna
-# repair.
-set size_up [expr {[info exists ::env(FINDER_ECO_SIZE_UP)] ? $::env(FINDER_ECO_SIZE_UP) : ""}]
-if {[llength $size_up]} {
-  foreach inst [$block getInsts] {
-    if {[string map {\\ {}} [$inst getName]] ni $size_up} {
-      continue
-    }
-    set name [[$inst getMaster] getName]
-    set bigger [string map {_1 _2 _2 _4 _4 _8} [string range $name end-1 end]]
-    set master [[ord::get_db] findMaster "[string range $name 0 end-2]$bigger"]
-    if {$master eq "NULL"} {
-      utl::error FLW 963 "no larger cell than $name"
-    }
-    $inst swapMaster $master
-    utl::info FLW 964 "[$inst getName] sized up to [$master getName]"
-  }
+if {[info exists ::env(FINDER_ECO_MEND)]} {
+  repair_timing_helper -setup
+  repair_timing_helper -hold
 } else {
   # Sign-off holds clock pins to 150 ps of slew at the typical corner. The few registers that the
   # tree left at the far end of a long trunk net get a buffer of their own beside them, which
