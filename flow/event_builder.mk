@@ -100,11 +100,13 @@ event_builder-signoff:
 	signoff run signoff/event_builder.toml --out $(TOP_WORK)/signoff
 
 # post-route repair
-# Repair reads the routed variant with sign-off's parasitics and writes a new variant, whose
-# results folder then holds the whole set of final files.
+# Repair reads a routed variant with sign-off's parasitics of one corner and writes a new
+# variant, whose results folder then holds the whole set of final files. With TOP_ECO_MEND set,
+# a round mends only the pins that the round before left over their limits.
 TOP_ECO_FROM ?= base
 TOP_ECO_VARIANT ?= eco
-TOP_ECO_SPEF ?= $(CURDIR)/build/ev_eco/parasitics
+TOP_ECO_CORNER ?= slow
+TOP_ECO_SPEF ?= $(TOP_WORK)/so/parasitics
 TOP_ECO_SOURCE = $(TOP_WORK)/results/ihp-sg13g2/event_builder/$(TOP_ECO_FROM)
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/event_builder/$(TOP_ECO_VARIANT)
 .PHONY: event_builder-eco
@@ -114,8 +116,13 @@ event_builder-eco: $(TOP_ECO_SOURCE)/6_final.odb
 	cp $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_ECO_RESULTS)/5_eco.sdc
 	cp $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	cp $(TOP_ECO_SOURCE)/1_2_yosys.v $(TOP_ECO_SOURCE)/1_2_yosys.sdc $(TOP_ECO_RESULTS)/
+	$(if $(TOP_ECO_MEND),$(TOP_MAKE) FLOW_VARIANT=$(TOP_ECO_VARIANT) CORNERS="slow fast typ" \
+	  ECO_SDC=$(CURDIR)/constraints/event_builder_func.sdc ECO_SPEF=$(abspath $(TOP_ECO_SPEF)) \
+	  ECO_VIOLATORS=$(TOP_ECO_RESULTS)/violators.txt \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_violators.tcl RUN_LOG_NAME_STEM=6_0_violators run)
 	$(TOP_MAKE) FLOW_VARIANT=$(TOP_ECO_VARIANT) TOP_ECO_SPEF=$(abspath $(TOP_ECO_SPEF)) \
-	  CORNERS="slow fast typ" HOLD_SLACK_MARGIN=0.05 SETUP_SLACK_MARGIN=0.1 \
+	  ECO_VIOLATORS=$(TOP_ECO_RESULTS)/violators.txt CORNERS=$(TOP_ECO_CORNER) \
+	  HOLD_SLACK_MARGIN=0.05 SETUP_SLACK_MARGIN=0.1 \
 	  RUN_SCRIPT=$(CURDIR)/flow/event_builder/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_MAKE) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds

@@ -17,13 +17,20 @@ repair_timing_helper -hold
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
+# the strip is nearly full around the block builder, so cells may move as far as after the tree
+detailed_placement -max_displacement {1000 200}
 
 # The strip is close to full where the block builder stands, and legalizing about a thousand new
 # delay cells there pushed its neighbours aside and added 5% of wire length, which global
 # routing then missed by a thousand tracks. Detailed placement optimization wins it back.
 improve_placement
 optimize_mirroring
+
+# the cells that legalization moved far lose some of their hold fix, which a second pass restores
+estimate_parasitics -placement
+report_worst_slack -min
+repair_timing_helper -hold
+detailed_placement -max_displacement {1000 200}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -min
