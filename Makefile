@@ -42,7 +42,7 @@ ci: tools
 # sign-off runs exit with 1 on FAIL, so every step runs and the summary line counts them.
 SIGNOFF_STEPS := stub_finder-signed event_builder-abstract event_builder-final signoff-stub_finder \
   signoff-event_builder checks checks-faults scan-shift-stub_finder scan-shift-event_builder scan-shift-fault \
-  four-state four-state-fault
+  four-state four-state-fault wrap
 
 .PHONY: signoff signoff-stub_finder signoff-event_builder
 signoff: tools

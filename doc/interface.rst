@@ -490,7 +490,8 @@ the table p is the partition (0 to 3), c the chip (0 to 7) and e the event (0 la
      - RW
      - 0x00000000
      - write commits partition p. Read [31] commit pending, [20:0] block number of the last applied
-       commit.
+       commit. The block number is the block's first crossing number divided by 8, so it wraps from
+       0x1FFFFF to 0 together with the 24-bit crossing number.
    * - 0x200 + 0x20 × c + 4 × e
      - ``COUNT_c_e``
      - RO

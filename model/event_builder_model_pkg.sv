@@ -13,6 +13,7 @@ package event_builder_model_pkg;
   localparam int CHIP_SPAN = 254;
   localparam int FREE_CYCLES = 20;
   localparam int COUNTER_MAX = 65535;
+  localparam int BLOCK_NUMBER_BITS = 21;
 
   typedef struct packed {
     logic [31:0] window;
@@ -180,6 +181,7 @@ package event_builder_model_pkg;
   // as driven, and every block, stub and count is derived from them on demand.
   class epoch;
     int number;
+    int first_block;
     int start_cycle;
     int end_cycle;
     bit cut_by_reset;
@@ -193,6 +195,7 @@ package event_builder_model_pkg;
 
     function new(int index, int start);
       number = index;
+      first_block = 0;
       start_cycle = start;
       end_cycle = -1;
       cut_by_reset = 1'b0;
@@ -201,6 +204,11 @@ package event_builder_model_pkg;
       last_header_cycle = -1;
       foreach (first_settings[p])
         first_settings[p] = RESET_SETTINGS;
+    endfunction
+
+    // block numbers wrap with the 24-bit crossing number
+    function int block_number(int block);
+      return (first_block + block) % (1 << BLOCK_NUMBER_BITS);
     endfunction
 
     function int frame_count();
@@ -434,7 +442,7 @@ package event_builder_model_pkg;
 
       stub_count = all_stubs.size() > BLOCK_SLOTS ? BLOCK_SLOTS : all_stubs.size();
       block_drops = all_stubs.size() - stub_count;
-      first_crossing = 24'(BLOCK_CROSSINGS * block);
+      first_crossing = 24'(BLOCK_CROSSINGS * block_number(block));
       image = '0;
       image[767:744] = first_crossing;
       image[743:738] = 6'(stub_count);

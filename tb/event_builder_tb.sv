@@ -231,6 +231,7 @@ module event_builder_tb;
   int pending_cycle[$];
   logic [767:0] pending_image[$];
   string block_case[string];
+  logic [23:0] header_expected[string];
   int blocks_seen;
   int blocks_base_early;
   int blocks_base_late;
@@ -479,6 +480,12 @@ module event_builder_tb;
         wrong++;
       end
     key = block_key(e, block);
+    if (header_expected.exists(key)) begin
+      $display("CASE wrap: block %0d of stream %0d carries first crossing %06h, expected %06h",
+               block, e.number, got[767:744], header_expected[key]);
+      expect_equal($sformatf("first crossing of block %0d, stream %0d", block, e.number), got[767:744], header_expected[key]);
+      header_expected.delete(key);
+    end
     if (wrong > 0) begin
       block_mismatches++;
       if (block_mismatches <= 4 || block_case.exists(key)) begin
@@ -779,6 +786,7 @@ module event_builder_tb;
   // reads COMMIT_p until the commit is applied and hands its block to the model
   task automatic commit_resolve(int partition, output int block);
     logic [31:0] data;
+    logic [20:0] number;
     logic [1:0] response;
     int polls;
     int first;
@@ -793,7 +801,8 @@ module event_builder_tb;
       end
     end while (data[31] == 1'b1);
     expect_equal("COMMIT reserved bits", data[30:21], 0);
-    block = int'(data[20:0]);
+    number = data[20:0] - 21'(current.first_block);
+    block = int'(number);
     first = 0;
     while (block_start_cycle(current, first) < commit_cycle[partition] + 1)
       first++;
@@ -805,7 +814,7 @@ module event_builder_tb;
                      partition, commit_cycle[partition], block, first, last));
     current.add_apply(partition, block, staged[partition]);
     active[partition] = staged[partition];
-    applied_block[partition] = block;
+    applied_block[partition] = int'(data[20:0]);
     commit_open[partition] = 1'b0;
     unresolved--;
   endtask
@@ -1044,6 +1053,8 @@ module event_builder_tb;
     finished = 1'b1;
     foreach (block_case[key])
       fail($sformatf("directed case unchecked: %s in block %s", block_case[key], key));
+    foreach (header_expected[key])
+      fail($sformatf("block header unchecked: block %s", key));
     if (pending_image.size() > 0)
       fail($sformatf("blocks unchecked: %0d", pending_image.size()));
     log.summary();
@@ -1152,6 +1163,7 @@ module event_builder_tb;
       "bypass": test_bypass();
       "ring": test_ring();
       "saturation": test_saturation();
+      "wrap": test_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1296,5 +1296,86 @@
     run_frames(60);
     drain();
     check_counters("cleared after saturation");
-    $display("CASE saturation: the 24-bit crossing number and the upper bits of COMMIT_p need over 2^20 blocks and are not reached");
+    $display("CASE saturation: the 24-bit crossing number and COMMIT_p[20] need over 2^20 blocks, %s",
+             "run wrap starts them near the wrap in a bench built with WRAP_DEPOSIT");
+  endtask
+
+  // block numbers across COMMIT_p[20] and across the wrap of the 24-bit crossing number
+  localparam int WRAP_LEAD = 8;
+
+  // the block counters of the merger and the register bridge are deposited 12 cycles after word 0
+  // of crossing 0, while both hold 0 and neither is due to count, and the model's stream starts at
+  // the same number. Start values are multiples of 8, so the merger's buffer tag in block[1:0]
+  // keeps its value. Sign-off bars names inside dut from the bench and the netlists lack them, so
+  // the deposit is built only with WRAP_DEPOSIT defined (verilator -DWRAP_DEPOSIT).
+  task automatic start_block_number(int number);
+`ifdef WRAP_DEPOSIT
+    dut.u_stub_merger.block = 21'(number);
+    dut.u_register_bridge.arrival_block = 21'(number);
+`endif
+    current.first_block = number;
+  endtask
+
+  task automatic wrap_stream(int start, int first_partition, int bits, string boundary);
+    int block;
+    int target;
+    int partition;
+    int number;
+    logic [31:0] data;
+    logic [1:0] response;
+    string line;
+    case_errors = errors;
+    resync_now();
+    traffic = new();
+    while (cycle < current.start_cycle + BLOCK_WORDS / 2)
+      wait_cycles(1);
+    start_block_number(start);
+
+    // header crossing numbers on both sides of the boundary
+    for (int i = WRAP_LEAD - 2; i <= WRAP_LEAD + 1; i++)
+      header_expected[block_key(current, i)] = 24'(BLOCK_CROSSINGS * ((start + i) % (1 << bits)));
+
+    // commits applied to the last block before the boundary and to the first after it
+    for (int k = 0; k < 2; k++)
+      stage(first_partition + k, random_settings(1'b1, 1'b1, 1'b0));
+    for (int k = 0; k < 2; k++) begin
+      target = WRAP_LEAD - 1 + k;
+      while (cycle <= block_start_cycle(current, target - 1))
+        wait_cycles(1);
+      commit_write(first_partition + k);
+      if (commit_cycle[first_partition + k] + 8 > block_start_cycle(current, target))
+        fail($sformatf("bench setup of wrap: commit for block %0d written %0d cycles before its start", target,
+                       block_start_cycle(current, target) - commit_cycle[first_partition + k]));
+    end
+    line = "";
+    for (int k = 0; k < 2; k++) begin
+      partition = first_partition + k;
+      target = WRAP_LEAD - 1 + k;
+      commit_resolve(partition, block);
+      number = (start + target) % (1 << bits);
+      axi_read(partition_address(ADDRESS_COMMIT, partition), data, response);
+      expect_equal($sformatf("read response of COMMIT_%0d", partition), response, OKAY);
+      expect_equal($sformatf("COMMIT_%0d applied from block %0d of stream %0d", partition, target, current.number), data, number);
+      line = {line, $sformatf(" COMMIT_%0d %06h", partition, data)};
+    end
+    wait_checked(BLOCK_CROSSINGS * (WRAP_LEAD + 2));
+    $display("CASE wrap: %s,%s, %s", boundary, line, verdict(errors - case_errors));
+  endtask
+
+  task automatic test_wrap();
+    int bits;
+`ifndef WRAP_DEPOSIT
+    fail("wrap: the block counters start near the wrap only by a deposit inside dut, left out of this build (WRAP_DEPOSIT)");
+    return;
+`endif
+    bits = BLOCK_NUMBER_BITS;
+    if ($test$plusargs("wrap_fault")) begin
+      bits--;
+      $display("wrap: planted fault, block numbers counted in %0d bits", bits);
+    end
+    start_up(MODE_FUNC);
+    wrap_stream((1 << (BLOCK_NUMBER_BITS - 1)) - WRAP_LEAD, 0, bits, "block 0fffff to 100000, crossing 7ffff8 to 800000");
+    wrap_stream((1 << BLOCK_NUMBER_BITS) - WRAP_LEAD, 2, bits, "block 1fffff to 000000, crossing fffff8 to 000000");
+    drain();
+    check_counters("wrap");
   endtask
