@@ -7,41 +7,125 @@ and the PLL ``clock_pll`` as a black box (instance ``u_pll``). The block uses al
 to TopMetal2 for its supply, so nothing is routed over it. Its ports, formats and registers are
 specified in *Event builder interface*.
 
+The partition is signed off (run sf-r3, SIGNOFF PASS). The top is not. Its whole sign-off run
+(ev-so2 on run ev-r3) gives SIGNOFF OPEN, with setup, hold, port skew, slew on the test enables and
+one reset crossing on the scan chain open, each listed with its figure in ``signoff/pending``.
+
 Views
 -----
 
-All views are built by make from a clean checkout. Generated views are not committed.
+``make handoff`` builds every view from the final layouts of both levels into ``build/handoff``.
+Generated views are not committed. It takes the top from
+``build/event_builder/results/ihp-sg13g2/event_builder/base`` (another variant by ``TOP_VARIANT``),
+the partition from its signed-off variant ``eco2`` in ``build/stub_finder``, and the partition's
+abstract views with which the top was built and signed off from ``build/event_builder/partition``
+(``make event_builder-abstract``). Each step stops on a missing input. The target fails if the
+partition handed off differs in size or pins from the abstract in the top. It ends with
+``MANIFEST.txt``, which names the three sources and the scripts' commit and gives the size and
+SHA-256 of every file. Scratch files go to ``build/handoff_scratch``, and ``make handoff-clean``
+removes both folders.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 30 70
 
-   * - view
+   * - file, in ``event_builder/`` and ``stub_finder/``
      - contents
-   * - GDS
-     - layout of ``event_builder`` with the partitions and the kit's SRAMs merged. The cell
-       ``clock_pll`` holds no layout, and the PLL's GDS must be merged at integration.
-   * - LEF abstract
-     - outline, pins with their layers and obstructions on all layers
-   * - Liberty
-     - timing model of the block in func, one file for each corner (``slow_1p08V_125C``,
-       ``typ_1p20V_25C``, ``fast_1p32V_m40C``), each written in its own session
-   * - netlist
-     - final Verilog netlists of ``event_builder`` and ``stub_finder``, with the SRAMs and the PLL as
-       cells
-   * - SPEF
-     - parasitics of each level extracted from the final layout, at maximum and minimum RC
-   * - SDC
-     - constraints of the top for each mode (func, bypass, scan) and the port budgets of the
-       partition
-   * - PLL views
-     - ``views/clock_pll.lef``, ``views/clock_pll_slow.lib``, ``views/clock_pll_typ.lib``,
-       ``views/clock_pll_fast.lib``, the behavioural model ``views/clock_pll_model.sv`` and the port
-       stub ``rtl/clock_pll.sv``
+   * - ``LEVEL.gds``
+     - layout of the final run. The top's holds the partitions and the kit's SRAMs merged, and an
+       empty cell ``clock_pll`` at ``u_pll``, so the PLL's own layout must be merged there.
+       ``LEVEL_gds.txt`` lists what the file contains.
+   * - ``LEVEL.lef``
+     - abstract with the outline, every pin on its layer, and obstructions over the whole block on
+       every layer it uses, cut back around each pin by the layer's spacing. The top's PLL keep-out
+       ring is obstructed on every layer and holds no pin. ``LEVEL_lef.txt`` lists the pins by edge
+       and layer.
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing model in func at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, each
+       written in its own session with that corner's SPEF, from the func constraints without
+       driving cells and with clock source latency 0. ``LEVEL_lib.txt`` lists the arcs.
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - final netlist, without and with supply pins, with the SRAMs, the partitions and the PLL as
+       cells. Fillers, decaps and other cells without a signal pin are left out.
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - parasitics of the final layout from sign-off's own extraction, one file for each corner
+   * - ``sdc/``
+     - the mode constraints (``event_builder_func.sdc``, ``_bypass.sdc``, ``_scan.sdc``, or for the
+       partition ``stub_finder_func.sdc``, ``_bypass.sdc``, ``_scan.sdc``, each read with
+       ``stub_finder_ports.sdc`` and its table ``stub_finder_budgets.tcl``), and sign-off's helper
+       ``sdc.tcl``, which they source
+   * - ``model_compare.txt``
+     - top only, the slow model against flat timing of the routed top at nine ports
 
-Bypass and scan are timed from the netlist and SPEF with the SDC of that mode. The SRAM views are
-those of the kit and are referenced by name (``RM_IHPSG13_2P_256x32_c2_bm_bist``). The kit's fast SRAM
-model is characterized at -55 C, while the standard cells' fast corner is at -40 C.
+The constraints set every port delay from the mean clock arrival at the registers, which
+``sdc.tcl`` measures on the propagated tree. They must therefore be read after the netlist and
+parasitics, with the Tcl variable ``::clock_tree_built`` set to 1. Without it the AXI ports are
+timed against ``clk_axi`` instead of the forwarded ``clk_axi_out`` and the port delays count from
+an ideal clock. Each mode's files are read alone on the final database as part of the target.
+
+Bypass and scan are timed from the netlist and SPEF with the SDC of that mode, since the timing
+models cover func only. The SRAM views are those of the kit and are referenced by name
+(``RM_IHPSG13_2P_256x32_c2_bm_bist``). The kit's fast SRAM model is characterized at -55 C, while
+the standard cells' fast corner is at -40 C.
+
+The top's timing model has arcs for the ``clk_ref`` ports only, ``pll_enable``, ``pll_config`` and
+``pll_lock``. ``write_timing_model`` makes arcs only for clocks whose source is a port of the block,
+and the top's other clocks start inside it (``clk_core`` at ``u_pll/clk_out``, ``clk_axi`` at the
+AXI clock multiplexer). The model therefore has no arc for the links, ``fc_resync``, the
+serializer, the scan or the AXI ports, and their timing is given by the budgets under Port timing
+below. ``clk_axi_out`` appears as an arc from that output to itself, which OpenSTA drops on reading
+with warning 1212. ``model_compare.txt`` shows which ports lack an arc. The partition's clock is its
+port ``clk``, so the partition's models carry the arcs of its timed ports.
+
+The PLL stand-in views are copied to ``clock_pll/`` with a ``README.txt`` that gives their contents
+and figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file, in ``clock_pll/``
+     - contents
+   * - ``clock_pll.lef``
+     - outline of 180 um by 150 um, signal pins on Metal3 at the east edge, ``VDD_PLL`` and
+       ``VSS_PLL`` on TopMetal1 at the south edge, obstructions over the cell
+   * - ``clock_pll_slow.lib``, ``clock_pll_typ.lib``, ``clock_pll_fast.lib``
+     - interface timing at the three corners
+   * - ``clock_pll_model.sv``
+     - behavioural model for simulation
+
+Pins
+----
+
+Exact positions are in ``event_builder.lef``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - edge
+     - layer
+     - pins
+   * - north
+     - Metal4
+     - ``fe0_data`` to ``fe7_data``, chip 0 at the west, each bit above the matching link pin of its
+       partition. ``fc_resync`` above the channel between ``u_finder1`` and ``u_finder2``.
+   * - east
+     - Metal3
+     - ``ser_start``, then ``ser_data[0]`` to ``ser_data[31]`` downward, at a pitch of 6.72 um
+       below the partition row
+   * - south
+     - Metal2
+     - from west to east at a pitch of 4.32 um, east of the PLL's keep-out ring: ``clk_ref``,
+       ``pll_enable``, ``pll_config``, ``pll_bypass``, ``pll_lock``, ``rst_n``, ``test_mode``,
+       ``scan_en``, ``scan_clk``, ``scan_in``, ``scan_out``, ``axi_aresetn``, the AXI write address,
+       data and response pins, ``clk_axi_out``, the AXI read address and data pins
+   * - south
+     - TopMetal1
+     - ``VDD_PLL`` and ``VSS_PLL``, below the PLL
+   * - area
+     - TopMetal2
+     - ``VDD`` and ``VSS``, straps over the whole block
 
 Supplies
 --------
@@ -55,18 +139,24 @@ Supplies
      - voltage
      - notes
    * - ``VDD``, ``VSS``
-     - TopMetal2 straps over the whole block
+     - TopMetal2 straps, pairs at a 60 um pitch over the whole block
      - 1.2 V
      - core, SRAMs and partitions
    * - ``VDD_PLL``, ``VSS_PLL``
-     - south edge, below the PLL
+     - TopMetal1, 10 um wide, on the south edge below the PLL
      - 1.2 V
      - PLL only, 4 mA budget
 
-``VDD_PLL`` and ``VSS_PLL`` must be fed from a separate supply and must not be joined to the core grid,
-inside or outside the block. The static IR drop of 2% per rail is counted from the block's supply
-pins, PLL supply included, with 1% in the partitions and 1% at the top. The drop of the chip's own
-grid up to the pins is outside that budget.
+``VDD_PLL`` and ``VSS_PLL`` are nets of their own. Each runs as one TopMetal1 strap from its pin
+straight to the PLL's pin across the keep-out ring, and nothing else of the block connects to
+it. The core grid stays out of the ring below TopMetal2. The supplies must be fed from a separate
+source and must not be joined to the core grid, inside or outside the block. The isolation is
+checked on the routed top by the project's PLL check, which passed on run ev-r3 (*Own layout and
+timing checks*, Results on the routed top).
+
+The static IR drop of 2% per rail (24 mV) is counted from the block's supply pins, PLL supply
+included, with 1% in the partitions and 1% at the top. The PLL supply, at its 4 mA, is held to the
+top's 12 mV, so each of its straps may have at most 3 ohm from its pin to the PLL.
 
 Clocks
 ------
@@ -89,14 +179,48 @@ Clocks
      - out
      - AXI clock, half the core clock (60.12 MHz in func, 20.04 MHz in bypass), ``scan_clk`` in scan
 
+The constraints name these clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 14 26
+
+   * - clock
+     - source
+     - period
+     - modes
+   * - ``clk_ref``
+     - port ``clk_ref``
+     - 24.95 ns
+     - all
+   * - ``clk_core``
+     - ``u_pll/clk_out``, three times ``clk_ref``
+     - 8.317 ns
+     - func
+   * - ``clk_axi``
+     - ``u_clock_reset.u_axi_mux.u_cell/X``, core clock divided by 2
+     - 16.634 ns, 49.9 ns
+     - func, bypass
+   * - ``clk_axi_out``
+     - port ``clk_axi_out``, from ``clk_axi`` or ``clk_scan``
+     - as its source
+     - all
+   * - ``clk_scan``
+     - port ``scan_clk``
+     - 40 ns
+     - scan
+
 The links, ``fc_resync``, ``ser_data`` and ``ser_start`` are timed against the core clock (120.24 MHz
 in func, ``clk_ref`` in bypass). The link receivers and the serializer must therefore run at that
 rate in fixed phase with ``clk_ref``. The clock tree adds up to 5.1 ns of insertion delay from the
-PLL output, which is the serializer's budget, and the flat timing run reports the figure.
+PLL output, which is the serializer's budget, and the project's insertion check holds the routed
+block to it. The tree is balanced so that the partitions' registers and the top's are clocked
+together on average (*Event builder specification*, Clock tree).
 
 ``clk_axi_out`` runs only while the core clock runs, so in func it starts once the PLL gives its
 clock. It is held low while ``rst_n`` and ``axi_aresetn`` are both low, and it keeps running through
-a reset of one domain alone.
+a reset of one domain alone. The port is driven from the leaf of the AXI clock tree nearest it, so
+its edge leaves the tree together with those of the AXI registers.
 
 AXI clock phase
 ~~~~~~~~~~~~~~~
@@ -106,6 +230,95 @@ pin. Its outputs may change from that edge on and must be stable 7.5 ns after it
 outputs change no earlier than that edge and are stable 7.5 ns before the next one. The wire and
 clock delays between the pin and the master's registers are the integrator's and must fit these
 budgets in func and bypass.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 22 22 22
+
+   * - mode
+     - ``pll_bypass``
+     - ``test_mode``
+     - core clock
+     - AXI clock
+     - entered
+   * - func
+     - 0
+     - 0
+     - PLL, 120.24 MHz
+     - 60.12 MHz
+     - both low while ``rst_n`` is low, core reset released after lock
+   * - bypass
+     - 1
+     - 0
+     - ``clk_ref``
+     - 20.04 MHz
+     - ``pll_bypass`` set while ``rst_n`` is low
+   * - scan
+     - any
+     - 1
+     - ``scan_clk``
+     - ``scan_clk``
+     - ``test_mode`` set while ``rst_n`` is low
+
+In scan ``scan_en`` high shifts the eight chains and low captures. Outside scan ``scan_en`` and
+``scan_clk`` are held low. The sequences that enter each mode are given under Reset sequencing.
+
+Port timing
+-----------
+
+The top's ports are timed by these budgets, which the integrator's side must meet. Delays of the
+core clock count from the mean clock arrival at the core registers, and those of ``clk_ref`` from
+its mean arrival at the registers that it clocks in the mode. Every input is driven by
+``sg13g2_buf_4`` and every output is loaded with 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 22 28
+
+   * - ports
+     - modes
+     - clock
+     - delay outside (ns)
+   * - ``fe*_data``, ``fc_resync``, ``scan_in``
+     - func, bypass
+     - core clock
+     - input 0 to 3.3
+   * - ``ser_data``, ``ser_start``, ``scan_out``
+     - func, bypass
+     - core clock
+     - output 0 to 4.2
+   * - AXI inputs and outputs
+     - func, bypass
+     - ``clk_axi_out``
+     - 0 to 7.5 each way
+   * - ``pll_enable``, ``pll_config``
+     - all
+     - ``clk_ref``
+     - input 0 to 10
+   * - ``pll_lock``
+     - all
+     - ``clk_ref``
+     - output 0 to 10
+   * - ``scan_en``, ``scan_in``, ``fe*_data``, ``fc_resync``, ``rst_n``, ``axi_aresetn``,
+       ``pll_bypass``
+     - scan
+     - ``clk_scan``
+     - input 0 to 10
+   * - ``scan_out``, ``ser_data``, ``ser_start``
+     - scan
+     - ``clk_scan``
+     - output 0 to 10
+   * - AXI inputs and outputs
+     - scan
+     - ``clk_axi_out``
+     - 0 to 10 each way
+   * - ``rst_n``, ``axi_aresetn``
+     - func, bypass
+     - none
+     - at most 8.0 from the pin to any register, no hold check
 
 Partition budgets
 -----------------
@@ -242,13 +455,36 @@ Static pins
    * - ``scan_en``, ``scan_clk``
      - low outside scan
 
+Assumptions
+-----------
+
+The figures below are marked where they are estimates rather than requirements or results.
+
+- Sign-off's IR analysis feeds ``VDD`` and ``VSS`` at every TopMetal2 strap and the PLL supply at
+  its two pins, not at real bumps or pads. The drop of the chip's grid from its bumps or pads to
+  the block's straps is outside the block's 2% and must be added at integration.
+- The PLL views are the project's stand-ins, written to the PLL's interface. The outline and pin
+  positions, the 1.5 ns setup and 0.5 ns hold at ``enable`` and ``config``, and the 4 mA draw are
+  estimates until the PLL's own views arrive, and timing, layout and IR drop must then be checked
+  again. The core's TopMetal2 straps pass over the PLL, and its layout must allow them.
+- PLL jitter is taken as part of the 250 ps setup uncertainty (estimate).
+- The split of the 5.1 ns insertion delay into 3.0 ns in the top and 1.6 ns in a partition is an
+  estimate. The 5.1 ns limit is the requirement.
+- Every port is timed with an ``sg13g2_buf_4`` driver and a 20 fF load (estimate of the chip's
+  drivers and loads).
+- The top's timing in sign-off and in its models rests on the partition's abstract views. The
+  rows of ``model_compare.txt`` that pass through a partition are marked as estimates.
+- The fast corner uses the kit's fast SRAM model, characterized at -55 C.
+
 What the integrator provides
 ----------------------------
 
-- the core supply on TopMetal2 and a separate 1.2 V PLL supply of at least 4 mA on the south pins
+- the core supply on the TopMetal2 straps and a separate 1.2 V PLL supply of at least 4 mA on the
+  two south pins, with the drop up to those pins counted outside the block's budget
 - ``clk_ref`` at 40.08 MHz, and ``scan_clk`` at 25 MHz for test
 - word-aligned links on the north edge, chip 0 at the west, with ``fc_resync`` one cycle before word
-  0 of crossing 0, and a serializer on the east edge
+  0 of crossing 0, and a serializer on the east edge, both within the port budgets above
 - an AXI4-Lite master on ``clk_axi_out``, within the 7.5 ns budgets
 - the reset sequence and the static pins above
-- the layout of ``clock_pll``, merged into the block's GDS
+- the layout of ``clock_pll``, merged into the block's GDS at ``u_pll``, and the PLL's own views,
+  against which the block is checked again

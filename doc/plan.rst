@@ -360,8 +360,8 @@ the cycle in which it is written (forwarding, above).
 
 The read path binds. At the slow corner the clock-to-output is 5.25 ns of the 8.317 ns period, so
 read data is registered next to the macro and decoded in the next cycle. Input hold at the slow
-corner is up to 1.03 ns. The SRAM clock pins are therefore driven about 0.8 ns ahead of the
-registers, from separate buffers near the partition's clock root. With 5% OCV on both branches a
+corner is up to 1.03 ns. The SRAM clock pins are therefore driven 0.8 ns ahead of the registers'
+mean clock arrival, each SRAM from a buffer of its own (Clock tree). With 5% OCV on both branches a
 lead of 0.6 ns left ``A_DIN`` about 0.18 ns short, and 0.8 ns covers it with the driving register's
 clock-to-output. Any rest is repaired with delay cells on the write path, which keeps over 5 ns of
 setup slack. The early clock adds the same 0.8 ns to the read path, which leaves about 3 ns for the
@@ -425,23 +425,19 @@ Clocks and modes
      - ``clk_scan``
      - ``rst_n`` direct
 
-Two ``clock_mux`` instances next to the PLL select the core clock (PLL output or ``clk_ref`` by
-``pll_bypass``, then ``scan_clk`` by ``test_mode``). A toggle register on the core clock divides it by
-2, and a third ``clock_mux`` selects ``scan_clk`` for the AXI domain in scan. The SDC puts the
-generated clock ``clk_axi`` on that multiplexer's output, and ``clk_axi_out`` forwards it on the south
-edge next to the AXI pins. The AXI ports are timed against the forwarded clock in func and bypass.
-``clk_axi`` is synchronous to the core clock, so the counters and the configuration cross between
-the two domains as ordinary timed paths. The partitions use the same clock name as the top in each
-mode.
+Two ``clock_mux`` instances beside the PLL select the core clock, ``u_bypass_mux`` (PLL output or
+``clk_ref`` by ``pll_bypass``) and then ``u_test_mux`` (``scan_clk`` by ``test_mode``). A toggle
+register on the core clock (``axi_divider``) divides it by 2, and a third ``clock_mux``,
+``u_axi_mux``, selects ``scan_clk`` for the AXI domain in scan. The SDC puts the generated clock
+``clk_axi`` on that multiplexer's output, and ``clk_axi_out`` forwards it on the south edge among
+the AXI pins. The AXI ports are timed against the forwarded clock in every mode, which carries
+``scan_clk`` in scan. ``clk_axi`` is synchronous to the core clock, so the counters and the
+configuration cross between the two domains as ordinary timed paths. The partitions use the same
+clock name as the top in each mode.
 
 The divider is cleared only while ``rst_n`` and ``axi_aresetn`` are both low, so a reset of one
 domain alone never stops ``clk_axi_out``. Its release is synchronized to the core clock, so
 ``clk_axi_out`` shows no pulse shorter than one core period.
-
-The top tree runs from the multiplexers east along the south strip to one clock pin on the south
-edge of each partition, and it is balanced to the partitions' latency taken from their timing
-views. Insertion delay from the PLL output pin is budgeted at 3.0 ns in the top and 1.6 ns inside a
-partition, 4.6 ns against the limit of 5.1 ns set by the serializer. The flat timing run reports it.
 
 Registers that update once per crossing are clock-gated by the crossing phase through
 ``clock_gate``, whose test enable is driven by ``scan_en``.
@@ -452,6 +448,194 @@ scan chains, so the PLL pins are met by timing in all modes and do not move in s
 reset. ``lock`` is asynchronous. It is synchronized by two registers into ``clk_ref``, which drive
 ``pll_lock``, and by two registers into the core clock, which drive the core reset release and
 ``STATUS``.
+
+Clock tree
+----------
+
+The top's tree is built with the partitions in place and is balanced to them, so that the mean
+clock arrival at the top's core registers, from which the top's port budgets count, is the same as
+that at the partitions' registers, from which the partition budgets count. Balancing is done in
+func at the slow corner. Everything below ``u_test_mux`` is shared by the three modes, and two
+delay chains keep the ``clk_ref`` registers and the AXI registers level with the core in bypass
+and scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - instances
+     - cells
+     - place and purpose
+   * - ``u_clock_reset.u_*_mux.u_cell``
+     - ``sg13g2_mux2_2``
+     - bypass, test and AXI multiplexers, fixed 34 um east of the PLL (4 um outside its keep-out
+       ring) in the three rows from the level of ``clk_out`` upward
+   * - ``clk_trunk_*``
+     - ``sg13g2_buf_16``
+     - partition trunk along the top of the south strip
+   * - ``clk_partition_0`` to ``clk_partition_3``
+     - ``sg13g2_buf_4``
+     - drivers of the partitions' ``clk`` pins, 6 um below each pin
+   * - ``*_pad<round>``
+     - ``sg13g2_buf_2``
+     - levelling of the partition pins
+   * - ``clk_core_delay_*``
+     - ``sg13g2_buf_8``
+     - delay chain at the core root
+   * - ``clk_divider_delay_*``
+     - ``sg13g2_buf_2``
+     - fine delay in front of the AXI divider
+   * - ``clk_axi_out_driver``
+     - ``sg13g2_buf_4``
+     - driver of ``clk_axi_out``, 10 um from the port
+   * - ``clk_ref_delay_*``
+     - ``sg13g2_dlygate4sd3_1``, ``sg13g2_buf_8``
+     - delay chain in front of the eleven ``clk_ref`` registers
+   * - ``clk_scan_axi_delay_*``
+     - ``sg13g2_dlygate4sd3_1``, ``sg13g2_buf_8``
+     - delay chain on the scan input of ``u_axi_mux``
+   * - ``*_clone<n>``
+     - ``sg13g2_slgcp_1``
+     - clones of clock gates with more than 48 registers
+
+Every delay chain is built one stage at a time, with the design timed again after each stage,
+and stops once its target is less than 0.08 ns away. The chains in front of the ``clk_ref``
+registers and on the AXI scan input use ``sg13g2_dlygate4sd3_1`` while more than 1.5 ns remains.
+
+Multiplexers
+~~~~~~~~~~~~
+
+The three multiplexers are fixed before global placement. Left to the placer, they are pulled
+toward the middle of their thousands of loads, and an unbuffered wire of 1.5 mm was left between
+the bypass and the test multiplexer (run ev-p4, *Top routing*, Clock tree). The output of
+``u_test_mux`` is the root of both the core tree and the partition trunk.
+
+Partition trunk
+~~~~~~~~~~~~~~~
+
+The four partitions' ``clk`` pins are taken off the core clock net before the tree is built and
+hang on a trunk of their own, which the tree builder never sees, so that its latency balancing
+covers only the top's registers and clock gates. The trunk runs 12 um below the partitions, from a
+buffer beside ``u_test_mux`` east to the middle of the row and from there west and east to each
+pin, with a buffer at least every 400 um. The trunk's input is joined to the multiplexer only
+after the tree is built, because the tree builder takes any load on a clock net for a sink.
+
+Core balance
+~~~~~~~~~~~~
+
+A partition's registers are clocked at its ``clk`` pin's arrival plus its own mean register
+latency, so the top's core registers are balanced to that sum. ``make event_builder-abstract``
+reads the latency from the routed partition's database and extraction at the slow corner
+(``partition_latency.tcl``) and writes it as ``stub_finder_latency_slow.txt`` beside the
+partition's abstract. After the tree is built the balance is made in two steps.
+
+1. The four pins are levelled. Each pin more than 0.08 ns earlier than the target gets one
+   ``sg13g2_buf_2`` a round, for at most twelve rounds, so that none overshoots. The target is the
+   latest pin, or the core registers' mean arrival less the partition latency where that is
+   later.
+2. A chain of ``sg13g2_buf_8`` is placed at the core root, between ``u_test_mux`` and the whole
+   core tree but not the trunk, until the core registers' mean arrival equals the pins' arrival
+   plus the partition latency.
+
+The core chain also delays the AXI domain, whose divider hangs on the core tree.
+
+AXI divider and forwarded clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The divided clock passes the divider register, ``u_axi_mux`` and a tree of its own, so clocked
+from a leaf of the core tree the AXI registers would come out later than the core registers. The
+divider's clock pin is therefore moved up the core tree, delay chain included, to the net that
+brings the AXI registers' mean arrival nearest the core registers' without passing it by more
+than 0.05 ns. Up to eight ``sg13g2_buf_2`` in front of the divider make up the rest.
+
+The port buffer of ``clk_axi_out`` is removed before the tree is built, because the tree builder
+otherwise takes the whole AXI clock net as buffered and builds no tree for the AXI registers.
+After the tree, ``clk_axi_out_driver`` drives the port from the AXI tree's leaf net nearest the
+port that has fewer than eight loads, so that the forwarded edge and the AXI registers' edges
+leave the tree together. The net that the port leaves is renamed ``clk_axi_mux``. Written out
+under the port's name it would be joined to the port and close a loop through the driver.
+
+Reference registers
+~~~~~~~~~~~~~~~~~~~
+
+The eleven ``clk_ref`` registers (the PLL control registers and the lock synchronizer behind
+``pll_lock``) stay on ``clk_ref`` in every mode. In bypass the core runs from ``clk_ref`` through
+both multiplexers, the core chain and the core tree, and the ``pll_*`` port delays count from the
+mean arrival of ``clk_ref`` over all its registers. Registers at the root of the ``clk_ref`` tree
+then launch ``pll_lock`` far ahead of that reference, which made it miss output hold by 3.39 ns
+at the slow corner in bypass (sign-off of run ev-r3, *Top post-route repair*, Starting point).
+
+A delay chain is therefore placed between the reference tree's leaf buffers and the net that feeds
+them, until the eleven registers' mean arrival equals the core registers' mean arrival in bypass.
+That target is the ``clk_ref`` arrival at ``u_bypass_mux`` plus the core registers' latency from
+the multiplexer's input, both taken in func. In func the registers then launch ``enable`` and
+``config`` about one core insertion delay after the ``clk_ref`` edge, well inside the PLL's setup
+and hold on the 24.95 ns period.
+
+AXI clock in scan
+~~~~~~~~~~~~~~~~~
+
+In scan both ``u_test_mux`` and ``u_axi_mux`` pass ``scan_clk`` straight on, so the AXI registers
+lose the core chain and the upper core tree that the divider tap gives them in func and would be
+clocked ahead of the core registers. A delay chain on the scan input of ``u_axi_mux`` makes
+``scan_clk`` reach that input later than the scan input of ``u_test_mux`` by the core registers'
+latency below ``u_test_mux`` less the AXI registers' latency below ``u_axi_mux``. The chain is
+timed with a probe clock on ``scan_clk`` that exists only in this step.
+
+Clock gates
+~~~~~~~~~~~
+
+Flat synthesis gives one clock gate to each enable, and the merger's gates each drive hundreds of
+registers spread along the strip, whose gated trees came out well after the ungated registers.
+Before the tree is built, every ``sg13g2_slgcp_1`` with more than 48 registers is split into
+clones, one for each group of at most 48 registers taken in order along x, and each clone is
+placed at the centre of its group. The clones share their gate's enable and test enable nets,
+which were buffered before the clones existed. Those nets are repaired again with the case
+analysis on ``test_mode`` and ``scan_en`` lifted, because repair leaves a net under a constant
+alone.
+
+Corners and hold repair
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's flow times the slow corner alone, from synthesis to routing. With several corners in
+one session the AXI clock, generated behind the divider, takes the slow corner's latency up to
+the divider at the fast corner too. The AXI tap is then balanced on a wrong figure, and hold
+repair chases misses of 2 to 3 ns from the core into the AXI registers and on the AXI ports that
+neither corner has (runs ev-r1 to ev-r3, *Top routing*, Clock tree).
+
+The tree, its balance and the setup and hold repair after it therefore see the slow corner only.
+Hold at the fast corner is repaired after the tree in a step of its own (``hold_fast.tcl``,
+``make event_builder-cts``), with the fast corner alone loaded and a margin of 0.03 ns, followed by
+detailed placement and its optimization. Its database replaces that of the tree stage. Sign-off
+times every corner in a session of its own. The partition has no divided clock, and its flow
+loads the slow and fast corners together.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Insertion delay is counted in func from the PLL output pin ``u_pll/clk_out`` to every register
+and SRAM clock pin, AXI registers included. It is budgeted at 3.0 ns in the top and 1.6 ns inside
+a partition, 4.6 ns against the limit of 5.1 ns set by the serializer, and the project's check
+``checks-insertion`` holds the routed design to the limit at the slow and fast corners. In run
+ev-r3 the latest pin was at 4.79 ns at the slow corner and 2.29 ns at the fast one (*Own layout
+and timing checks*, Results on the routed top). That tree was balanced on the partition view's
+``min_clock_tree_path`` rather than on the partition's mean register latency. The partition's
+registers alone take 2.047 ns on average at the slow corner in run sf-r3, above their 1.6 ns
+share, so the split does not hold as planned and only the 5.1 ns total is checked.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The partition's tree is built from its ``clk`` pin at the slow and fast corners, with sinks
+clustered by 8 and a buffer at least every 100 um. The SRAM clock pins are taken off the clock
+net before the tree is built, because the tree builder balances them against the registers with
+strings of delay buffers and so clocks them last. After the tree each SRAM gets an
+``sg13g2_buf_8`` beside its clock pins, which drives ``A_CLK`` and ``B_CLK`` together. It taps the
+tree net whose arrival fits best a lead of 0.8 ns (``FINDER_SRAM_LEAD``) ahead of the registers'
+mean arrival, with the buffer counted at 0.12 ns and the wire at 0.3 ps/um, and is moved once to
+a better tap after it has been timed. In run sf-r3 (variant eco2) the SRAMs are clocked 0.73 to
+0.92 ns ahead of the registers' mean arrival of 2.047 ns at the slow corner (*Final partition run
+and post-route repair*).
 
 Resets
 ------
@@ -564,31 +748,83 @@ below TopMetal2, and the core grid stops at the ring. Its supply comes straight 
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 10 12 78
 
    * - edge
+     - layer
      - pins
    * - north
-     - ``fe0_data`` to ``fe7_data``, chip 0 at the west, each above its partition's side margin.
-       ``fc_resync`` in the middle, above the channel between ``u_finder1`` and ``u_finder2``.
+     - Metal4
+     - ``fe0_data`` to ``fe7_data``, chip 0 at the west, each bit right above the matching link pin
+       of its partition, over the partition's side margin. ``fc_resync`` above the middle of the
+       channel between ``u_finder1`` and ``u_finder2``.
    * - east
-     - ``ser_data``, ``ser_start``
+     - Metal3
+     - ``ser_start``, then ``ser_data[0]`` to ``ser_data[31]`` downward, from 20 um below the
+       partition row at a pitch of 6.72 um
    * - south
-     - from west to east ``VDD_PLL`` and ``VSS_PLL`` below the PLL, then ``clk_ref``, ``pll_enable``,
-       ``pll_bypass``, ``pll_config``, ``pll_lock``, ``rst_n``, ``axi_aresetn``, ``clk_axi_out`` and the
-       AXI pins, then ``test_mode``, ``scan_en``, ``scan_clk``, ``scan_in``, ``scan_out``
+     - Metal2
+     - from west to east at a pitch of 4.32 um, from 10 um east of the PLL's keep-out ring:
+       ``clk_ref``, ``pll_enable``, ``pll_config``, ``pll_bypass``, ``pll_lock``, ``rst_n``,
+       ``test_mode``, ``scan_en``, ``scan_clk``, ``scan_in``, ``scan_out``, ``axi_aresetn``, the AXI
+       write address, data and response pins, ``clk_axi_out``, the AXI read address and data pins
+   * - south
+     - TopMetal1
+     - ``VDD_PLL`` and ``VSS_PLL``, below the PLL
    * - area
-     - ``VDD`` and ``VSS`` on TopMetal2
+     - TopMetal2
+     - ``VDD`` and ``VSS``, the straps of the top's grid
 
-The partition routes Metal1 to Metal5 and has its grid on Metal5 and TopMetal1. Metal5 straps cross
-the SRAM supply pins on Metal4, and the TopMetal1 straps are the partition's supply pins. The top
-routes up to TopMetal1 and has its grid on TopMetal1 and TopMetal2, and joins each partition from
-TopMetal2. The clock tree, the stub buses and the neighbour links, each with one cycle, share the
-upper layers of the channels and the strip.
+The top's signal pins are 0.2 um wide and 1 um deep. The partition routes its signals on Metal2 to Metal5
+and the top on Metal2 to TopMetal1. The clock tree, the stub buses and the neighbour links, each
+with one cycle, share the upper layers of the channels and the strip.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - level
+     - layer
+     - shapes
+   * - partition
+     - Metal1
+     - rails of 0.44 um along the cell rows
+   * - partition
+     - Metal5
+     - stripes of 2.0 um at a 12 um pitch over each SRAM and its halo, across the SRAM's supply pins
+       on Metal4
+   * - partition
+     - TopMetal1
+     - straps of 2.2 um at a 50.4 um pitch over the whole partition, its supply pins
+   * - top
+     - Metal1
+     - rails of 0.44 um along the cell rows
+   * - top
+     - TopMetal1
+     - pairs of 5 um straps 3 um apart at a 59.28 um pitch, fourteen to each partition and its
+       channel, one pair in the middle of each channel, none over the partitions or in the PLL's
+       ring
+   * - top
+     - TopMetal2
+     - pairs of 5 um straps 3 um apart at a 60 um pitch over the whole die, one pair over the rows
+       above the partitions, the block's ``VDD`` and ``VSS`` pins
+   * - PLL
+     - TopMetal1
+     - one strap each for ``VDD_PLL`` and ``VSS_PLL``, as wide as the PLL's pin (10 um), from the
+       die edge straight up to the PLL
+
+The partition's rails meet its TopMetal1 straps, which also meet the Metal5 stripes over the
+SRAMs. The top's rails meet its TopMetal1 straps, and its TopMetal2 straps meet both its own
+TopMetal1 straps and those of each partition, which are joined only by these vias. ``VDD_PLL`` and
+``VSS_PLL`` are nets of their own that reach only the PLL and meet nothing of the core grid.
 
 Static IR drop is limited to 2% per rail, PLL supply included. Because the drops of the two levels
 add, each partition is held to 1.0% and the top to 1.0%. The PLL supply, at its budget of 4 mA, is
-held to the top's share.
+held to the top's share. Sign-off feeds every supply at its block pins, ``VDD`` and ``VSS`` over
+all TopMetal2 straps, so the drop of the chip's grid up to those straps comes on top.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
