@@ -21,16 +21,19 @@ set_placement_padding -global \
 detailed_placement -max_displacement {1000 200}
 
 # The strip is close to full where the block builder stands, and legalizing about a thousand new
-# delay cells there pushed its neighbours aside and added 5% of wire length, which global
-# routing then missed by a thousand tracks. Detailed placement optimization wins it back.
+# delay cells there pushed their neighbours aside and added a quarter of wire length, which
+# global routing then missed by a thousand tracks. Detailed placement optimization wins it back,
+# but the cells that it moves lose some of their hold fix. One more repair restores most of it,
+# and the few tens of picoseconds that the last optimization takes again are left to the repair
+# after routing, which sees the fast corner alone too.
 improve_placement
 optimize_mirroring
-
-# the cells that legalization moved far lose some of their hold fix, which a second pass restores
 estimate_parasitics -placement
 report_worst_slack -min
 repair_timing_helper -hold
 detailed_placement -max_displacement {1000 200}
+improve_placement
+optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -min
