@@ -13,8 +13,14 @@ foreach inst [$block getInsts] {
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
+# Where the rows are nearly full, the new cells may find no room between locked neighbours, and
+# legalization then moves every cell, as far as the tree's step allows.
+set legal [expr {![catch {detailed_placement}]}]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+if {!$legal} {
+  utl::warn FLW 976 "no room for the repair between locked cells, every cell may move"
+  detailed_placement -max_displacement {1000 200}
 }
 check_placement -verbose

@@ -88,3 +88,12 @@ export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_pre.tcl
+# The strip is over 90% full around the block builder, and the repair after global routing
+# could legalize its cells there only by moving some of them up to 1,000 um (run ev-r5), after
+# which rerouting them took over 20 minutes. Routing follows global routing directly, and the
+# repair is made after routing, with the untouched cells locked (event_builder-eco).
+export SKIP_INCREMENTAL_REPAIR = 1
+# The flow's antenna repair places diodes beside the violating gates, and near the merger the
+# strip has no free site left within the placer's reach for them (run ev-r5). The diodes beside
+# the partitions' pins (antennas.tcl) stay, and sign-off's antenna check judges the rest.
+export SKIP_ANTENNA_REPAIR = 1

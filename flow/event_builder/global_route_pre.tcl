@@ -19,25 +19,10 @@ utl::info FLW 952 "default rule on $ruled clock nets"
 set_global_routing_layer_adjustment Metal3 0.10
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
 
-# clock tree
-# The tree is balanced by hand after it is built, so repair after global routing leaves its
-# buffers as they are. A clock buffer sized up there in the full corner of the strip could not
-# be legalized within the placer's reach.
-set tree_cells {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-      lappend tree_cells [[$iterm getInst] getName]
-    }
-  }
-}
-set_dont_touch [get_cells $tree_cells]
-utl::info FLW 953 "[llength $tree_cells] clock tree cells kept as they are"
-
 # legalization reach
-# The strip is close to full around the block builder, and the flow's legalization after repair
-# failed there on single cells at its default reach. It gets the reach of the tree's step.
+# The strip is close to full around the block builder, and the flow's legalization after the
+# antenna repair failed there on single cells at its default reach. It gets the reach of the
+# tree's step.
 if {[info commands detailed_placement_at_default_reach] eq ""} {
   rename detailed_placement detailed_placement_at_default_reach
   proc detailed_placement {args} {
