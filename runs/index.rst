@@ -208,3 +208,36 @@ commit column. A dash means the stage did not produce the figure.
      - \-
      - eco.tcl of ed6e379 before its two last edits
      - :doc:`ev-r4-eco`
+   * - sf-r4, first placement
+     - stub_finder
+     - global route, 790 x 1,281.10 um, stopped
+     - -14.87 placed, -2.19 after the tree
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 620d134 with uncommitted scripts
+     - :doc:`sf-r4-outline`
+   * - sf-r4
+     - stub_finder
+     - final, repaired twice (eco2), 790 x 1,281.10 um
+     - +0.122 sign-off
+     - 0
+     - +0.080 sign-off
+     - 0
+     - 0 (KLayout deck)
+     - 297,543 (52.13%)
+     - 1d8f1c1
+     - :doc:`sf-r4-outline`, whole sign-off run SIGNOFF PASS (runs/signoff_stub_finder.txt)
+   * - ev-try
+     - event_builder
+     - global route, 3,320 x 1,590 um with sf-r3's views
+     - +0.003 after repair at global route
+     - \-
+     - \-
+     - 3,841, 1,192, then 0
+     - \-
+     - \-
+     - 1bc68d2 with uncommitted hold step
+     - :doc:`ev-r5-closure`

@@ -73,8 +73,28 @@ needed. A probe added to a copy of the RTL saw the queue hold three sets four ti
 and no set wait.
 
 The top bit of the 21-bit block number in ``COMMIT_p`` first rises after 2^20 blocks (0.21 s of
-traffic), and the 24-bit crossing number wraps after 2^24 crossings (0.42 s). No run reaches
-either, and neither is a line or a branch.
+traffic), and the 24-bit crossing number wraps after 2^24 crossings (0.42 s). No bench run of
+sign-off reaches either, and neither is a line or a branch.
+
+Counter wrap
+------------
+
+The run ``wrap`` (``make wrap``, ``scripts/sim/wrap.sh``) writes the start value into
+``u_stub_merger.block`` and ``u_register_bridge.arrival_block`` 12 cycles after word 0 of crossing 0,
+while both hold 0, and gives the model's stream the same start. Two streams start 8 blocks short of
+the top bit of the block number (0x0FFFF8) and of its wrap (0x1FFFF8). The headers of blocks 6 to 9
+are checked against crossing numbers worked out from the interface, every block word by word
+against the model, and two commits timed to land on blocks 7 and 8 read back from ``COMMIT_p``::
+
+    CASE wrap: block 0fffff to 100000, crossing 7ffff8 to 800000, COMMIT_0 0fffff COMMIT_1 100000, matches
+    CASE wrap: block 1fffff to 000000, crossing fffff8 to 000000, COMMIT_2 1fffff COMMIT_3 000000, matches
+
+With ``+wrap_fault`` the bench expects block numbers one bit short, and the run fails. Sign-off's
+bench check does not allow a bench to reach inside the design, so the deposit is compiled only
+with ``WRAP_DEPOSIT`` and the run is built by the script with Verilator, outside sign-off. The
+build takes about 37 minutes and the run under a second (commit edaa8e9). The deposit shows the
+header format, the wrap and ``COMMIT_p`` on both sides of it, but not that the counters reach those
+values by counting.
 
 The run ``saturation`` simulates 136 us and took 1.38 s in the bench check, against 3.2 s for the
 other ten runs together. The mutation check with the eleven runs gave the same result as before,

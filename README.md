@@ -9,12 +9,13 @@ AXI4-Lite register file with event counters. The top level `event_builder` conta
 `stub_finder` partitions (two chips each, four two-port 256x32 SRAMs each) and the PLL macro
 `clock_pll`.
 
-<img src="runs/pictures/event_builder_r3_routed.png" width="640" alt="event_builder routed, run ev-r3">
+<img src="runs/pictures/event_builder_r5_floorplan.png" width="640" alt="event_builder floorplan, run ev-r5">
 
-The picture shows the top after routing (run ev-r3): the four `stub_finder` partitions in a row
-along the north, each with its four SRAMs in yellow, and the south strip with the top logic and the
-PLL at the south-west corner. The partition alone, routed, is in
-[runs/pictures/stub_finder_r3_routed.png](runs/pictures/stub_finder_r3_routed.png).
+The picture shows the top of run ev-r5 on its 3,320 um by 1,571.10 um die: the four `stub_finder`
+partitions (blue) in a row along the north, each with its four SRAMs (yellow, the middle two
+abutting), the PLL (red) at the south-west corner, and the standard cells of the top (grey) in the
+south strip. It is drawn by `scripts/floorplan_picture.tcl` and `scripts/floorplan_picture.py`
+from the placed database. The routed layouts are in [runs/pictures/](runs/pictures).
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -39,23 +40,23 @@ skew, slew on the test enables and one reset crossing on the scan chain stay ope
 
 ## RTL freeze
 
-The RTL is frozen at commit f0a8477. The runs of this pass (partition sf-r2 and sf-r3, top ev-r3,
-the sign-off runs and the project's own checks) called for no change to it. A later RTL change
-needs a reason from a report, a review or a failing test, given in its commit.
+The RTL is frozen at commit f0a8477. No run since has called for a change to it. A later RTL
+change needs a reason from a report, a review or a failing test, given in its commit.
 
-The final partition holds 296,068 um2 of standard cells (sign-off's `cell_area_um2`, fillers and
-decaps excluded). The partition's own utilization check measures 585,508 um2 of core outside the
-SRAMs and their halos, so the present outline runs at 50.6%. At 52% the cells need 569,362 um2,
-which five cell rows less of band C give (570,757 um2, 51.9%).
+## Outline
 
-| outline at 52% utilization | width (um) | height (um) | area (um2) |
-|---|---|---|---|
-| partition `stub_finder` | 790.00 | 1,281.10 (1,300 less 5 x 3.78) | 1,012,069 |
-| die `event_builder` | 3,320.00 | 1,571.10 (40.2 + 1,281.10 + 250) | 5,216,052 |
+Both levels are built on the outline that 52% partition utilization gives, and the limits hold it
+as a goal on the die area.
 
-The die keeps the planned north margin and south strip. The strip holds the top's logic at about
-75% after the tree and repair (run ev-r3), so a die of this outline leaves the top no more room
-than now, and global routing met no overflow only with the placer's routability mode.
+| outline | width (um) | height (um) | area (um2) | goal (um2) |
+|---|---|---|---|---|
+| partition `stub_finder` | 790.00 | 1,281.10 | 1,012,069 | 1,012,100 |
+| die `event_builder` | 3,320.00 | 1,571.10 (40.52 + 1,281.10 + 249.48) | 5,216,052 | 5,216,100 |
+
+The partition's own utilization check reads 52.13% on the final layout (run sf-r4, variant eco2),
+0.13 points over its 52% limit. The outline was derived from the previous final partition's
+296,068 um2 of cells, and the new layout holds 297,543 um2, because its two rounds of post-route
+repair added 3,124 um2 of buffers and hold cells (51.58% before them, 46.43% after placement).
 
 ## Targets and results
 
@@ -68,9 +69,12 @@ than now, and global routing met no overflow only with the placer's routability 
 | mutants, top bench | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | runs/verification.rst, 864c88c |
 | partition cells, first synthesis | 15,000 planned | 15,235 without buffers at CLUSTERS = 4 (16,608 in sign-off's count of the final synthesis) | sf-s2, e386f26 |
 | top cells, first synthesis | 13,000 planned | 19,594 without buffers, partitions and PLL excluded | ev-p4, f0a8477 |
-| partition utilization | 52% | 50.6% routed (296,068 um2 of 585,508 um2) | own check on sf-r3 eco2, 6426028 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.014 ns slow, hold +0.002 ns fast, DRC and LVS clean | sf-r3 eco2, 8819ffd |
-| partition power | none | 15.5 mW on the workload | sf-r3 eco2, 8819ffd |
+| partition outline (die area) | at most 1,012,100 um2 | 1,012,069 um2 (790 x 1,281.10 um) | sign-off goals on sf-r4 eco2, 1d8f1c1 |
+| partition utilization | 52% | 52.13% routed (297,543 um2 of 570,757 um2), over by 0.13 points | own check on sf-r4 eco2, 1d8f1c1 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, setup +0.122 ns, hold +0.080 ns, DRC and LVS clean | sf-r4 eco2, 1d8f1c1 |
+| partition power | none | 15.7 mW on the workload | sf-r4 eco2, 1d8f1c1 |
+| partition scan shift | both chains | 956 and 955 flops, no bit wrong | make scan-shift-stub_finder on sf-r4 eco2, 1d8f1c1 |
+| crossing number and COMMIT_p wrap | checked on both sides | both wraps pass, the planted fault fails | make wrap, edaa8e9 |
 | top setup, sign-off, slow corner | met | -1.727 ns, 110 endpoints (block builder to `ser_data`) | ev-so1 and ev-so2 on ev-r3, 8033ce7 |
 | top hold, sign-off, fast corner | met | -0.262 ns in func (counter reads into the AXI registers), -3.39 ns on `pll_lock` in bypass, -1.72 ns in scan | ev-so1 and ev-so2 on ev-r3, 8033ce7 |
 | top routing violations | 0 | 0 (detailed router), global route without overflow | ev-r3, 8033ce7 |
@@ -103,15 +107,18 @@ is read from `$PDK_ROOT/ihp-sg13g2`.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` |
-| `make signoff` | both levels from the RTL to GDS, the whole sign-off run of each, the own checks and the scan shift and four-state simulations (several hours) |
+| `make signoff` | both levels from the RTL to GDS, the whole sign-off run of each, the own checks, the scan shift, four-state and wrap simulations (several hours) |
+| `make handoff` | every hand-off view of both levels into `build/handoff`: GDS, LEF abstract, Liberty at three corners, netlists, SPEF, SDC, the PLL stand-in views and the top's model against flat timing |
+| `make wrap` | the bench run that deposits the block and crossing counters just short of their wrap, with its planted fault (about 40 minutes, most of it the Verilator build) |
 | `make function` | lock, design and bench checks of both levels |
 | `make coverage`, `make mutants` | the coverage check of both levels, the mutation check of the top's bench |
 | `make four-state`, `make four-state-fault` | the Icarus run from an all-unknown start, and its planted fault |
 | `make scan-shift-stub_finder`, `make scan-shift-event_builder`, `make scan-shift-fault` | a pattern shifted through every chain of the routed netlists, and the planted fault |
 | `make checks`, `make checks-faults` | flat timing, insertion delay, utilization, channels and the PLL checks on the final layouts, and their planted faults |
-| `make stub_finder-signed` | the partition from synthesis to its signed-off variant eco2 (stages: `stub_finder-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-final`, `-eco`) |
+| `make stub_finder-signed` | the partition from synthesis to its signed-off variant eco2: the flow, sign-off's extraction, a repair round, and a round that mends the pins left over their limits (stages: `stub_finder-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-final`, `-eco`) |
 | `make event_builder-abstract` | the partition's LEF and Liberty views, one corner a session |
-| `make event_builder-final` | the top from synthesis to GDS (stages: `event_builder-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-gds`) |
+| `make event_builder-final` | the top from synthesis to GDS at 8 threads, with fast-corner hold in a step of its own after the tree (stages: `event_builder-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-gds`) |
+| `make event_builder-eco` | a post-route repair round of the top on sign-off's parasitics of one corner (`TOP_ECO_CORNER`), or with `TOP_ECO_MEND` set, of the pins left over their limits |
 | `make stub_finder-check-floorplan` | holds the placed partition to the floorplan and scan targets |
 | `make stub_finder-check-floorplan-fault`, `make stub_finder-check-logs-fault` | show the floorplan check and the flow log check failing on planted faults |
 | `make stub_finder-early`, `make event_builder-early` | `signoff run --early` on each level |
