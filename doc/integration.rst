@@ -7,9 +7,9 @@ and the PLL ``clock_pll`` as a black box (instance ``u_pll``). The block uses al
 to TopMetal2 for its supply, so nothing is routed over it. Its ports, formats and registers are
 specified in *Event builder interface*.
 
-The partition is signed off (run sf-r3, SIGNOFF PASS). The top is not. Its whole sign-off run
-(ev-so2 on run ev-r3) gives SIGNOFF OPEN, with setup, hold, port skew, slew on the test enables and
-one reset crossing on the scan chain open, each listed with its figure in ``signoff/pending``.
+The partition is signed off on its 52% outline (run sf-r4, SIGNOFF PASS). The top is not: it has
+no final layout on the 3,320 um by 1,571.10 um die yet, and the items open for it are listed with
+their figures in ``signoff/pending``.
 
 Views
 -----

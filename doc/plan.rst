@@ -620,8 +620,9 @@ a partition, 4.6 ns against the limit of 5.1 ns set by the serializer, and the p
 ev-r3 the latest pin was at 4.79 ns at the slow corner and 2.29 ns at the fast one (*Own layout
 and timing checks*, Results on the routed top). That tree was balanced on the partition view's
 ``min_clock_tree_path`` rather than on the partition's mean register latency. The partition's
-registers alone take 2.047 ns on average at the slow corner in run sf-r3, above their 1.6 ns
-share, so the split does not hold as planned and only the 5.1 ns total is checked.
+registers alone take 2.047 ns on average at the slow corner in run sf-r3, and 1.861 ns from the
+clock pin in run sf-r4 (*Partition on the 52% outline*), above their 1.6 ns share, so the split
+does not hold as planned and only the 5.1 ns total is checked.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~

@@ -241,3 +241,14 @@ commit column. A dash means the stage did not produce the figure.
      - \-
      - 1bc68d2 with uncommitted hold step
      - :doc:`ev-r5-closure`
+   * - ev-r5
+     - event_builder
+     - detailed routing, 3,320 x 1,571.10 um, unfinished at 858 violations
+     - -0.840 at global route (repair there, later dropped)
+     - -77.4
+     - -0.04 fast, placement estimate
+     - 0
+     - 858 (router)
+     - \-
+     - 177284a
+     - :doc:`ev-r5-closure`

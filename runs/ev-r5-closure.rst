@@ -1,0 +1,148 @@
+Top on the 52% outline
+======================
+
+Run ev-r5 builds the top from synthesis on the 3,320 um by 1,571.10 um die with the partition of
+run sf-r4 (:doc:`sf-r4-outline`), its views written one corner a session from variant ``eco2``, in
+``build/event_builder`` (variant ``base``). Its configuration carries every setting, so
+``make event_builder-final`` repeats it at 8 threads. Run ev-try tried the clock and hold changes
+first on the old die with sf-r3's views (variant ``try``).
+
+Clock tree
+----------
+
+The flow now times the slow corner alone. In a two-corner session the axi clock took the slow
+corner's latency up to the divider at the fast corner too, and the divider tap that ev-r3 chose
+in such a session put the axi registers 0.84 ns after the core registers at sign-off, where the
+session had seen them level. In one corner the tap search sees what sign-off sees. The tree is
+balanced on the partition's own mean register latency, 1.861 ns at the slow corner, which
+``make event_builder-abstract`` reads from the routed partition, in place of the view's
+``min_clock_tree_path``. The eleven ``clk_ref`` registers get a delay chain to the core
+registers' mean arrival in bypass, and the axi multiplexer's scan input one to the core registers
+in scan::
+
+    [INFO FLW-0939] 11 clk_ref registers 4.96 ns after 20 delay stages, target 5.04 ns (slow)
+    [INFO FLW-0940] axi scan input 3.44 ns after the core's after 14 delay stages, target 3.43 ns (slow)
+    [INFO FLW-0937] partition pins 2.15/2.13/2.13/2.16 ns, partition registers 1.86 ns after their pin, core registers 4.33 ns after 16 delay stages, axi registers 4.29 ns with the divider on net11101 (slow)
+
+The merger's cloned clock gates share their test-enable nets, which are now repaired after the
+clones exist, with the case on ``scan_en`` and ``test_mode`` lifted for that step. The serializer's
+33 output registers are placed beside their pins on the east edge.
+
+Hold at the fast corner
+-----------------------
+
+Hold at the fast corner is repaired after the tree in a session of its own
+(``hold_fast.tcl``). It needs about a thousand delay cells, most of them on the merger's gated
+branches, whose skew at the fast corner is larger than at the slow one. The strip is over 90%
+full around the block builder, so their legalization moved neighbours far and added wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, hold step
+     - delay cells
+     - wire length after the step (HPWL, um)
+     - global route overflow
+   * - ev-try, margin 0.1 ns
+     - 1,815
+     - 2,291,248
+     - 3,841
+   * - ev-try, margin 0.03 ns
+     - 1,007
+     - about 2,120,000
+     - 1,192
+   * - ev-try, margin 0.03 ns, then detailed placement optimization
+     - 1,007
+     - 1,866,120
+     - 0
+   * - ev-r5, two hold passes, the second after optimization
+     - 1,438
+     - 2,176,361
+     - 1,534
+   * - ev-r5, one pass after optimization, then optimization again
+     - 1,438
+     - 1,989,254
+     - 456
+
+Legalization at the default reach failed on 24 registers in ev-r5, so the step legalizes with the
+reach of the tree's step (1,000 sites, 200 rows). Optimization after it took the placement-stage
+estimate of fast hold to -0.40 ns, and one more pass restored it to -0.04 ns, which is left to the
+repair after routing.
+
+Global routing
+--------------
+
+The placer keeps the floorplan's layer adjustments. Global routing then holds back 0.10 of Metal3
+and 0.05 of the layers above (``global_route_pre.tcl``), where 0.25 and 0.15 overflowed by 456
+and 0.15 and 0.10 still by 17, all in the block builder's corner of the strip. With 0.10 and 0.05
+it finished without overflow at 31.6% usage. The repair after global routing failed to legalize
+one resized clock buffer and then one register at the placer's default reach, so the clock tree's
+cells are kept out of that repair and its legalization gets the tree step's reach.
+
+Repair at global route left setup at -0.840 ns on 74 endpoints, all in the merger: a path from
+``u_stub_merger.head`` to ``u_stub_merger.lane_data`` through an ``sg13g2_nor4_2`` that drives
+157 fF at 2.07 ns of slew, launched 0.4 ns after its capture clock::
+
+    final |      18 |     549 |      149 |      0 |   153 |    +0.1% |   -0.840 |      -77.4 |      -39.6 |     74 | u_stub_merger.lane_data\[68\]$_DFF_PN0_/D
+
+That state was not routed, because the repair's legalization had moved cells up to 1,050 um
+(13% of wire length) and the incremental global route after it ran for over 20 minutes. The
+configuration now routes straight after global routing (``SKIP_INCREMENTAL_REPAIR``), leaving
+repair to the post-route stage, and skips the flow's antenna repair (``SKIP_ANTENNA_REPAIR``),
+whose diodes found no free site near the merger within the placer's reach.
+
+Detailed routing
+----------------
+
+Detailed routing at 8 threads went from 23,525 violations after its first pass to 10,117, 9,539,
+2,416, 1,211, 907 and 858 after the following iterations, about seven minutes each, all in the
+block builder's corner of the strip. It was still running at 858 when the results below were
+recorded, so the top has no final layout, extraction or sign-off on this outline. With 0.10 of
+Metal3 held back, global routing fits but leaves the detailed router too few tracks there.
+
+Clock balance, placement estimates
+----------------------------------
+
+Without a routed top, the clock structure was read on the database after the tree and the
+fast-corner hold step, with placement parasitics, one mode and corner a session, at the slow
+corner. The last sign-off of ev-r3 is given for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - registers
+     - ev-r5 estimate (ns)
+     - ev-r3 sign-off (ns)
+   * - bypass
+     - clk_ref registers against the core's mean
+     - 4.95 against 5.41
+     - at the root against 4.47 (port skew 4.08)
+   * - bypass
+     - hold at ``pll_lock``
+     - -0.01
+     - -3.39
+   * - scan
+     - axi registers against the core's mean
+     - 4.73 against 4.87
+     - 1.29 against 3.78 (port skew 2.49)
+   * - func
+     - axi registers against the core's mean
+     - 4.02 against 4.69
+     - 4.70 against 3.86
+
+The fast hold step's placement optimization moved registers after the tree was balanced, which
+took the core's mean from 4.33 ns to 4.69 ns, and the core registers spread from 2.69 to 5.58 ns
+over the gated branches.
+
+Not done
+--------
+
+- No final layout of the top on the 52% outline, so no sign-off run, own flat timing, insertion,
+  channel, PLL or scan shift check on it. ``signoff/pending`` lists the items with these figures.
+- The post-route repair (``make event_builder-eco``, one corner a round, or the mend round) was not
+  run on the top.
+- The strip is the limit: the merger's gated branches need about 1,400 delay cells for hold at the
+  fast corner, and the block builder's corner is over 90% full. Less skew at the fast corner
+  between the gated branches, or room taken from elsewhere in the strip, comes before another
+  routing attempt.

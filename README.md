@@ -24,19 +24,23 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Status
 
-The design is not signed off. The partition `stub_finder` is signed off: a whole `signoff run` of its final
-layout gives SIGNOFF PASS (run sf-r3, variant eco2, scripts of 8819ffd, verdict in
-[runs/signoff_stub_finder.txt](runs/signoff_stub_finder.txt)).
+The design is not signed off. The partition `stub_finder` is signed off on its 52% outline: a
+whole `signoff run` of its final layout gives SIGNOFF PASS (run sf-r4, variant eco2, commit
+1d8f1c1, verdict in [runs/signoff_stub_finder.txt](runs/signoff_stub_finder.txt), record in
+[runs/sf-r4-outline.rst](runs/sf-r4-outline.rst)).
 
-The top `event_builder` is routed with its four partitions and streamed to GDS (run ev-r3, made
-with the scripts of 8033ce7 less its change to the scan stitching, and with two settings given on
-the command line, see [runs/ev-r1-routing.rst](runs/ev-r1-routing.rst)). A whole `signoff run` of
-it (run ev-so2, verdict in [runs/signoff_event_builder.txt](runs/signoff_event_builder.txt)) gives
-SIGNOFF OPEN: 27 checks pass, DRC, LVS, routing, antennas, the grid, IR drop, gate-level
-simulation, equivalence, structure, the levels check and the record among them. Setup, hold, port
-skew, slew on the test enables and one reset crossing on the scan chain stay open, each in
-[signoff/pending](signoff/pending) with its figure and cause. The first whole run (ev-so1, with
-`--record`) had also failed structure on the lockup latch, which the configuration now lists.
+The top `event_builder` has no final layout on its 52% outline. Run ev-r5 took it through the
+new clock structure, the fast-corner hold step and global routing without overflow, but its
+detailed routing stood at 858 violations in the block builder's corner of the strip when this
+was recorded ([runs/ev-r5-closure.rst](runs/ev-r5-closure.rst)). Every open item is in
+[signoff/pending](signoff/pending) with its latest figure and cause. The last whole sign-off run
+of a routed top (ev-so2 on run ev-r3, on the old 3,320 um by 1,590 um die) gave SIGNOFF OPEN
+([runs/signoff_event_builder.txt](runs/signoff_event_builder.txt)), with setup, hold, port skew,
+slew on the test enables and one reset crossing open.
+
+The own checks of the partition pass but for utilization (52.13% against 52%). The top's own
+checks (flat timing, insertion delay, channels, PLL, scan shift) were last run on ev-r3 and are
+not repeated on the new outline.
 
 ## RTL freeze
 
@@ -75,18 +79,30 @@ repair added 3,124 um2 of buffers and hold cells (51.58% before them, 46.43% aft
 | partition power | none | 15.7 mW on the workload | sf-r4 eco2, 1d8f1c1 |
 | partition scan shift | both chains | 956 and 955 flops, no bit wrong | make scan-shift-stub_finder on sf-r4 eco2, 1d8f1c1 |
 | crossing number and COMMIT_p wrap | checked on both sides | both wraps pass, the planted fault fails | make wrap, edaa8e9 |
-| top setup, sign-off, slow corner | met | -1.727 ns, 110 endpoints (block builder to `ser_data`) | ev-so1 and ev-so2 on ev-r3, 8033ce7 |
-| top hold, sign-off, fast corner | met | -0.262 ns in func (counter reads into the AXI registers), -3.39 ns on `pll_lock` in bypass, -1.72 ns in scan | ev-so1 and ev-so2 on ev-r3, 8033ce7 |
-| top routing violations | 0 | 0 (detailed router), global route without overflow | ev-r3, 8033ce7 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, slack, clocks, electrical and crossings open | ev-so2 on ev-r3, f0975c3 |
+| top outline (die area) | at most 5,216,100 um2 | 5,216,052 um2 (3,320 x 1,571.10 um) in ev-r5, not routed | ev-r5, 177284a |
+| top setup, slow corner | met | -0.840 ns at global route, 74 merger endpoints (estimate, ev-r5); -1.727 ns in the last sign-off (ev-r3, old die) | ev-r5, 177284a; ev-so2 on ev-r3, 8033ce7 |
+| top hold | met | ev-r5 before routing: -0.04 ns fast (estimate), `pll_lock` in bypass -0.01 ns slow (estimate); last sign-off (ev-r3, old die): -0.262 ns fast in func, -3.39 ns on `pll_lock` in bypass, -1.72 ns in scan | ev-r5, 177284a; ev-so2 on ev-r3, 8033ce7 |
+| top routing violations | 0 | 858 when recorded, detailed routing unfinished; global route without overflow | ev-r5, 177284a |
+| top sign-off | SIGNOFF PASS | not run on the 52% outline (no final layout); SIGNOFF OPEN on ev-r3 with the old die | ev-so2 on ev-r3, f0975c3 |
 | channels between partitions | 40 um at most | 39.92 um | own check on ev-r3, 6426028 |
 | insertion delay from the PLL output | 5.1 ns | 4.79 ns slow, 2.29 ns fast | own check on ev-r3 with sf-r3, 6426028 |
 | flat timing with extracted parasitics | met | setup -1.163 ns (func, slow), hold -0.557 to -3.424 ns over the six sessions | own check on ev-r3 with sf-r3, 6426028 |
-| partition port budgets, four placements | 5.0 ns | `fc_resync` 5.66 ns after the mean clock, over in three placements; every other port within | own check on ev-r3 with sf-r3, 6426028 |
+| partition port budgets, four placements | the table in doc/integration.rst, every mode | not judged on the new outline (no routed top); on ev-r3 `fc_resync` reached 5.66 ns, now within its 6.3 ns budget | own check on ev-r3, 6426028 |
 | PLL keep-out, supply isolation, interface timing | clean in every mode | keep-out, supply isolation and func and scan timing pass; `pll_lock` hold -3.42 ns in bypass | own check on ev-r3, 6426028 |
 | scan shift through every chain | all chains | partition 956 and 955 flops, top eight chains of 1,631 to 1,633 flops, all pass | scripts/sim/scan_shift.sh on sf-r3 eco2 and ev-r3, 864c88c |
 | no unknown control output after reset (R5) | none | none in func and bypass | scripts/sim/four_state.sh, 864c88c |
-| static IR drop | 1% per level | partition 0.07% (0.86 mV on VDD); top 0.11% (1.34 mV on VDD, fed over every TopMetal2 strap) | sign-off ir, sf-r3 eco2 and ev-so2 on ev-r3 |
+| static IR drop | 1% per level, 2% per rail | see the table below | sign-off ir, sf-r4 eco2 and ev-so2 on ev-r3 |
+
+Static IR drop per rail, from sign-off's analysis with ideal supplies (the partition fed at its
+TopMetal1 pins, the top over every TopMetal2 strap, the PLL supply at its pin with the PLL's 4 mA
+budget). The top's figures come from the last routed top (ev-r3, old die).
+
+| rail | partition (sf-r4 eco2) | top (ev-so2 on ev-r3) | summed | limit |
+|---|---|---|---|---|
+| VDD | 0.059% (0.70 mV) | 0.112% (1.34 mV) | 0.171% | 2% |
+| VSS | 0.064% (0.77 mV) | 0.050% (0.60 mV) | 0.114% | 2% |
+| VDD_PLL at 4 mA | none (the PLL is at the top) | 0.031% (0.37 mV) | 0.031% | 2% |
+| VSS_PLL at 4 mA | none | 0.031% (0.37 mV) | 0.031% | 2% |
 
 `CLUSTERS` is 4, the value of 4 to 6 that comes nearest the planned 15,000 cells per partition
 (20,264 at 5 and 25,274 at 6, run sf-s2). With four clusters per chip the two chips of a partition
