@@ -97,3 +97,11 @@ The own utilization check counts 297,543 um2 of standard cells in eco2 against 5
 core outside the SRAMs and their halos, 52.13%, over the 52% limit by 0.13 points (760 um2).
 After placement the figure was 46.43%, and routed ``base`` 51.58%. The two repair rounds added
 3,124 um2 of buffers and hold cells, and the outline was derived from sf-r3's 296,068 um2.
+
+Hand-off views
+--------------
+
+``make handoff-stub_finder`` builds the partition's views from eco2 into ``build/handoff/stub_finder``:
+GDS, LEF abstract, netlists with and without supply pins, SPEF and Liberty at three corners (341
+pins, 130 setup and 130 hold arcs, 190 clock-to-output arcs each) and the SDC of each mode with the
+budget table.
