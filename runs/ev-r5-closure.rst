@@ -95,9 +95,9 @@ Detailed routing
 ----------------
 
 Detailed routing at 8 threads went from 23,525 violations after its first pass to 10,117, 9,539,
-2,416, 1,211, 907 and 858 after the following iterations, about seven minutes each, all in the
-block builder's corner of the strip. It was still running at 858 when the results below were
-recorded, so the top has no final layout, extraction or sign-off on this outline. With 0.10 of
+2,416, 1,211, 907, 858, 819 and 770 after the following eight iterations, about seven minutes
+each, all in the block builder's corner of the strip. It was still running at 770 when the results
+below were recorded, so the top has no final layout, extraction or sign-off on this outline. With 0.10 of
 Metal3 held back, global routing fits but leaves the detailed router too few tracks there.
 
 Clock balance, placement estimates

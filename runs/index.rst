@@ -243,12 +243,12 @@ commit column. A dash means the stage did not produce the figure.
      - :doc:`ev-r5-closure`
    * - ev-r5
      - event_builder
-     - detailed routing, 3,320 x 1,571.10 um, unfinished at 858 violations
+     - detailed routing, 3,320 x 1,571.10 um, unfinished at 770 violations
      - -0.840 at global route (repair there, later dropped)
      - -77.4
      - -0.04 fast, placement estimate
      - 0
-     - 858 (router)
+     - 770 (router)
      - \-
      - 177284a
      - :doc:`ev-r5-closure`

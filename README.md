@@ -31,7 +31,7 @@ whole `signoff run` of its final layout gives SIGNOFF PASS (run sf-r4, variant e
 
 The top `event_builder` has no final layout on its 52% outline. Run ev-r5 took it through the
 new clock structure, the fast-corner hold step and global routing without overflow, but its
-detailed routing stood at 858 violations in the block builder's corner of the strip when this
+detailed routing stood at 770 violations in the block builder's corner of the strip when this
 was recorded ([runs/ev-r5-closure.rst](runs/ev-r5-closure.rst)). Every open item is in
 [signoff/pending](signoff/pending) with its latest figure and cause. The last whole sign-off run
 of a routed top (ev-so2 on run ev-r3, on the old 3,320 um by 1,590 um die) gave SIGNOFF OPEN
@@ -82,7 +82,7 @@ repair added 3,124 um2 of buffers and hold cells (51.58% before them, 46.43% aft
 | top outline (die area) | at most 5,216,100 um2 | 5,216,052 um2 (3,320 x 1,571.10 um) in ev-r5, not routed | ev-r5, 177284a |
 | top setup, slow corner | met | -0.840 ns at global route, 74 merger endpoints (estimate, ev-r5); -1.727 ns in the last sign-off (ev-r3, old die) | ev-r5, 177284a; ev-so2 on ev-r3, 8033ce7 |
 | top hold | met | ev-r5 before routing: -0.04 ns fast (estimate), `pll_lock` in bypass -0.01 ns slow (estimate); last sign-off (ev-r3, old die): -0.262 ns fast in func, -3.39 ns on `pll_lock` in bypass, -1.72 ns in scan | ev-r5, 177284a; ev-so2 on ev-r3, 8033ce7 |
-| top routing violations | 0 | 858 when recorded, detailed routing unfinished; global route without overflow | ev-r5, 177284a |
+| top routing violations | 0 | 770 when recorded, detailed routing unfinished; global route without overflow | ev-r5, 177284a |
 | top sign-off | SIGNOFF PASS | not run on the 52% outline (no final layout); SIGNOFF OPEN on ev-r3 with the old die | ev-so2 on ev-r3, f0975c3 |
 | channels between partitions | 40 um at most | 39.92 um | own check on ev-r3, 6426028 |
 | insertion delay from the PLL output | 5.1 ns | 4.79 ns slow, 2.29 ns fast | own check on ev-r3 with sf-r3, 6426028 |
