@@ -76,8 +76,9 @@ The placer keeps the floorplan's layer adjustments. Global routing then holds ba
 and 0.05 of the layers above (``global_route_pre.tcl``), where 0.25 and 0.15 overflowed by 456
 and 0.15 and 0.10 still by 17, all in the block builder's corner of the strip. With 0.10 and 0.05
 it finished without overflow at 31.6% usage. The repair after global routing failed to legalize
-one resized clock buffer and then one register at the placer's default reach, so the clock tree's
-cells are kept out of that repair and its legalization gets the tree step's reach.
+one resized clock buffer and then one register at the placer's default reach, so for the next
+attempt the clock tree's cells were kept out of that repair and its legalization was given the
+tree step's reach. Both went again with the repair itself (below).
 
 Repair at global route left setup at -0.840 ns on 74 endpoints, all in the merger: a path from
 ``u_stub_merger.head`` to ``u_stub_merger.lane_data`` through an ``sg13g2_nor4_2`` that drives

@@ -190,7 +190,6 @@ proc mean_of {values} {
 set reference_target [expr {[arrival u_clock_reset.u_bypass_mux.u_cell/A1] + $core_mean \
   - [arrival u_clock_reset.u_bypass_mux.u_cell/A0]}]
 
-# the chain goes between the reference tree's leaf buffers and the net that feeds them
 # the registers that clk_ref alone reaches in this mode
 set reference_pins {}
 foreach pin [all_registers -clock_pins] {
@@ -202,6 +201,7 @@ proc reference_mean {pins} {
   return [mean_of [lmap pin $pins {get_property $pin arrival_max_rise}]]
 }
 
+# the chain goes between the reference tree's leaf buffers and the net that feeds them
 set reference_leaves [dict create]
 foreach pin $reference_pins {
   set leaf [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]

@@ -19,18 +19,4 @@ utl::info FLW 952 "default rule on $ruled clock nets"
 set_global_routing_layer_adjustment Metal3 0.10
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
 
-# legalization reach
-# The strip is close to full around the block builder, and the flow's legalization after the
-# antenna repair failed there on single cells at its default reach. It gets the reach of the
-# tree's step.
-if {[info commands detailed_placement_at_default_reach] eq ""} {
-  rename detailed_placement detailed_placement_at_default_reach
-  proc detailed_placement {args} {
-    if {"-max_displacement" ni $args} {
-      lappend args -max_displacement {1000 200}
-    }
-    detailed_placement_at_default_reach {*}$args
-  }
-}
-
 source [file join [file dirname [info script]] antennas.tcl]

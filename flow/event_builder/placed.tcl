@@ -40,7 +40,6 @@ utl::info FLW 946 "$moved cells moved from the channels and the north rows into 
 # ser_data and ser_start leave the strip on its east edge with 4.2 ns of the period outside, so
 # each output register stands beside its pin, with only the port buffer after it. Timing-driven
 # placement may have buffered the outputs already, so the walk passes single-input buffers.
-set die_right [[$block getDieArea] xMax]
 set core_right [[$block getCoreArea] xMax]
 set placed_registers 0
 foreach port [$block getBTerms] {

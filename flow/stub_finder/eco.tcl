@@ -40,10 +40,7 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
 # repair on the routed database
-if {[info exists ::env(FINDER_ECO_MEND)]} {
-  repair_timing_helper -setup
-  repair_timing_helper -hold
-} else {
+if {![info exists ::env(FINDER_ECO_MEND)]} {
   # Sign-off holds clock pins to 150 ps of slew at the typical corner. The few registers that the
   # tree left at the far end of a long trunk net get a buffer of their own beside them, which
   # adds about 0.1 ns to their latency.
@@ -62,9 +59,9 @@ if {[info exists ::env(FINDER_ECO_MEND)]} {
   # The margins allow for the detours through the side margins, which estimates from global routing
   # miss, so nets from band A to band C came back 7% over their capacitance limit with 20%.
   repair_design -slew_margin 20 -cap_margin 40 -match_cell_footprint -verbose
-  repair_timing_helper -setup
-  repair_timing_helper -hold
 }
+repair_timing_helper -setup
+repair_timing_helper -hold
 source [file join [file dirname [info script]] .. common eco_place.tcl]
 
 set touched [dict create]

@@ -4,10 +4,6 @@ set fenced [dict create]
 foreach group [$block getGroups] {
   foreach inst [$group getInsts] {
     dict set fenced [$inst getName] 1
-  }
-}
-foreach group [$block getGroups] {
-  foreach inst [$group getInsts] {
     $group removeInst $inst
   }
   set region [$group getRegion]
