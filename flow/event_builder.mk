@@ -81,7 +81,11 @@ $(TOP_RESULTS)/4_2_hold.odb: $(TOP_RESULTS)/4_1_cts.odb
 event_builder-route:
 	$(TOP_MAKE) route
 
+# Detailed routing is most of the top's run time, and it runs at a thread count of its own, pinned
+# like the others, so that it repeats exactly.
+TOP_ROUTE_CORES := 12
 event_builder-final: event_builder-cts
+	$(TOP_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) route
 	$(TOP_MAKE) final
 
 # the GDS merged again, after the partition's layout changed under an unchanged abstract
@@ -111,18 +115,19 @@ TOP_ECO_SOURCE = $(TOP_WORK)/results/ihp-sg13g2/event_builder/$(TOP_ECO_FROM)
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/event_builder/$(TOP_ECO_VARIANT)
 .PHONY: event_builder-eco
 event_builder-eco: $(TOP_ECO_SOURCE)/6_final.odb
-	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_ECO_SOURCE)/6_final.odb $(TOP_ECO_RESULTS)/5_eco.odb
-	cp $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_ECO_RESULTS)/5_eco.sdc
-	cp $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	cp $(TOP_ECO_SOURCE)/1_2_yosys.v $(TOP_ECO_SOURCE)/1_2_yosys.sdc $(TOP_ECO_RESULTS)/
-	$(if $(TOP_ECO_MEND),$(TOP_MAKE) FLOW_VARIANT=$(TOP_ECO_VARIANT) CORNERS="slow fast typ" \
-	  ECO_SDC=$(CURDIR)/constraints/event_builder_func.sdc ECO_SPEF=$(abspath $(TOP_ECO_SPEF)) \
-	  ECO_VIOLATORS=$(TOP_ECO_RESULTS)/violators.txt \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_violators.tcl RUN_LOG_NAME_STEM=6_0_violators run)
-	$(TOP_MAKE) FLOW_VARIANT=$(TOP_ECO_VARIANT) TOP_ECO_SPEF=$(abspath $(TOP_ECO_SPEF)) \
-	  ECO_VIOLATORS=$(TOP_ECO_RESULTS)/violators.txt CORNERS=$(TOP_ECO_CORNER) \
-	  HOLD_SLACK_MARGIN=0.05 SETUP_SLACK_MARGIN=0.1 \
-	  RUN_SCRIPT=$(CURDIR)/flow/event_builder/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
-	$(TOP_MAKE) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds
+	$(call eco_round,$(TOP_MAKE),$(TOP_ECO_SOURCE),$(TOP_ECO_RESULTS),$(TOP_ECO_VARIANT),\
+	  $(CURDIR)/constraints/event_builder_func.sdc,$(TOP_ECO_SPEF),$(TOP_ECO_MEND),\
+	  CORNERS=$(TOP_ECO_CORNER) HOLD_SLACK_MARGIN=0.05 SETUP_SLACK_MARGIN=0.1,$(CURDIR)/flow/event_builder/eco.tcl)
+
+# the signed-off top
+# The routed base gets two rounds of post-route repair, one corner a round, each on sign-off's
+# extraction of the round before: slow first (slew, capacitance, setup and hold), then hold at
+# the fast corner.
+TOP_VARIANTS = $(TOP_WORK)/results/ihp-sg13g2/event_builder
+.PHONY: event_builder-signed
+event_builder-signed: event_builder-final
+	signoff run signoff/event_builder.toml -D top=$(TOP_VARIANTS)/base --only parasitics --out $(TOP_WORK)/so
+	$(MAKE) --no-print-directory event_builder-eco
+	signoff run signoff/event_builder.toml -D top=$(TOP_VARIANTS)/eco --only parasitics --out $(TOP_WORK)/so_eco
+	$(MAKE) --no-print-directory event_builder-eco TOP_ECO_FROM=eco TOP_ECO_VARIANT=eco2 TOP_ECO_CORNER=fast \
+	  TOP_ECO_SPEF=$(TOP_WORK)/so_eco/parasitics

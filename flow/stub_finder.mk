@@ -36,21 +36,9 @@ FINDER_ECO_SOURCE = $(FINDER_WORK)/results/ihp-sg13g2/stub_finder/$(FINDER_ECO_F
 FINDER_ECO_RESULTS = $(FINDER_WORK)/results/ihp-sg13g2/stub_finder/$(FINDER_ECO_VARIANT)
 .PHONY: stub_finder-eco
 stub_finder-eco: $(FINDER_ECO_SOURCE)/6_final.odb
-	mkdir -p $(FINDER_ECO_RESULTS)
-	cp $(FINDER_ECO_SOURCE)/6_final.odb $(FINDER_ECO_RESULTS)/5_eco.odb
-	cp $(FINDER_ECO_SOURCE)/6_final.sdc $(FINDER_ECO_RESULTS)/5_eco.sdc
-	cp $(FINDER_ECO_SOURCE)/6_final.sdc $(FINDER_ECO_RESULTS)/6_final.sdc
-	cp $(FINDER_ECO_SOURCE)/1_2_yosys.v $(FINDER_ECO_SOURCE)/1_2_yosys.sdc $(FINDER_ECO_RESULTS)/
-	$(if $(FINDER_ECO_MEND),$(FINDER_FLOW) FLOW_VARIANT=$(FINDER_ECO_VARIANT) CORNERS="slow fast typ" \
-	  ECO_SDC=$(CURDIR)/constraints/stub_finder.sdc ECO_SPEF=$(abspath $(FINDER_ECO_SPEF)) \
-	  ECO_VIOLATORS=$(FINDER_ECO_RESULTS)/violators.txt \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_violators.tcl RUN_LOG_NAME_STEM=6_0_violators run)
-	$(FINDER_FLOW) FLOW_VARIANT=$(FINDER_ECO_VARIANT) FINDER_ECO_SPEF=$(abspath $(FINDER_ECO_SPEF)) \
-	  ECO_VIOLATORS=$(FINDER_ECO_RESULTS)/violators.txt \
-	  CORNERS="slow fast typ" HOLD_SLACK_MARGIN=0.08 SETUP_SLACK_MARGIN=0.1 \
-	  RUN_SCRIPT=$(CURDIR)/flow/stub_finder/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	test -s $(FINDER_ECO_RESULTS)/6_1_fill.odb
-	$(FINDER_FLOW) FLOW_VARIANT=$(FINDER_ECO_VARIANT) do-6_report do-gds
+	$(call eco_round,$(FINDER_FLOW),$(FINDER_ECO_SOURCE),$(FINDER_ECO_RESULTS),$(FINDER_ECO_VARIANT),\
+	  $(CURDIR)/constraints/stub_finder.sdc,$(FINDER_ECO_SPEF),$(FINDER_ECO_MEND),\
+	  CORNERS="slow fast typ" HOLD_SLACK_MARGIN=0.08 SETUP_SLACK_MARGIN=0.1,$(CURDIR)/flow/stub_finder/eco.tcl)
 
 # the signed-off partition
 # The routed base gets two rounds of post-route repair, each on sign-off's extraction of the
