@@ -97,3 +97,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # strip has no free site left within the placer's reach for them (run ev-r5). The diodes beside
 # the partitions' pins (antennas.tcl) stay, and sign-off's antenna check judges the rest.
 export SKIP_ANTENNA_REPAIR = 1
+# The same holds after detailed routing: run ev-r5 routed to no violations in 2 h 20 min, and the
+# repair that follows found 82 antenna violations, failed to legalize their diodes (DPL-0036) and
+# ended the step without writing the routed database.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
