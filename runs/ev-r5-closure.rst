@@ -97,9 +97,18 @@ Detailed routing
 
 Detailed routing at 8 threads went from 23,525 violations after its first pass to 10,117, 9,539,
 2,416, 1,211, 907, 858, 819 and 770 after the following eight iterations, about seven minutes
-each, all in the block builder's corner of the strip. It was still running at 770 when the results
-below were recorded, so the top has no final layout, extraction or sign-off on this outline. With 0.10 of
-Metal3 held back, global routing fits but leaves the detailed router too few tracks there.
+each, all in the block builder's corner of the strip, and was stopped there at the end of a
+session. Run again from the same global route at 12 threads (``TOP_ROUTE_CORES``), it followed
+the same counts to the violation, then 419, 237, 122, 57, 52, 51, 50, 38, 31, 27, 24, 20 and 12,
+and reached no violation after 45 iterations and 2 h 20 min (about 3.4 cores busy on average):
+2,435,905 um of wire and 243,349 vias, Metal3 the most used (1,009,545 um), TopMetal1 almost
+unused (2,829 um).
+
+The flow's antenna repair after routing then found 82 antenna violations, could legalize only
+101 of its 136 diodes (35 failed at a reach of 500 sites and 100 rows, DPL-0036), and ended the
+step with an error before it wrote the routed database. The configuration now skips that repair
+as well (``SKIP_ANTENNA_REPAIR_POST_DRT``), and the routing was run a third time from the same
+global route, which repeats it exactly.
 
 Clock balance, placement estimates
 ----------------------------------
@@ -135,6 +144,25 @@ corner. The last sign-off of ev-r3 is given for comparison.
 The fast hold step's placement optimization moved registers after the tree was balanced, which
 took the core's mean from 4.33 ns to 4.69 ns, and the core registers spread from 2.69 to 5.58 ns
 over the gated branches.
+
+Strip density
+-------------
+
+Cell area over the strip's rows (the strip is 238 um high below the partitions), in 200 um bins
+from the west edge, read from the databases of ev-r5 by an OpenROAD session::
+
+    stage      0    200  400  600  800 1000 1200 1400 1600 1800 2000 2200 2400 2600 2800 3000 3200
+    3_place    6%   46%  71%  74%  68%  73%  71%  68%  48%  42%  57%  71%  83%  80%  81%  75%  40%
+    4_1_cts    6%   58%  80%  81%  74%  79%  80%  78%  53%  47%  64%  81%  94%  95%  94%  94%  44%
+    4_cts      6%   65%  83%  83%  74%  81%  87%  84%  54%  48%  68%  88%  95%  95%  96%  96%  44%
+
+The east end is full from placement on: the block builder (about 98,000 um2 of cells, its two
+768-bit buffers and their multiplexers) sits in x 2,400 to 3,200 um beside the serializer's pins,
+with a share of the merger, and the tree and its timing repair add 12 to 15 points there, while
+x 1,600 to 2,000 um stays near 50%. The hold cells of the fast step are spread along the strip
+(about 3,000 um2 in x 2,400 to 2,800 um) and are not the main load there. The placer's density
+target (0.66) bounds the average, not this corner. Run ev-c (:doc:`ev-c-east-density`) spread it with a
+partial blockage over the east end during global placement.
 
 Not done
 --------

@@ -252,3 +252,14 @@ commit column. A dash means the stage did not produce the figure.
      - \-
      - 177284a
      - :doc:`ev-r5-closure`
+   * - ev-c
+     - event_builder
+     - global route, 3,320 x 1,571.10 um, partial blockage over the strip's east end
+     - -0.29 at global route (estimate, no repair there)
+     - -2.52
+     - +0.01 slow at global route
+     - 0
+     - \-
+     - \-
+     - 7b05972 with the hooks on the command line, then in the configuration
+     - :doc:`ev-c-east-density`

@@ -70,6 +70,12 @@ export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export PLACE_DENSITY ?= 0.66
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/clock_muxes.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/placed.tcl
+# A partial blockage of 85% over the strip's east end (x 2,200 to 3,300 um) during global
+# placement: the strip's density then came out between 66% and 76% from x 400 to 3,200 um after
+# placement, where the block builder's corner had reached 83% without it, and the estimate at
+# global route went from -7.63 ns to -0.29 ns (run ev-c against ev-r5). Empty, it is off.
+export TOP_EAST_BLOCKAGE ?= 2200 11.34 3300 249 85
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_pre.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW)/resize_pre.tcl
 export HOLD_SLACK_MARGIN = 0.03
 export SETUP_SLACK_MARGIN = 0.0

@@ -66,3 +66,14 @@ foreach port [$block getBTerms] {
 utl::info FLW 948 "$placed_registers serializer registers placed at their pins"
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# the partial blockage of global placement (global_place_pre.tcl), which the detailed placer would
+# take for a hard one
+set removed 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+utl::info FLW 991 "$removed partial blockages removed"
