@@ -4,7 +4,8 @@ Top on the 52% outline
 Run ev-r5 builds the top from synthesis on the 3,320 um by 1,571.10 um die with the partition of
 run sf-r4 (:doc:`sf-r4-outline`), its views written one corner a session from variant ``eco2``, in
 ``build/event_builder`` (variant ``base``). Its configuration carries every setting, so
-``make event_builder-final`` repeats it at 8 threads. Run ev-try tried the clock and hold changes
+``make event_builder-final TOP_EAST_BLOCKAGE=`` repeats it (8 threads, detailed routing at
+12; the east-end blockage of ev-c is the default since 8197a22). Run ev-try tried the clock and hold changes
 first on the old die with sf-r3's views (variant ``try``).
 
 Clock tree
@@ -108,7 +109,70 @@ The flow's antenna repair after routing then found 82 antenna violations, could 
 101 of its 136 diodes (35 failed at a reach of 500 sites and 100 rows, DPL-0036), and ended the
 step with an error before it wrote the routed database. The configuration now skips that repair
 as well (``SKIP_ANTENNA_REPAIR_POST_DRT``), and the routing was run a third time from the same
-global route, which repeats it exactly.
+global route. It repeated the counts exactly and wrote the routed database after 2 h 41 min
+(slower, as other runs shared the machine), with no violation in the router's report. The router's
+own antenna check (``drt_antennas.log``) lists nets that break the rule, many of them the merger's
+gated clock nets and the block builder's slot clocks.
+
+Routed result
+-------------
+
+The flow's final report of variant ``base`` (``make event_builder-final``'s last stage, the flow's
+own extraction, func at the slow corner)::
+
+    tns max -1801.21
+    wns max -21.55
+    setup violation count 205
+    hold violation count 1
+    max slew violation count 122
+    max cap violation count 24
+    max fanout violation count 1
+
+The worst paths start in the block builder's stream logic: single-drive cells (``sg13g2_inv_1``,
+``sg13g2_nor2_1``) each drive 0.19 to 0.28 pF of wire at 1.3 to 2.8 ns of slew, so that a chain of
+ten gates takes 27 ns. These nets were never buffered for their routed length: the repair after
+global routing is skipped (``SKIP_INCREMENTAL_REPAIR``) and no post-route repair round was run on
+this database. The global-route estimate of the same database read -7.63 ns (:doc:`ev-c-east-density`),
+and the detours of the full east end lengthened the routed nets further. The database is the first
+routed top on the 52% outline; it is not a candidate for sign-off, and the next run starts from
+ev-c's placement.
+
+Sign-off's layout and timing checks (ev-so3)
+--------------------------------------------
+
+``signoff run`` with every layout and timing check and the logic checks of structure and
+crossings (no DRC, LVS, function or equivalence checks), -j 12, into
+``build/signoff/event_builder_r5``; summary lines in ``runs/signoff_event_builder_r5.txt``.
+
+- Pass: placement, macros, grid, routing, power, IR drop, corners, parasitics, sdc, constrained,
+  exceptions, structure, and the reset crossing ``rst_n`` that chain 0 of ev-r3 broke.
+- Slack: setup -24.9 ns (func, slow; 228 endpoints, 2,136 ns in all), -10.3 ns typical, -2.50 ns
+  fast, -8.27 ns in bypass at the slow corner, all on the block builder's stream paths; hold
+  -0.030 ns at the fast corner (23 endpoints, merger scan inputs), -0.027 ns slow (one), -0.281 ns
+  in scan (100 endpoints, counter reads into ``u_axi_registers.axi_rdata``), ``pll_lock`` output
+  hold -0.007 ns in bypass at the fast corner; removal -0.250 ns in scan on ``axi_aresetn``.
+- Clocks: port skew in func 0.504 ns against 0.5 ns (one register, ``u_register_bridge.resync``
+  at 3.663 ns against a mean of 4.166 ns), in scan 1.578 ns against 1.2 ns (one register, the axi
+  divider at 2.737 ns against 4.315 ns); bypass passes (ev-r3: 4.08 ns); clock-pin slew 160.8 ps on
+  three merger registers at the typical corner (limit 150 ps). Latency 4.857 ns.
+- Electrical: 156 pins over slew at the slow corner (worst 6.56 ns), 40 over capacitance (worst
+  554 fF on placement buffers).
+- Antenna: 82 nets, worst ratio 340 on Metal3 against 200.
+- Power 95.3 mW on the workload: 67.6 mW in macros (each partition with the 15.69 mW of its own
+  run), clock 14.4 mW, sequential 11.0 mW, leakage 4.8 mW. IR drop: VDD 0.071%, VSS 0.045%, VDD_PLL
+  and VSS_PLL 0.031% each at the PLL's 4 mA.
+
+Own checks on the routed top, with the final partition sf-r4 eco2 (``make checks``):
+
+- Flat timing, six sessions: setup -21.675 ns in func at the slow corner, -5.042 ns in bypass,
+  -3.897 ns in func at the fast corner, scan passes; hold -0.064 to -0.074 ns in func and bypass,
+  -0.436 ns slow and -0.105 ns fast in scan. The partitions' budgets hold in all four placements
+  in every session, with ``fc_resync`` at most 4.93 ns after the mean clock against its 6.3 ns,
+  but for six ports of ``u_finder3`` in func at the slow corner.
+- Insertion delay from the PLL output: 5.195 ns at the slow corner (limit 5.1 ns) on the
+  merger's gated branches, 2.461 ns fast.
+- Channels 39.92 um and margins pass; PLL keep-out, supply isolation and interface timing pass in
+  all six sessions (worst hold 0.009 ns, bypass fast).
 
 Clock balance, placement estimates
 ----------------------------------
@@ -167,11 +231,10 @@ partial blockage over the east end during global placement.
 Not done
 --------
 
-- No final layout of the top on the 52% outline, so no sign-off run, own flat timing, insertion,
-  channel, PLL or scan shift check on it. ``signoff/pending`` lists the items with these figures.
-- The post-route repair (``make event_builder-eco``, one corner a round, or the mend round) was not
-  run on the top.
-- The strip is the limit: the merger's gated branches need about 1,400 delay cells for hold at the
-  fast corner, and the block builder's corner is over 90% full. Less skew at the fast corner
-  between the gated branches, or room taken from elsewhere in the strip, comes before another
-  routing attempt.
+- No post-route repair round on ev-r5, and no whole sign-off run (DRC, LVS, function and
+  equivalence checks were left out of ev-so3). The scan shift and four-state runs were not
+  repeated on it.
+- ev-r5 is not a candidate for sign-off: its east end was too full for the unbuffered nets to be
+  repaired in place. The next top run starts from ev-c's placement (:doc:`ev-c-east-density`),
+  keeps the repair that follows global routing if its legalization now stays local, then routes
+  and runs ``make event_builder-signed``.

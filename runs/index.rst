@@ -243,14 +243,14 @@ commit column. A dash means the stage did not produce the figure.
      - :doc:`ev-r5-closure`
    * - ev-r5
      - event_builder
-     - detailed routing, 3,320 x 1,571.10 um, unfinished at 770 violations
-     - -0.840 at global route (repair there, later dropped)
-     - -77.4
-     - -0.04 fast, placement estimate
+     - routed, 3,320 x 1,571.10 um; layout and timing checks of sign-off (ev-so3)
+     - -24.9 sign-off, slow, func
+     - -2136
+     - -0.281 sign-off (scan, slow); -0.030 fast
      - 0
-     - 770 (router)
-     - \-
-     - 177284a
+     - 0 (router), 82 antenna
+     - 609,355 (all cells, sign-off)
+     - 177284a to GRT, dc7ba09 routed
      - :doc:`ev-r5-closure`
    * - ev-c
      - event_builder

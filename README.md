@@ -15,7 +15,7 @@ The picture shows the top of run ev-r5 on its 3,320 um by 1,571.10 um die: the f
 partitions (blue) in a row along the north, each with its four SRAMs (yellow, the middle two
 abutting), the PLL (red) at the south-west corner, and the standard cells of the top (grey) in the
 south strip. It is drawn by `scripts/floorplan_picture.tcl` and `scripts/floorplan_picture.py`
-from the placed database. The routed layouts are in [runs/pictures/](runs/pictures).
+from the placed database. The routed top of ev-r5 is [runs/pictures/event_builder_r5_routed.png](runs/pictures/event_builder_r5_routed.png), drawn by `scripts/layout_picture.py` from its GDS; the other routed layouts are in [runs/pictures/](runs/pictures).
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -29,18 +29,27 @@ whole `signoff run` of its final layout gives SIGNOFF PASS (run sf-r4, variant e
 1d8f1c1, verdict in [runs/signoff_stub_finder.txt](runs/signoff_stub_finder.txt), record in
 [runs/sf-r4-outline.rst](runs/sf-r4-outline.rst)).
 
-The top `event_builder` has no final layout on its 52% outline. Run ev-r5 took it through the
-new clock structure, the fast-corner hold step and global routing without overflow, but its
-detailed routing stood at 770 violations in the block builder's corner of the strip when this
-was recorded ([runs/ev-r5-closure.rst](runs/ev-r5-closure.rst)). Every open item is in
-[signoff/pending](signoff/pending) with its latest figure and cause. The last whole sign-off run
-of a routed top (ev-so2 on run ev-r3, on the old 3,320 um by 1,590 um die) gave SIGNOFF OPEN
-([runs/signoff_event_builder.txt](runs/signoff_event_builder.txt)), with setup, hold, port skew,
-slew on the test enables and one reset crossing open.
+The top `event_builder` is routed on its 52% outline (run ev-r5, variant base, commit dc7ba09,
+record in [runs/ev-r5-closure.rst](runs/ev-r5-closure.rst)) but far from sign-off. Detailed
+routing reached no violation, and a run of every layout and timing check on it (ev-so3, no DRC,
+LVS or function checks, verdict excerpt in
+[runs/signoff_event_builder_r5.txt](runs/signoff_event_builder_r5.txt)) passes placement, macros,
+grid, routing, power, IR drop, corners, parasitics, constraints, exceptions, structure and the
+reset crossing, and leaves setup at -24.9 ns, hold at -0.281 ns, port skew, clock-pin slew,
+electrical limits and 82 antenna violations open. Setup fails in the block builder's stream logic,
+whose small cells drive up to 0.28 pF of routed wire that no repair buffered, in a strip end that
+was 96% full. Run ev-c ([runs/ev-c-east-density.rst](runs/ev-c-east-density.rst)) levels the
+strip with a partial blockage over its east end during global placement and takes the estimate at
+global route from -7.63 ns to -0.29 ns; the configuration now carries it, and it is not yet
+routed. Every open item is in [signoff/pending](signoff/pending) with its latest figure and
+cause.
 
-The own checks of the partition pass but for utilization (52.13% against 52%). The top's own
-checks (flat timing, insertion delay, channels, PLL, scan shift) were last run on ev-r3 and are
-not repeated on the new outline.
+Of the own checks on the routed top with the final partition, channels and the PLL checks (keep-out,
+supply isolation, interface timing in every mode and corner) pass; flat timing fails with the
+setup and hold above, and the partitions' budgets hold in every mode and placement but for six
+ports of `u_finder3` in func at the slow corner; insertion delay is 5.195 ns at the slow corner
+against 5.1 ns. The partition's own checks pass but for utilization (52.13% against 52%). Scan
+shift and the four-state run were not repeated on the new top.
 
 ## RTL freeze
 
@@ -77,30 +86,32 @@ repair added 3,124 um2 of buffers and hold cells (51.58% before them, 46.43% aft
 | partition utilization | 52% | 52.13% routed (297,543 um2 of 570,757 um2), over by 0.13 points | own check on sf-r4 eco2, 1d8f1c1 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, setup +0.122 ns, hold +0.080 ns, DRC and LVS clean | sf-r4 eco2, 1d8f1c1 |
 | partition power | none | 15.7 mW on the workload | sf-r4 eco2, 1d8f1c1 |
+| top power | none | 95.3 mW on the workload, of which 67.6 mW in macros (each partition at its own 15.69 mW); an estimate, the design not being signed off | ev-so3 on ev-r5, dc7ba09 |
 | partition scan shift | both chains | 956 and 955 flops, no bit wrong | make scan-shift-stub_finder on sf-r4 eco2, 1d8f1c1 |
 | crossing number and COMMIT_p wrap | checked on both sides | both wraps pass, the planted fault fails | make wrap, edaa8e9 |
-| top outline (die area) | at most 5,216,100 um2 | 5,216,052 um2 (3,320 x 1,571.10 um) in ev-r5, not routed | ev-r5, 177284a |
-| top setup, slow corner | met | -0.840 ns at global route, 74 merger endpoints (estimate, ev-r5); -1.727 ns in the last sign-off (ev-r3, old die) | ev-r5, 177284a; ev-so2 on ev-r3, 8033ce7 |
-| top hold | met | ev-r5 before routing: -0.04 ns fast (estimate), `pll_lock` in bypass -0.01 ns slow (estimate); last sign-off (ev-r3, old die): -0.262 ns fast in func, -3.39 ns on `pll_lock` in bypass, -1.72 ns in scan | ev-r5, 177284a; ev-so2 on ev-r3, 8033ce7 |
-| top routing violations | 0 | 770 when recorded, detailed routing unfinished; global route without overflow | ev-r5, 177284a |
-| top sign-off | SIGNOFF PASS | not run on the 52% outline (no final layout); SIGNOFF OPEN on ev-r3 with the old die | ev-so2 on ev-r3, f0975c3 |
-| channels between partitions | 40 um at most | 39.92 um | own check on ev-r3, 6426028 |
-| insertion delay from the PLL output | 5.1 ns | 4.79 ns slow, 2.29 ns fast | own check on ev-r3 with sf-r3, 6426028 |
-| flat timing with extracted parasitics | met | setup -1.163 ns (func, slow), hold -0.557 to -3.424 ns over the six sessions | own check on ev-r3 with sf-r3, 6426028 |
-| partition port budgets, four placements | the table in doc/integration.rst, every mode | not judged on the new outline (no routed top); on ev-r3 `fc_resync` reached 5.66 ns, now within its 6.3 ns budget | own check on ev-r3, 6426028 |
-| PLL keep-out, supply isolation, interface timing | clean in every mode | keep-out, supply isolation and func and scan timing pass; `pll_lock` hold -3.42 ns in bypass | own check on ev-r3, 6426028 |
+| top outline (die area) | at most 5,216,100 um2 | 5,216,052 um2 (3,320 x 1,571.10 um), goal passes | ev-so3 on ev-r5, dc7ba09 |
+| top setup, slow corner | met | -24.9 ns in func, 228 endpoints (the block builder's unbuffered stream logic); estimate at global route of the next placement (ev-c): -0.29 ns | ev-so3 on ev-r5, dc7ba09; ev-c, 8197a22 |
+| top hold | met | -0.030 ns fast in func (23 endpoints), -0.281 ns in scan (100 endpoints), `pll_lock` -0.007 ns in bypass (ev-r3: -3.39 ns) | ev-so3 on ev-r5, dc7ba09 |
+| top routing violations | 0 | 0 (router and sign-off's routing check); 82 antenna violations open | ev-r5 and ev-so3, dc7ba09 |
+| top sign-off | SIGNOFF PASS | not signed off: no whole run; ev-so3 (layout and timing checks only) leaves slack, clocks, electrical and antenna open | ev-so3 on ev-r5, dc7ba09 |
+| channels between partitions | 40 um at most | 39.92 um | own check on ev-r5, dc7ba09 |
+| insertion delay from the PLL output | 5.1 ns | 5.195 ns slow (over), 2.461 ns fast | own check on ev-r5 with sf-r4 eco2, dc7ba09 |
+| flat timing with extracted parasitics | met | setup -21.675 ns (func, slow), hold -0.064 to -0.436 ns in every mode | own check on ev-r5 with sf-r4 eco2, dc7ba09 |
+| partition port budgets, four placements | the table in doc/integration.rst, every mode | held in every mode and placement but `u_finder3` in func at the slow corner (6 ports); `fc_resync` at most 4.93 ns against its 6.3 ns | own check on ev-r5, dc7ba09 |
+| PLL keep-out, supply isolation, interface timing | clean in every mode | all pass in func, bypass and scan at both corners (worst hold 0.009 ns, bypass fast) | own check on ev-r5, dc7ba09 |
 | scan shift through every chain | all chains | partition 956 and 955 flops, top eight chains of 1,631 to 1,633 flops, all pass | scripts/sim/scan_shift.sh on sf-r3 eco2 and ev-r3, 864c88c |
 | no unknown control output after reset (R5) | none | none in func and bypass | scripts/sim/four_state.sh, 864c88c |
-| static IR drop | 1% per level, 2% per rail | see the table below | sign-off ir, sf-r4 eco2 and ev-so2 on ev-r3 |
+| static IR drop | 1% per level, 2% per rail | see the table below | sign-off ir, sf-r4 eco2 and ev-so3 on ev-r5 |
 
 Static IR drop per rail, from sign-off's analysis with ideal supplies (the partition fed at its
 TopMetal1 pins, the top over every TopMetal2 strap, the PLL supply at its pin with the PLL's 4 mA
-budget). The top's figures come from the last routed top (ev-r3, old die).
+budget). The top's figures come from run ev-r5 on the 52% outline (ev-so3, commit dc7ba09), whose
+timing is not closed, so they are estimates of the final drop.
 
-| rail | partition (sf-r4 eco2) | top (ev-so2 on ev-r3) | summed | limit |
+| rail | partition (sf-r4 eco2) | top (ev-so3 on ev-r5) | summed | limit |
 |---|---|---|---|---|
-| VDD | 0.059% (0.70 mV) | 0.112% (1.34 mV) | 0.171% | 2% |
-| VSS | 0.064% (0.77 mV) | 0.050% (0.60 mV) | 0.114% | 2% |
+| VDD | 0.059% (0.70 mV) | 0.071% (0.85 mV) | 0.130% | 2% |
+| VSS | 0.064% (0.77 mV) | 0.045% (0.55 mV) | 0.109% | 2% |
 | VDD_PLL at 4 mA | none (the PLL is at the top) | 0.031% (0.37 mV) | 0.031% | 2% |
 | VSS_PLL at 4 mA | none | 0.031% (0.37 mV) | 0.031% | 2% |
 
@@ -133,8 +144,9 @@ is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make checks`, `make checks-faults` | flat timing, insertion delay, utilization, channels and the PLL checks on the final layouts, and their planted faults |
 | `make stub_finder-signed` | the partition from synthesis to its signed-off variant eco2: the flow, sign-off's extraction, a repair round, and a round that mends the pins left over their limits (stages: `stub_finder-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-final`, `-eco`) |
 | `make event_builder-abstract` | the partition's LEF and Liberty views, one corner a session |
-| `make event_builder-final` | the top from synthesis to GDS at 8 threads, with fast-corner hold in a step of its own after the tree (stages: `event_builder-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-gds`) |
+| `make event_builder-final` | the top from synthesis to GDS at 8 threads, detailed routing at 12, with fast-corner hold in a step of its own after the tree (stages: `event_builder-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-gds`) |
 | `make event_builder-eco` | a post-route repair round of the top on sign-off's parasitics of one corner (`TOP_ECO_CORNER`), or with `TOP_ECO_MEND` set, of the pins left over their limits |
+| `make event_builder-signed` | `event_builder-final`, then sign-off's extraction and two repair rounds, the slow corner first (variant eco), then hold at the fast corner (variant eco2); not yet run |
 | `make stub_finder-check-floorplan` | holds the placed partition to the floorplan and scan targets |
 | `make stub_finder-check-floorplan-fault`, `make stub_finder-check-logs-fault` | show the floorplan check and the flow log check failing on planted faults |
 | `make stub_finder-early`, `make event_builder-early` | `signoff run --early` on each level |
