@@ -173,6 +173,8 @@ Own checks on the routed top, with the final partition sf-r4 eco2 (``make checks
   merger's gated branches, 2.461 ns fast.
 - Channels 39.92 um and margins pass; PLL keep-out, supply isolation and interface timing pass in
   all six sessions (worst hold 0.009 ns, bypass fast).
+- Scan shift (``make scan-shift-event_builder``): a pattern through each of the eight chains of
+  the routed netlist, 1,631 to 1,633 flops, no bit wrong.
 
 Clock balance, placement estimates
 ----------------------------------
@@ -232,8 +234,7 @@ Not done
 --------
 
 - No post-route repair round on ev-r5, and no whole sign-off run (DRC, LVS, function and
-  equivalence checks were left out of ev-so3). The scan shift and four-state runs were not
-  repeated on it.
+  equivalence checks were left out of ev-so3). The four-state run was not repeated on it.
 - ev-r5 is not a candidate for sign-off: its east end was too full for the unbuffered nets to be
   repaired in place. The next top run starts from ev-c's placement (:doc:`ev-c-east-density`),
   keeps the repair that follows global routing if its legalization now stays local, then routes

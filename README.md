@@ -48,8 +48,9 @@ Of the own checks on the routed top with the final partition, channels and the P
 supply isolation, interface timing in every mode and corner) pass; flat timing fails with the
 setup and hold above, and the partitions' budgets hold in every mode and placement but for six
 ports of `u_finder3` in func at the slow corner; insertion delay is 5.195 ns at the slow corner
-against 5.1 ns. The partition's own checks pass but for utilization (52.13% against 52%). Scan
-shift and the four-state run were not repeated on the new top.
+against 5.1 ns; a pattern shifts through all eight scan chains of the routed netlist with no bit
+wrong. The partition's own checks pass but for utilization (52.13% against 52%). The four-state
+run was not repeated on the new top.
 
 ## RTL freeze
 
@@ -99,7 +100,7 @@ repair added 3,124 um2 of buffers and hold cells (51.58% before them, 46.43% aft
 | flat timing with extracted parasitics | met | setup -21.675 ns (func, slow), hold -0.064 to -0.436 ns in every mode | own check on ev-r5 with sf-r4 eco2, dc7ba09 |
 | partition port budgets, four placements | the table in doc/integration.rst, every mode | held in every mode and placement but `u_finder3` in func at the slow corner (6 ports); `fc_resync` at most 4.93 ns against its 6.3 ns | own check on ev-r5, dc7ba09 |
 | PLL keep-out, supply isolation, interface timing | clean in every mode | all pass in func, bypass and scan at both corners (worst hold 0.009 ns, bypass fast) | own check on ev-r5, dc7ba09 |
-| scan shift through every chain | all chains | partition 956 and 955 flops, top eight chains of 1,631 to 1,633 flops, all pass | scripts/sim/scan_shift.sh on sf-r3 eco2 and ev-r3, 864c88c |
+| scan shift through every chain | all chains | partition 956 and 955 flops (sf-r3 eco2, 864c88c); top eight chains of 1,631 to 1,633 flops, no bit wrong | make scan-shift-event_builder on ev-r5 with sf-r4 eco2, 046f927 |
 | no unknown control output after reset (R5) | none | none in func and bypass | scripts/sim/four_state.sh, 864c88c |
 | static IR drop | 1% per level, 2% per rail | see the table below | sign-off ir, sf-r4 eco2 and ev-so3 on ev-r5 |
 
