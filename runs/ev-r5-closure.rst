@@ -234,7 +234,7 @@ Not done
 --------
 
 - No post-route repair round on ev-r5, and no whole sign-off run (DRC, LVS, function and
-  equivalence checks were left out of ev-so3). The four-state run was not repeated on it.
+  equivalence checks were left out of ev-so3).
 - ev-r5 is not a candidate for sign-off: its east end was too full for the unbuffered nets to be
   repaired in place. The next top run starts from ev-c's placement (:doc:`ev-c-east-density`),
   keeps the repair that follows global routing if its legalization now stays local, then routes
