@@ -69,6 +69,15 @@ The tree step's balance in ev-c (``FLW-0937``): partition pins 2.14 to 2.17 ns, 
 4.28 ns after 17 delay stages, axi registers 4.22 ns; the axi scan input 3.38 ns after the core's
 for a target of 3.37 ns.
 
+.. image:: pictures/event_builder_c_placed.png
+   :width: 640
+   :alt: event_builder after the tree and the fast hold step, run ev-c
+
+The picture shows ev-c's database after the tree and the fast-corner hold step (``4_cts.odb``),
+drawn by ``scripts/floorplan_picture.tcl`` and ``scripts/floorplan_picture.py``: the standard
+cells (grey) fill the strip from the PLL (red) to the east edge without the dense east end of
+ev-r5.
+
 Not done
 --------
 
