@@ -31,7 +31,7 @@ function: tools
 mutants: tools
 	$(SIGNOFF) run signoff/event_builder.toml --only mutants -j 6 --out $(CI_OUT)/event_builder_mutants
 
-CI_STEPS := function coverage four-state four-state-fault mutants stub_finder-ci stub_finder-place stub_finder-check-floorplan \
+CI_STEPS := function coverage four-state four-state-fault merger-wait mutants stub_finder-ci stub_finder-place stub_finder-check-floorplan \
   stub_finder-check-floorplan-fault stub_finder-check-logs-fault stub_finder-early event_builder-synth \
   event_builder-early
 
@@ -43,7 +43,7 @@ ci: tools
 # sign-off runs exit with 1 on FAIL, so every step runs and the summary line counts them.
 SIGNOFF_STEPS := stub_finder-signed event_builder-abstract event_builder-final signoff-stub_finder \
   signoff-event_builder checks checks-faults scan-shift-stub_finder scan-shift-event_builder scan-shift-fault \
-  four-state four-state-fault wrap
+  four-state four-state-fault merger-wait wrap
 
 .PHONY: signoff signoff-stub_finder signoff-event_builder
 signoff: tools

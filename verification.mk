@@ -3,7 +3,7 @@ VERIF_JOBS ?= 2
 SCAN_FINDER_NETLIST ?= build/stub_finder/results/ihp-sg13g2/stub_finder/eco2/6_final.v
 SCAN_TOP_NETLIST ?= build/event_builder/results/ihp-sg13g2/event_builder/base/6_final.v
 
-.PHONY: coverage four-state four-state-fault scan-shift-stub_finder scan-shift-event_builder scan-shift-fault wrap
+.PHONY: coverage four-state four-state-fault scan-shift-stub_finder scan-shift-event_builder scan-shift-fault wrap merger-wait
 
 coverage: tools
 	$(SIGNOFF) run signoff/event_builder.toml --only coverage -j $(VERIF_JOBS) --out $(VERIF_OUT)/cov_top
@@ -28,3 +28,7 @@ scan-shift-fault: tools
 # the block and crossing counters started just short of their wrap, with its planted fault
 wrap: tools
 	scripts/sim/wrap.sh $(VERIF_OUT)/wrap
+
+# the merger's queue-full wait, driven through the merger's own ports, with its planted mutants
+merger-wait: tools
+	scripts/sim/merger_wait.sh $(VERIF_OUT)/merger_wait

@@ -62,15 +62,57 @@ carries 19 stubs, which leaves 112 stubs beyond 40 in each block. ``BLOCK_DROP``
 after about 585 blocks and stays there, and ``COUNTER_CLEAR`` then returns it to zero. All blocks
 and counters match the model.
 
-The waiting path cannot be reached with ``CLUSTERS`` = 4, and is excluded in
-``signoff/event_builder.toml``. A set waits only if it arrives while three sets are queued and the
-engine is busy. The sets that arrived up to the engine's current one must then have kept the engine
-busy at least ten cycles longer than their three-cycle spacing. A set of K stubs takes
-ceil(K/4) cycles, and two partitions cannot both give eight stubs in one crossing, so a crossing
-gives at most 27 stubs (seven cycles). Because a block keeps 40 stubs and the four sets that queue
-behind must each keep one, the excess is at most nine cycles. A crossing of 29 stubs would be
-needed. A probe added to a copy of the RTL saw the queue hold three sets four times in the run
-and no set wait.
+The waiting path cannot be reached in the top with ``CLUSTERS`` = 4, and is excluded from the
+top's coverage in ``signoff/event_builder.toml``. A set waits only if it arrives while three sets
+are queued and the engine is busy. A set of K stubs takes ceil(K/4) cycles, and a trace of the
+queue over every stub count per crossing at the three-cycle spacing shows that a wait needs at least
+29 kept stubs in the last crossing of one block and again in the first crossing of the next, with
+the crossings between them small. Two partitions cannot both give eight stubs in one crossing, so a
+crossing of the top gives at most 27 stubs. A probe added to a copy of the RTL saw the queue hold
+three sets four times in the saturation run and no set wait.
+
+Merger queue-full wait
+~~~~~~~~~~~~~~~~~~~~~~
+
+The merger's own testbench (``tb/stub_merger_tb.sv``, ``make merger-wait``, in CI) drives the
+merger through its ports with up to 32 stubs a crossing, which the ports carry, one set every three
+cycles. Its expectation is built from the block format, the latency table and the model's ranking:
+the stubs of each block in crossing order and by bend, the first 40 kept, each slot written to the
+lanes before its word leaves and not before the block two earlier has read it, and the drop
+counts, ``crossing_last`` and ``block_close`` at their cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - stubs per crossing
+     - result
+   * - steady
+     - four random blocks of at most 12
+     - 158 placed, 72 dropped, no wait
+   * - wait
+     - block 0 ends with 32, block 1 starts with 32
+     - the set of block 1 crossing 4 waits one cycle (cycle 212) and lands in slots 35 to 37
+   * - no_wait
+     - as wait with block 0's last crossing cut to 8
+     - no wait, block 1 on the lanes equal to the wait case
+   * - wait_full
+     - block 0 ends with 30, block 1 starts with 32 and reaches 40
+     - the waiting set keeps 2 of 9, the later sets are dropped, count 40 with overflow
+   * - late
+     - 26, then 30 across a block boundary
+     - written late at its count without waiting
+   * - random
+     - eight blocks, 29 to 32 kept stubs on both sides of each boundary
+     - four waits
+
+On the RTL every case matches (``MERGER WAIT PASS``, ``in_waiting`` high in 6 cycles, the
+assertion ``input_room`` active in those cycles and held). Three mutants of the wait, in one
+copy of the RTL made by the script, each fail the testbench: ``arrival_base`` or ``arrival_kept``
+taken from the set in hand while a set waits, and ``in_waiting`` never cleared. Only crossing 4
+ever waits at this spacing, so ``in_tag`` always equals the block's tag at the late write and a
+mutant of ``arrival_tag`` cannot be told apart. The testbench drives only the three-cycle spacing,
+no resync near a wait, ``stream_active`` and ``scan_en`` low, and one seed.
 
 The top bit of the 21-bit block number in ``COMMIT_p`` first rises after 2^20 blocks (0.21 s of
 traffic), and the 24-bit crossing number wraps after 2^24 crossings (0.42 s). No bench run of

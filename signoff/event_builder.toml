@@ -117,4 +117,4 @@ reason = "scan chains are stitched by the flow after synthesis"
 [[coverage.exclude]]
 module = "stub_merger"
 text = ["arrival_base = in_waiting", "arrival_kept = in_waiting", "arrival_tag = in_waiting", "end else if (write_late) begin"]
-reason = "A stub set waits in the input register only if the queue is full when it arrives. That needs the sets of successive crossings to hold the merge engine ten cycles beyond their three-cycle spacing. With CLUSTERS = 4 a crossing gives at most 27 stubs and a block keeps 40, which allows nine, so in_waiting never rises."
+reason = "A stub set waits in the input register only if the queue is full when it arrives, which takes at least 29 kept stubs in the last crossing of one block and again in the first crossing of the next. With CLUSTERS = 4 a crossing gives at most 27 stubs, so in_waiting never rises in the top. The merger's own testbench (make merger-wait) drives its ports with up to 32 stubs a crossing and reaches the wait."
