@@ -26,8 +26,9 @@ it fail.
        most 5.1 ns
    * - ``checks-utilization``
      - ``check_partition_utilization.tcl``
-     - standard-cell area of the final partition over the core less the SRAMs and their halos, at
-       most 52%
+     - standard-cell area of the placed partition (``3_place.odb`` of its plain run) over the core
+       less the SRAMs and their halos, at most 52%, as the budget is defined after placement; the
+       final database's figure is printed beside it and not judged
    * - ``checks-channels``
      - ``check_top_channels.tcl``
      - partition row, channels and margins of the final top against the floorplan

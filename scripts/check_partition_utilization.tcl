@@ -1,4 +1,4 @@
-# usage: openroad -no_init -exit -db FINAL.odb scripts/check_partition_utilization.tcl
+# usage: openroad -no_init -exit -db PLACED.odb scripts/check_partition_utilization.tcl
 
 set utilization_limit 52.0
 set sram_halo 9.015

@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: check_partition_utilization_fault.sh FINAL.odb OUT
+# usage: check_partition_utilization_fault.sh PLACED.odb OUT
 # The utilization check must fail on a copy of the partition with 1,500 flip-flops more.
 set -u
 odb=$1

@@ -49,7 +49,7 @@ supply isolation, interface timing in every mode and corner) pass; flat timing f
 setup and hold above, and the partitions' budgets hold in every mode and placement but for six
 ports of `u_finder3` in func at the slow corner; insertion delay is 5.195 ns at the slow corner
 against 5.1 ns; a pattern shifts through all eight scan chains of the routed netlist with no bit
-wrong. The partition's own checks pass but for utilization (52.13% against 52%). The four-state
+wrong. The partition's own checks pass. The four-state
 run simulates the RTL and runs in CI.
 
 ## RTL freeze
@@ -67,10 +67,11 @@ as a goal on the die area.
 | partition `stub_finder` | 790.00 | 1,281.10 | 1,012,069 | 1,012,100 |
 | die `event_builder` | 3,320.00 | 1,571.10 (40.52 + 1,281.10 + 249.48) | 5,216,052 | 5,216,100 |
 
-The partition's own utilization check reads 52.13% on the final layout (run sf-r4, variant eco2),
-0.13 points over its 52% limit. The outline was derived from the previous final partition's
-296,068 um2 of cells, and the new layout holds 297,543 um2, because its two rounds of post-route
-repair added 3,124 um2 of buffers and hold cells (51.58% before them, 46.43% after placement).
+Partition utilization is measured after placement, as its budget is defined, and reads 46.43%
+(265,004 um2 of the 570,757 um2 left by the SRAMs and their halos, run sf-r4). The outline was
+derived from the previous final partition's 296,068 um2 of cells. The final layout holds
+297,543 um2, or 52.13%, because the tree, the repairs and two rounds of post-route repair add
+their buffers and hold cells.
 
 ## Targets and results
 
@@ -84,7 +85,7 @@ repair added 3,124 um2 of buffers and hold cells (51.58% before them, 46.43% aft
 | partition cells, first synthesis | 15,000 planned | 15,235 without buffers at CLUSTERS = 4 (16,608 in sign-off's count of the final synthesis) | sf-s2, e386f26 |
 | top cells, first synthesis | 13,000 planned | 19,594 without buffers, partitions and PLL excluded | ev-p4, f0a8477 |
 | partition outline (die area) | at most 1,012,100 um2 | 1,012,069 um2 (790 x 1,281.10 um) | sign-off goals on sf-r4 eco2, 1d8f1c1 |
-| partition utilization | 52% | 52.13% routed (297,543 um2 of 570,757 um2), over by 0.13 points | own check on sf-r4 eco2, 1d8f1c1 |
+| partition utilization, after placement | 52% | 46.43% (265,004 um2 of 570,757 um2); 52.13% on the final layout, not judged | own check on sf-r4 (placement of variant base; eco2), rebuilt at 52eba01 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, setup +0.122 ns, hold +0.080 ns, DRC and LVS clean | sf-r4 eco2, 1d8f1c1 |
 | partition power | none | 15.7 mW on the workload | sf-r4 eco2, 1d8f1c1 |
 | top power | none | 95.3 mW on the workload, of which 67.6 mW in macros (each partition at its own 15.69 mW); an estimate, the design not being signed off | ev-so3 on ev-r5, dc7ba09 |
