@@ -94,16 +94,14 @@ export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_pre.tcl
-# The strip is over 90% full around the block builder, and the repair after global routing
-# could legalize its cells there only by moving some of them up to 1,000 um (run ev-r5), after
-# which rerouting them took over 20 minutes. Routing follows global routing directly, and the
-# repair is made after routing, with the untouched cells locked (event_builder-eco).
-export SKIP_INCREMENTAL_REPAIR = 1
-# The flow's antenna repair places diodes beside the violating gates, and near the merger the
-# strip has no free site left within the placer's reach for them (run ev-r5). The diodes beside
-# the partitions' pins (antennas.tcl) stay, and sign-off's antenna check judges the rest.
-export SKIP_ANTENNA_REPAIR = 1
-# The same holds after detailed routing: run ev-r5 routed to no violations in 2 h 20 min, and the
-# repair that follows found 82 antenna violations, failed to legalize their diodes (DPL-0036) and
-# ended the step without writing the routed database.
+# Repair and antenna repair after global routing. In run ev-r5, with the strip over 90% full around
+# the block builder, the repair's legalization moved cells up to 1,000 um and the antenna diodes
+# found no free site. With the east end levelled (TOP_EAST_BLOCKAGE), the repair's legalization
+# moved cells at most 16.3 um, and 96 jumpers and 11 diodes cleared the 78 antenna violations
+# (run ev-r6). The diodes beside the partitions' pins (antennas.tcl) are placed before either.
+export SKIP_INCREMENTAL_REPAIR ?= 0
+export SKIP_ANTENNA_REPAIR ?= 0
+# The antenna repair after detailed routing is skipped. In run ev-r5 it found 82 violations after
+# 2 h 20 min of routing, failed to legalize their diodes (DPL-0036) and ended the step without
+# writing the routed database. Violations left after routing are mended by the post-route repair.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

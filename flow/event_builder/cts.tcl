@@ -100,6 +100,67 @@ for {set round 0} {$round < 12} {incr round} {
 }
 set partition_arrival [tcl::mathfunc::max {*}[lmap pin $partition_pins {pin_arrival $pin}]]
 
+# gated branches
+# The merger's gates hang on leaves of the core tree, and their registers came out up to 0.9 ns
+# after the core registers' mean, over the insertion delay limit at the slow corner (run ev-r5).
+# Each gate whose registers are more than 0.1 ns late is moved up the core tree one net at a time,
+# onto nets with fewer than eight loads, as long as its registers stay after the mean.
+set gated [dict create]
+foreach pin [all_registers -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set level 0} {$level < 12} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      dict lappend gated [$inst getName] $pin
+      break
+    }
+    if {[$inst findITerm A] eq "NULL"} break
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc gated_mean {pins} {
+  return [expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / double([llength $pins])}]
+}
+
+proc net_loads {net} {
+  return [llength [lsearch -all -not [lmap term [$net getITerms] {$term isInputSignal}] 0]]
+}
+
+set moved_gates 0
+dict for {name pins} $gated {
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  set before [gated_mean $pins]
+  set net [$clock_pin getNet]
+  while {[gated_mean $pins] - $core_mean > 0.1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {[net_loads $upper] >= 8} break
+    set previous [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    estimate_parasitics -placement
+    set core_mean [mean_clock_arrival clk_core slow]
+    if {[gated_mean $pins] < $core_mean} {
+      $clock_pin disconnect
+      $clock_pin connect $previous
+      estimate_parasitics -placement
+      set core_mean [mean_clock_arrival clk_core slow]
+      break
+    }
+    set net $upper
+  }
+  if {[gated_mean $pins] < $before - 0.01} {
+    incr moved_gates
+  }
+  utl::info FLW 953 [format "%s: %d registers %.2f ns, now %.2f ns on %s, core mean %.2f ns (slow)" \
+    $name [llength $pins] $before [gated_mean $pins] [[$clock_pin getNet] getName] $core_mean]
+}
+utl::info FLW 954 "$moved_gates of [dict size $gated] clock gates moved up the core tree"
+
 # core delay chain
 lassign [$root_driver getAvgXY] found root_x root_y
 set chain_nets [list $root_net]
