@@ -41,7 +41,7 @@ ci: tools
 # sign-off
 # Both levels are built from the RTL, the partition first since the top reads its views. The
 # sign-off runs exit with 1 on FAIL, so every step runs and the summary line counts them.
-SIGNOFF_STEPS := stub_finder-signed event_builder-abstract event_builder-final signoff-stub_finder \
+SIGNOFF_STEPS := stub_finder-signed event_builder-abstract event_builder-signed signoff-stub_finder \
   signoff-event_builder checks checks-faults scan-shift-stub_finder scan-shift-event_builder scan-shift-fault \
   four-state four-state-fault merger-wait wrap
 

@@ -594,6 +594,16 @@ which were buffered before the clones existed. Those nets are repaired again wit
 analysis on ``test_mode`` and ``scan_en`` lifted, because repair leaves a net under a constant
 alone.
 
+Even split, the merger's gated trees end up to 1.2 ns after the core registers' mean arrival,
+which set the insertion delay (5.195 ns in run ev-r5). After the tree is built and before the core
+chain is placed, each gate whose registers are more than 0.1 ns after the core registers' mean is
+moved onto the net above its clock input, one net at a time, while that net has fewer than eight
+loads and the gate's registers stay after the mean. In run ev-r6, 42 of the 131 gates moved, and
+the latest gated mean went from 1.23 to 0.65 ns after the core mean at the slow corner. The moved
+gates sit on nets that span more of the strip, whose wires shrink less than the cells at the fast
+corner, so the fast-corner hold step has more to repair between gated branches (*Levelled strip,
+gated branches and repair at global route*).
+
 Corners and hold repair
 ~~~~~~~~~~~~~~~~~~~~~~~
 

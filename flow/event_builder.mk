@@ -111,18 +111,22 @@ TOP_ECO_FROM ?= base
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_CORNER ?= slow
 TOP_ECO_SPEF ?= $(TOP_WORK)/so/parasitics
+TOP_ECO_MODE ?= func
 TOP_ECO_SOURCE = $(TOP_WORK)/results/ihp-sg13g2/event_builder/$(TOP_ECO_FROM)
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/event_builder/$(TOP_ECO_VARIANT)
 .PHONY: event_builder-eco
 event_builder-eco: $(TOP_ECO_SOURCE)/6_final.odb
 	$(call eco_round,$(TOP_MAKE),$(TOP_ECO_SOURCE),$(TOP_ECO_RESULTS),$(TOP_ECO_VARIANT),\
-	  $(CURDIR)/constraints/event_builder_func.sdc,$(TOP_ECO_SPEF),$(TOP_ECO_MEND),\
-	  CORNERS=$(TOP_ECO_CORNER) HOLD_SLACK_MARGIN=0.05 SETUP_SLACK_MARGIN=0.1,$(CURDIR)/flow/event_builder/eco.tcl)
+	  $(CURDIR)/constraints/event_builder_$(TOP_ECO_MODE).sdc,$(TOP_ECO_SPEF),$(TOP_ECO_MEND),\
+	  CORNERS=$(TOP_ECO_CORNER) HOLD_SLACK_MARGIN=0.05 SETUP_SLACK_MARGIN=0.1 \
+	  $(if $(filter-out func,$(TOP_ECO_MODE)),ECO_HOLD_ONLY=1),$(CURDIR)/flow/event_builder/eco.tcl,\
+	  $(if $(filter-out func,$(TOP_ECO_MODE)),$(CURDIR)/constraints/event_builder_$(TOP_ECO_MODE).sdc))
 
 # the signed-off top
-# The routed base gets two rounds of post-route repair, one corner a round, each on sign-off's
-# extraction of the round before: slow first (slew, capacitance, setup and hold), then hold at
-# the fast corner.
+# The routed base gets three rounds of post-route repair, one mode and corner a round, each on
+# sign-off's extraction of the round before: func at the slow corner (slew, capacitance, setup and
+# hold), hold in func at the fast corner, then hold in scan at the slow corner, where the axi
+# registers read the counters across the scan tree's skew.
 TOP_VARIANTS = $(TOP_WORK)/results/ihp-sg13g2/event_builder
 .PHONY: event_builder-signed
 event_builder-signed: event_builder-final
@@ -131,3 +135,6 @@ event_builder-signed: event_builder-final
 	signoff run signoff/event_builder.toml -D top=$(TOP_VARIANTS)/eco --only parasitics --out $(TOP_WORK)/so_eco
 	$(MAKE) --no-print-directory event_builder-eco TOP_ECO_FROM=eco TOP_ECO_VARIANT=eco2 TOP_ECO_CORNER=fast \
 	  TOP_ECO_SPEF=$(TOP_WORK)/so_eco/parasitics
+	signoff run signoff/event_builder.toml -D top=$(TOP_VARIANTS)/eco2 --only parasitics --out $(TOP_WORK)/so_eco2
+	$(MAKE) --no-print-directory event_builder-eco TOP_ECO_FROM=eco2 TOP_ECO_VARIANT=eco3 TOP_ECO_CORNER=slow \
+	  TOP_ECO_MODE=scan TOP_ECO_SPEF=$(TOP_WORK)/so_eco2/parasitics

@@ -100,3 +100,48 @@ with identical figures. Slow corner in func, global-route parasitics, from the s
 Repair found one slew, two fanout and one capacitance violation and 30 setup endpoints, and
 legalization moved no cell more than 16.3 um, against up to 1,000 um in ev-r5. Both repairs are on
 in the configuration now.
+
+Routing
+-------
+
+Detailed routing at 12 threads reached no violation after 10 iterations in 23 min 55 s (8.5 cores
+busy on average), where ev-r5 took 45 iterations and 2 h 20 min::
+
+    iteration    0       1      2      3     4     5     6     7     8     9
+    ev-r6        16,331  6,209  5,969  354   53    11    11    2     2     0
+
+Routed wire length is 2,155,557 um. The router's antenna check after routing found 22 nets, which
+the flow leaves to the post-route repair (``SKIP_ANTENNA_REPAIR_POST_DRT``). The flow's final
+report on the routed variant ``base`` gives setup -1.074 ns (TNS -40.10 ns) at the slow corner in
+func, on the recovery of the core reset into the merger's queue registers through a string of
+``sg13g2_buf_1`` from placement's repair, and no hold miss.
+
+Own checks on ``base`` with sf-r4 eco2 (``make checks``, output in ``build/checks_r6``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ev-r5
+     - ev-r6 base
+   * - insertion delay, slow / fast (ns)
+     - 5.195 / 2.461
+     - 4.798 / 2.272 (pass)
+   * - flat setup, func slow (ns)
+     - -21.675
+     - -1.192 (104 endpoints)
+   * - flat hold, func fast / scan slow (ns)
+     - -0.074 / -0.436
+     - -0.127 / -0.258
+   * - partition budgets, func slow
+     - six ports of ``u_finder3`` over
+     - two ports of ``u_finder3`` over (``event_corrected[1]`` and ``[3]``, 4.916 and 4.761 ns
+       left outside against 5.0)
+   * - channels, PLL layout and timing
+     - pass
+     - pass
+
+The two outputs of ``u_finder3`` drive nets of 1,057 and 1,597 um to the event counters without a
+buffer, so the partition's output driver is slow at the top's load. The post-route repair now
+places an ``sg13g2_buf_8`` beside each partition output whose net spans more than 400 um (66 in
+ev-r6) before it repairs the rest.

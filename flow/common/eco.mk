@@ -2,11 +2,13 @@
 # A round reads a routed variant with sign-off's parasitics and writes a new variant, whose results
 # folder then holds the whole set of final files. With ECO_MEND given, a session of its own first
 # lists the pins that the round before left over their limits, and the round mends only those.
-# $(call eco_round,FLOW,FROM,TO,VARIANT,SDC,SPEF,MEND,SETTINGS,SCRIPT)
+# A round in another mode loads its own SDC (LOAD_SDC) in place of the routed variant's, since
+# constraints once read cannot be removed in the session.
+# $(call eco_round,FLOW,FROM,TO,VARIANT,SDC,SPEF,MEND,SETTINGS,SCRIPT[,LOAD_SDC])
 define eco_round
 	mkdir -p $(3)
 	cp $(2)/6_final.odb $(3)/5_eco.odb
-	cp $(2)/6_final.sdc $(3)/5_eco.sdc
+	cp $(if $(strip $(10)),$(strip $(10)),$(2)/6_final.sdc) $(3)/5_eco.sdc
 	cp $(2)/6_final.sdc $(3)/6_final.sdc
 	cp $(2)/1_2_yosys.v $(2)/1_2_yosys.sdc $(3)/
 	$(if $(strip $(7)),$(1) FLOW_VARIANT=$(4) CORNERS="slow fast typ" ECO_SDC=$(strip $(5)) ECO_SPEF=$(abspath $(strip $(6))) \

@@ -3,13 +3,41 @@ source [file join [file dirname [info script]] .. common eco_start.tcl]
 # repair on the routed database
 # repair_design leaves nets under case analysis alone, and the test enables are held at 0 in
 # this mode, so their case is lifted while it runs.
-if {![info exists ::env(ECO_MEND)] && "slow" in $::env(CORNERS)} {
+# A round in another mode than func (ECO_HOLD_ONLY) repairs hold alone, so that it leaves the
+# func round's repair as it stands.
+set full_round [expr {![info exists ::env(ECO_HOLD_ONLY)] && "slow" in $::env(CORNERS)}]
+
+# partition outputs
+# A partition's output budget holds its driver to a short load, and the nets from the eastern
+# partition to the event counters run up to 1.6 mm, which took two of its outputs over budget
+# (run ev-r6). Every partition output whose net spans more than 400 um gets a buffer beside its
+# pin, in the strip.
+if {$full_round && ![info exists ::env(ECO_MEND)]} {
+  set buffered 0
+  foreach partition [get_cells -filter "ref_name == stub_finder"] {
+    foreach pin [get_pins -of_objects $partition -filter "direction == output"] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set span [$net getTermBBox]
+      if {[ord::dbu_to_microns [expr {[$span dx] + [$span dy]}]] < 400.0} continue
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
+        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 8.0}]] \
+        -buffer_name partition_output_$buffered -net_name partition_output_$buffered
+      incr buffered
+    }
+  }
+  utl::info FLW 977 "$buffered partition outputs buffered at their pins"
+}
+
+if {$full_round && ![info exists ::env(ECO_MEND)]} {
   set test_enables [get_ports {test_mode scan_en}]
   unset_case_analysis $test_enables
   repair_design -slew_margin 20 -cap_margin 40 -match_cell_footprint -verbose
   set_case_analysis 0 $test_enables
 }
-if {"slow" in $::env(CORNERS)} {
+if {$full_round} {
   repair_timing_helper -setup
 }
 repair_timing_helper -hold
