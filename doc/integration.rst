@@ -7,16 +7,17 @@ and the PLL ``clock_pll`` as a black box (instance ``u_pll``). The block uses al
 to TopMetal2 for its supply, so nothing is routed over it. Its ports, formats and registers are
 specified in *Event builder interface*.
 
-The partition is signed off on its 52% outline (run sf-r4, SIGNOFF PASS). The top is not: it has
-no final layout on the 3,320 um by 1,571.10 um die yet, and the items open for it are listed with
-their figures in ``signoff/pending``.
+The partition is signed off on its 52% outline (run sf-r4, SIGNOFF PASS). The top is routed and
+repaired on the 3,320 um by 1,571.10 um die (run ev-r6, variant ``eco3``) but not signed off, and
+the items open for it are listed with their figures in ``signoff/pending``.
 
 Views
 -----
 
 ``make handoff`` builds every view from the final layouts of both levels into ``build/handoff``.
 Generated views are not committed. It takes the top from
-``build/event_builder/results/ihp-sg13g2/event_builder/base`` (another variant by ``TOP_VARIANT``),
+``build/event_builder/results/ihp-sg13g2/event_builder/eco3``, the last post-route repair round
+(another folder by ``HANDOFF_TOP_RESULTS``),
 the partition from its signed-off variant ``eco2`` in ``build/stub_finder``, and the partition's
 abstract views with which the top was built and signed off from ``build/event_builder/partition``
 (``make event_builder-abstract``). Each step stops on a missing input. The target fails if the

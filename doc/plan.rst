@@ -627,9 +627,11 @@ Insertion delay is counted in func from the PLL output pin ``u_pll/clk_out`` to 
 and SRAM clock pin, AXI registers included. It is budgeted at 3.0 ns in the top and 1.6 ns inside
 a partition, 4.6 ns against the limit of 5.1 ns set by the serializer, and the project's check
 ``checks-insertion`` holds the routed design to the limit at the slow and fast corners. In run
-ev-r3 the latest pin was at 4.79 ns at the slow corner and 2.29 ns at the fast one (*Own layout
-and timing checks*, Results on the routed top). That tree was balanced on the partition view's
-``min_clock_tree_path`` rather than on the partition's mean register latency. The partition's
+ev-r6 (variant ``base``) the latest pin is at 4.798 ns at the slow corner, a register behind one
+of the merger's gates, and 2.272 ns at the fast one. The partitions' registers end by 4.742 ns
+and the SRAM clock pins by 3.471 ns at the slow corner (*Levelled strip, gated branches and
+repair at global route*). Before the merger's gates were moved up the tree it was 5.195 ns
+(run ev-r5). The partition's
 registers alone take 2.047 ns on average at the slow corner in run sf-r3, and 1.861 ns from the
 clock pin in run sf-r4 (*Partition on the 52% outline*), above their 1.6 ns share, so the split
 does not hold as planned and only the 5.1 ns total is checked.

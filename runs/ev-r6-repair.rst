@@ -145,3 +145,130 @@ The two outputs of ``u_finder3`` drive nets of 1,057 and 1,597 um to the event c
 buffer, so the partition's output driver is slow at the top's load. The post-route repair now
 places an ``sg13g2_buf_8`` beside each partition output whose net spans more than 400 um (66 in
 ev-r6) before it repairs the rest.
+
+Post-route repair
+-----------------
+
+``make event_builder-signed`` repairs the routed ``base`` in rounds, each on sign-off's
+extraction of the round before and with one mode and corner loaded. Figures in the rounds are the
+repair session's own, on sign-off's parasitics, before its legalization and routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - mode, corner
+     - before
+     - repair
+     - after (in the session)
+     - legalization and routing
+   * - eco
+     - func, slow
+     - setup -1.75 ns (TNS -104.3), 39 slew and 81 capacitance pins
+     - 66 partition outputs buffered, 34 cells resized and 14 buffers for slew and capacitance,
+       28 resized and 8 buffers for setup, 1 hold buffer
+     - setup +0.12 ns, hold +0.05 ns
+     - no room between the locked cells (``FLW-0976``), so every cell could move: 301 cells
+       changed, 552 nets routed again; antenna repair in three rounds (58, 4 and 1 diodes);
+       38 min
+   * - eco2
+     - func, fast, hold only
+     - hold -0.08 ns (183 endpoints under the 0.05 ns margin)
+     - 17 hold buffers and resizing
+     - hold +0.05 ns
+     - 144 cells changed, 285 nets; 19 diodes; 24 min
+   * - eco3
+     - scan, slow, hold only
+     - hold -0.10 ns (31 endpoints)
+     - 25 hold buffers
+     - hold +0.06 ns
+     - 25 cells changed, 46 nets; 1 diode
+
+The scan round wrote its database with the scan constraints, and the flow's final report, which
+reads that file, ran its metrics for over 20 minutes without an end (``report_checks -from`` on a
+clock selected by ``test_mode``). The round now writes the routed variant's func constraints back
+before the report (``eco.mk``). The script of that round was also edited while it ran, and the
+session, which reads its script a command at a time, stopped with an error after writing its
+routed database (``6_1_fill.odb``), which is complete. Its report and GDS were made by hand with
+``do-6_report do-gds``.
+
+A fourth round, func at the slow corner again for the setup that the hold rounds and their
+legalization had taken, stopped in ``repair_design`` on the stored global routes after the third
+round (``RSZ-0074``, failed to build tree from global routes for pin ``_23130_/Y``). It is not in
+``make event_builder-signed``. In that session the new port buffering (below) had placed its four
+buffers before repair stopped.
+
+Sign-off
+--------
+
+A whole run on ``eco2`` (ev-so4) and a run of every layout and timing check but DRC on ``eco3``
+(ev-so5, with the AXI divider listed under ``[[timing.offset]]``), excerpts in
+``runs/signoff_event_builder_r6.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ev-r5 base (ev-so3)
+     - ev-r6 eco2 (ev-so4)
+     - ev-r6 eco3 (ev-so5)
+   * - setup, func slow (ns)
+     - -24.9 (228 endpoints)
+     - -0.592 (55)
+     - -0.592 (55)
+   * - hold and removal, worst (ns)
+     - -0.281 scan
+     - -0.104 removal and -0.101 hold in scan, slow
+     - +0.030, all pass
+   * - port skew
+     - func 0.504, scan 1.578 (limit 1.2)
+     - scan 1.562, the divider only
+     - pass, divider listed
+   * - clock-pin slew, typical
+     - 160.8 ps
+     - pass
+     - pass (118.4 ps)
+   * - electrical
+     - 156 slew, 40 capacitance pins
+     - 10 capacitance pins (worst 329.9 fF against 300), 3 ports without a buffer
+     - as eco2
+   * - antenna
+     - 82 nets
+     - pass
+     - pass
+   * - DRC, LVS
+     - not run
+     - pass, pass
+     - not run, pass
+   * - power (mW)
+     - 95.3
+     - 94.7
+     - 94.7
+   * - IR drop, VDD / VSS
+     - 0.071% / 0.045%
+     - pass
+     - 0.064% / 0.065%
+
+The setup miss is in the merger, from ``u_stub_merger.head`` to ``u_stub_merger.lane_data``. The
+first round had brought these paths to +0.12 ns in its session, and its legalization found no room
+between the locked cells and let every cell move, which cost them again. The capacitance misses
+are placement buffers on the same nets as before the repair, 10 to 30 fF over. ``pll_bypass``
+drives the bypass multiplexer's select with no buffer, since the flow buffers no port under case
+analysis, and ``scan_out[1]`` and ``scan_out[6]`` hang on chain-end registers whose outputs also
+feed logic. The first repair round now buffers every port that meets logic, after its repair
+(``eco.tcl``), which has not run in a complete round.
+
+The AXI divider is clocked up the core tree, about 1.5 ns ahead of the core registers, so that the
+divided clock reaches the AXI registers with them (*Event builder specification*, AXI divider and
+forwarded clock). In scan it is 1.562 ns from the mean against 1.2 ns, on its ``rst_n`` and
+``scan_en`` paths, and it is listed as clocked apart, with its paths still timed on its own clock.
+
+Own checks on ``eco3`` with sf-r4 eco2 (``make checks``): insertion delay 4.814 ns slow and
+2.283 ns fast, channels, budgets in all four placements in every mode and corner (``fc_resync`` at
+most 5.119 ns against 6.3 ns) and the PLL checks pass; flat timing fails with setup -0.219 ns in
+func at the slow corner (10 endpoints) and hold -0.074 ns in scan at the slow corner (50
+endpoints), -0.007 ns in scan and -0.001 ns in func and bypass at the fast corner. The scan shift
+through all eight chains of the routed netlist gives no bit wrong.
+
+Not run on ev-r6: DRC on ``eco3`` (ev-so4 ran it on ``eco2``, which differs by 25 cells and 46
+nets), ``make handoff`` for the top, and the comparison of the top's timing model with flat timing.

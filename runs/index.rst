@@ -263,3 +263,16 @@ commit column. A dash means the stage did not produce the figure.
      - \-
      - 7b05972 with the hooks on the command line, then in the configuration
      - :doc:`ev-c-east-density`
+   * - ev-r6
+     - event_builder
+     - routed and repaired in three rounds (eco, eco2, eco3), 3,320 x 1,571.10 um; whole sign-off on
+       eco2 (ev-so4), layout and timing checks on eco3 (ev-so5)
+     - -0.592 sign-off, slow, func (eco3); +0.036 at global route
+     - -11.66 (eco3)
+     - +0.030 sign-off, every mode and corner (eco3)
+     - 0
+     - 0 (router, sign-off DRC on eco2), antenna rules met
+     - 622,123 (all cells, sign-off, eco3)
+     - af5ed6d with the tree and repair changes in the working tree (committed in a163e2c) to
+       routing; f9a600a for the repair rounds
+     - :doc:`ev-r6-repair`

@@ -24,6 +24,11 @@ sdc = ["constraints/event_builder_bypass.sdc"]
 name = "scan"
 sdc = ["constraints/event_builder_scan.sdc"]
 
+# registers clocked apart
+[[timing.offset]]
+name = ["u_clock_reset.axi_divider*"]
+reason = "The AXI divider is clocked from a net up the core tree, about 1.5 ns ahead of the core registers, so that the divided clock reaches the AXI registers with the core registers in func. In scan it stays on that net, and its port paths (rst_n, scan_en) keep their own slack checks with its real clock."
+
 # port budgets that the specification leaves to the implementation
 [[timing.port]]
 name = ["pll_enable", "pll_config*"]

@@ -1,8 +1,5 @@
 source [file join [file dirname [info script]] .. common eco_start.tcl]
 
-# repair on the routed database
-# repair_design leaves nets under case analysis alone, and the test enables are held at 0 in
-# this mode, so their case is lifted while it runs.
 # A round in another mode than func (ECO_HOLD_ONLY) repairs hold alone, so that it leaves the
 # func round's repair as it stands.
 set full_round [expr {![info exists ::env(ECO_HOLD_ONLY)] && "slow" in $::env(CORNERS)}]
@@ -31,6 +28,9 @@ if {$full_round && ![info exists ::env(ECO_MEND)]} {
   utl::info FLW 977 "$buffered partition outputs buffered at their pins"
 }
 
+# repair on the routed database
+# repair_design leaves nets under case analysis alone, and the test enables are held at 0 in
+# this mode, so their case is lifted while it runs.
 if {$full_round && ![info exists ::env(ECO_MEND)]} {
   set test_enables [get_ports {test_mode scan_en}]
   unset_case_analysis $test_enables
@@ -41,6 +41,43 @@ if {$full_round} {
   repair_timing_helper -setup
 }
 repair_timing_helper -hold
+
+# ports without a buffer
+# The flow buffers no port under case analysis (pll_bypass, test_mode), and a scan chain may end on
+# a register whose output also feeds logic, so every port that meets logic gets a buffer here. The
+# buffers come after repair, which would look for global routes of their new nets.
+proc plain_load {iterm} {
+  set name [[[$iterm getInst] getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]
+    || [string match sg13g2_antenna* $name] || [string match sg13g2_tie* $name]}]
+}
+
+if {$full_round && ![info exists ::env(ECO_MEND)]} {
+  set ported {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set logic [lsearch -all -inline -not [lmap iterm [$net getITerms] {plain_load $iterm}] 1]
+    if {![llength $logic]} continue
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_2] port_buffer_[llength $ported]]
+    set outside [odb::dbNet_create [ord::get_db_block] port_buffer_[llength $ported]]
+    $bterm disconnect
+    $bterm connect $outside
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $outside
+      [$buffer findITerm X] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $outside
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ported [$bterm getName]
+  }
+  utl::info FLW 978 "[llength $ported] ports buffered: $ported"
+}
+
 source [file join [file dirname [info script]] .. common eco_place.tcl]
 
 report_worst_slack -max

@@ -9,13 +9,13 @@ AXI4-Lite register file with event counters. The top level `event_builder` conta
 `stub_finder` partitions (two chips each, four two-port 256x32 SRAMs each) and the PLL macro
 `clock_pll`.
 
-<img src="runs/pictures/event_builder_r5_floorplan.png" width="640" alt="event_builder floorplan, run ev-r5">
+<img src="runs/pictures/event_builder_r6_floorplan.png" width="640" alt="event_builder floorplan, run ev-r6">
 
-The picture shows the top of run ev-r5 on its 3,320 um by 1,571.10 um die: the four `stub_finder`
+The picture shows the top of run ev-r6 on its 3,320 um by 1,571.10 um die: the four `stub_finder`
 partitions (blue) in a row along the north, each with its four SRAMs (yellow, the middle two
 abutting), the PLL (red) at the south-west corner, and the standard cells of the top (grey) in the
 south strip. It is drawn by `scripts/floorplan_picture.tcl` and `scripts/floorplan_picture.py`
-from the placed database. The routed top of ev-r5 is [runs/pictures/event_builder_r5_routed.png](runs/pictures/event_builder_r5_routed.png), drawn by `scripts/layout_picture.py` from its GDS; the other routed layouts are in [runs/pictures/](runs/pictures).
+from the database after global routing. The routed top of ev-r5 is [runs/pictures/event_builder_r5_routed.png](runs/pictures/event_builder_r5_routed.png), drawn by `scripts/layout_picture.py` from its GDS; the other routed layouts are in [runs/pictures/](runs/pictures).
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -27,30 +27,31 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 The design is not signed off. The partition `stub_finder` is signed off on its 52% outline: a
 whole `signoff run` of its final layout gives SIGNOFF PASS (run sf-r4, variant eco2, commit
 1d8f1c1, verdict in [runs/signoff_stub_finder.txt](runs/signoff_stub_finder.txt), record in
-[runs/sf-r4-outline.rst](runs/sf-r4-outline.rst)).
+[runs/sf-r4-outline.rst](runs/sf-r4-outline.rst)). Rebuilt from synthesis at commit 52eba01, it
+gave the same figures and SIGNOFF PASS again.
 
-The top `event_builder` is routed on its 52% outline (run ev-r5, variant base, commit dc7ba09,
-record in [runs/ev-r5-closure.rst](runs/ev-r5-closure.rst)) but far from sign-off. Detailed
-routing reached no violation, and a run of every layout and timing check on it (ev-so3, no DRC,
-LVS or function checks, verdict excerpt in
-[runs/signoff_event_builder_r5.txt](runs/signoff_event_builder_r5.txt)) passes placement, macros,
-grid, routing, power, IR drop, corners, parasitics, constraints, exceptions, structure and the
-reset crossing, and leaves setup at -24.9 ns, hold at -0.281 ns, port skew, clock-pin slew,
-electrical limits and 82 antenna violations open. Setup fails in the block builder's stream logic,
-whose small cells drive up to 0.28 pF of routed wire that no repair buffered, in a strip end that
-was 96% full. Run ev-c ([runs/ev-c-east-density.rst](runs/ev-c-east-density.rst)) levels the
-strip with a partial blockage over its east end during global placement and takes the estimate at
-global route from -7.63 ns to -0.29 ns; the configuration now carries it, and it is not yet
-routed. Every open item is in [signoff/pending](signoff/pending) with its latest figure and
-cause.
+The top `event_builder` is routed and repaired on its 52% outline but not signed off (run ev-r6,
+record in [runs/ev-r6-repair.rst](runs/ev-r6-repair.rst), verdict excerpts in
+[runs/signoff_event_builder_r6.txt](runs/signoff_event_builder_r6.txt)). The strip is levelled by
+a partial blockage over its east end during placement, the merger's clock gates are moved up the
+core tree, and repair and antenna repair after global routing are on. Detailed routing then reached
+no violation in 24 minutes, and three post-route repair rounds (func slow, func fast hold, scan slow
+hold) followed. A whole sign-off run on the second round (ev-so4, variant eco2, commit f9a600a)
+passes DRC, LVS, routing, antenna rules, IR drop, power, the function, equivalence and structure
+checks and the constraints. On the last round (ev-so5, variant eco3, every layout and timing check
+but DRC, with the configuration of the commit that records it) every hold, removal and recovery check passes in every mode and corner, and the clocks
+pass with the AXI divider listed as a register clocked apart. Open are setup at -0.592 ns in func
+at the slow corner (55 endpoints in the merger), 10 pins over capacitance by up to 30 fF, and three
+ports without a buffer. Every open item is in [signoff/pending](signoff/pending) with its latest
+figure and cause.
 
-Of the own checks on the routed top with the final partition, channels and the PLL checks (keep-out,
-supply isolation, interface timing in every mode and corner) pass; flat timing fails with the
-setup and hold above, and the partitions' budgets hold in every mode and placement but for six
-ports of `u_finder3` in func at the slow corner; insertion delay is 5.195 ns at the slow corner
-against 5.1 ns; a pattern shifts through all eight scan chains of the routed netlist with no bit
-wrong. The partition's own checks pass. The four-state
-run simulates the RTL and runs in CI.
+Of the own checks on the last round with the final partition (commit f9a600a), insertion delay
+(4.814 ns at the slow corner against 5.1 ns), channels, the partitions' budgets in every mode and
+placement, and the PLL checks (keep-out, supply isolation, interface timing in every mode and
+corner) pass. Flat timing fails with setup -0.219 ns in func at the slow corner and hold -0.074 ns
+in scan at the slow corner. A pattern shifts through all eight scan chains of the routed netlist
+with no bit wrong. The partition's own checks pass. The four-state run and the merger's testbench
+simulate the RTL and run in CI.
 
 ## RTL freeze
 
@@ -88,32 +89,33 @@ their buffers and hold cells.
 | partition utilization, after placement | 52% | 46.43% (265,004 um2 of 570,757 um2); 52.13% on the final layout, not judged | own check on sf-r4 (placement of variant base; eco2), rebuilt at 52eba01 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, setup +0.122 ns, hold +0.080 ns, DRC and LVS clean | sf-r4 eco2, 1d8f1c1 |
 | partition power | none | 15.7 mW on the workload | sf-r4 eco2, 1d8f1c1 |
-| top power | none | 95.3 mW on the workload, of which 67.6 mW in macros (each partition at its own 15.69 mW); an estimate, the design not being signed off | ev-so3 on ev-r5, dc7ba09 |
+| top power | none | 94.7 mW on the workload, of which 67.6 mW in macros (each partition at its own 15.69 mW) and 14.0 mW in the clock network; an estimate, the design not being signed off | ev-so5 on ev-r6 eco3, f9a600a |
 | partition scan shift | both chains | 956 and 955 flops, no bit wrong | make scan-shift-stub_finder on sf-r4 eco2, 1d8f1c1 |
 | crossing number and COMMIT_p wrap | checked on both sides | both wraps pass, the planted fault fails | make wrap, edaa8e9 |
-| top outline (die area) | at most 5,216,100 um2 | 5,216,052 um2 (3,320 x 1,571.10 um), goal passes | ev-so3 on ev-r5, dc7ba09 |
-| top setup, slow corner | met | -24.9 ns in func, 228 endpoints (the block builder's unbuffered stream logic); estimate at global route of the next placement (ev-c): -0.29 ns | ev-so3 on ev-r5, dc7ba09; ev-c, 8197a22 |
-| top hold | met | -0.030 ns fast in func (23 endpoints), -0.281 ns in scan (100 endpoints), `pll_lock` -0.007 ns in bypass (ev-r3: -3.39 ns) | ev-so3 on ev-r5, dc7ba09 |
-| top routing violations | 0 | 0 (router and sign-off's routing check); 82 antenna violations open | ev-r5 and ev-so3, dc7ba09 |
-| top sign-off | SIGNOFF PASS | not signed off: no whole run; ev-so3 (layout and timing checks only) leaves slack, clocks, electrical and antenna open | ev-so3 on ev-r5, dc7ba09 |
-| channels between partitions | 40 um at most | 39.92 um | own check on ev-r5, dc7ba09 |
-| insertion delay from the PLL output | 5.1 ns | 5.195 ns slow (over), 2.461 ns fast | own check on ev-r5 with sf-r4 eco2, dc7ba09 |
-| flat timing with extracted parasitics | met | setup -21.675 ns (func, slow), hold -0.064 to -0.436 ns in every mode | own check on ev-r5 with sf-r4 eco2, dc7ba09 |
-| partition port budgets, four placements | the table in doc/integration.rst, every mode | held in every mode and placement but `u_finder3` in func at the slow corner (6 ports); `fc_resync` at most 4.93 ns against its 6.3 ns | own check on ev-r5, dc7ba09 |
-| PLL keep-out, supply isolation, interface timing | clean in every mode | all pass in func, bypass and scan at both corners (worst hold 0.009 ns, bypass fast) | own check on ev-r5, dc7ba09 |
-| scan shift through every chain | all chains | partition 956 and 955 flops (sf-r3 eco2, 864c88c); top eight chains of 1,631 to 1,633 flops, no bit wrong | make scan-shift-event_builder on ev-r5 with sf-r4 eco2, 046f927 |
+| top outline (die area) | at most 5,216,100 um2 | 5,216,052 um2 (3,320 x 1,571.10 um), goal passes | ev-so4 on ev-r6 eco2, f9a600a |
+| top setup, slow corner | met | -0.592 ns in func, 55 endpoints in the merger (ev-r5: -24.9 ns) | ev-so5 on ev-r6 eco3, f9a600a |
+| top hold, removal and recovery | met | met in every mode and corner, worst +0.030 ns | ev-so5 on ev-r6 eco3, f9a600a |
+| top routing violations | 0 | 0 (router and sign-off's routing check), DRC clean, antenna rules met | ev-so4 on ev-r6 eco2 (DRC), ev-so5 on eco3, f9a600a |
+| top sign-off | SIGNOFF PASS | not signed off: the whole run on eco2 gives SIGNOFF FAIL; on eco3 setup (-0.592 ns) and electrical (10 capacitance pins, 3 ports without a buffer) stay open | ev-so4 on ev-r6 eco2, ev-so5 on eco3, f9a600a |
+| channels between partitions | 40 um at most | 39.92 um | own check on ev-r6 eco3, f9a600a |
+| insertion delay from the PLL output | 5.1 ns | 4.814 ns slow, 2.283 ns fast (ev-r5: 5.195 ns) | own check on ev-r6 eco3 with sf-r4 eco2, f9a600a |
+| flat timing with extracted parasitics | met | setup -0.219 ns (func, slow, 10 endpoints), hold -0.074 ns (scan, slow), -0.007 ns (scan, fast), -0.001 ns (func and bypass, fast) | own check on ev-r6 eco3 with sf-r4 eco2, f9a600a |
+| partition port budgets, four placements | the table in doc/integration.rst, every mode | held in every mode and placement; `fc_resync` at most 5.119 ns against its 6.3 ns | own check on ev-r6 eco3, f9a600a |
+| PLL keep-out, supply isolation, interface timing | clean in every mode | all pass in func, bypass and scan at both corners (worst hold 0.017 ns, bypass fast) | own check on ev-r6 eco3, f9a600a |
+| scan shift through every chain | all chains | partition 956 and 955 flops (sf-r3 eco2, 864c88c); top eight chains of 1,631 to 1,633 flops, no bit wrong | make scan-shift-event_builder on ev-r6 eco3 with sf-r4 eco2, f9a600a |
 | no unknown control output after reset (R5) | none | none in func and bypass | scripts/sim/four_state.sh, 864c88c |
-| static IR drop | 1% per level, 2% per rail | see the table below | sign-off ir, sf-r4 eco2 and ev-so3 on ev-r5 |
+| static IR drop | 1% per level, 2% per rail | see the table below | sign-off ir, sf-r4 eco2 and ev-so5 on ev-r6 eco3 |
+| merger queue-full wait | reached by a test or built only where reachable | reached by the merger's testbench (6 cycles in 3 of 6 cases), three mutants fail it | make merger-wait, d28870b |
 
 Static IR drop per rail, from sign-off's analysis with ideal supplies (the partition fed at its
 TopMetal1 pins, the top over every TopMetal2 strap, the PLL supply at its pin with the PLL's 4 mA
-budget). The top's figures come from run ev-r5 on the 52% outline (ev-so3, commit dc7ba09), whose
+budget). The top's figures come from run ev-r6, variant eco3 (ev-so5, commit f9a600a), whose
 timing is not closed, so they are estimates of the final drop.
 
-| rail | partition (sf-r4 eco2) | top (ev-so3 on ev-r5) | summed | limit |
+| rail | partition (sf-r4 eco2) | top (ev-so5 on ev-r6 eco3) | summed | limit |
 |---|---|---|---|---|
-| VDD | 0.059% (0.70 mV) | 0.071% (0.85 mV) | 0.130% | 2% |
-| VSS | 0.064% (0.77 mV) | 0.045% (0.55 mV) | 0.109% | 2% |
+| VDD | 0.059% (0.70 mV) | 0.064% (0.76 mV) | 0.123% | 2% |
+| VSS | 0.064% (0.77 mV) | 0.065% (0.78 mV) | 0.129% | 2% |
 | VDD_PLL at 4 mA | none (the PLL is at the top) | 0.031% (0.37 mV) | 0.031% | 2% |
 | VSS_PLL at 4 mA | none | 0.031% (0.37 mV) | 0.031% | 2% |
 
@@ -138,6 +140,7 @@ is read from `$PDK_ROOT/ihp-sg13g2`.
 | `.ci/run` | the test command: `make ci` |
 | `make signoff` | both levels from the RTL to GDS, the whole sign-off run of each, the own checks, the scan shift, four-state and wrap simulations (several hours) |
 | `make handoff` | every hand-off view of both levels into `build/handoff`: GDS, LEF abstract, Liberty at three corners, netlists, SPEF, SDC, the PLL stand-in views and the top's model against flat timing |
+| `make merger-wait` | the merger's testbench, which reaches the queue-full wait through the merger's own ports, with three planted mutants (about a minute) |
 | `make wrap` | the bench run that deposits the block and crossing counters just short of their wrap, with its planted fault (about 40 minutes, most of it the Verilator build) |
 | `make function` | lock, design and bench checks of both levels |
 | `make coverage`, `make mutants` | the coverage check of both levels, the mutation check of the top's bench |
@@ -147,14 +150,14 @@ is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make stub_finder-signed` | the partition from synthesis to its signed-off variant eco2: the flow, sign-off's extraction, a repair round, and a round that mends the pins left over their limits (stages: `stub_finder-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-final`, `-eco`) |
 | `make event_builder-abstract` | the partition's LEF and Liberty views, one corner a session |
 | `make event_builder-final` | the top from synthesis to GDS at 8 threads, detailed routing at 12, with fast-corner hold in a step of its own after the tree (stages: `event_builder-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-gds`) |
-| `make event_builder-eco` | a post-route repair round of the top on sign-off's parasitics of one corner (`TOP_ECO_CORNER`), or with `TOP_ECO_MEND` set, of the pins left over their limits |
-| `make event_builder-signed` | `event_builder-final`, then sign-off's extraction and two repair rounds, the slow corner first (variant eco), then hold at the fast corner (variant eco2); not yet run |
+| `make event_builder-eco` | a post-route repair round of the top on sign-off's parasitics of one mode (`TOP_ECO_MODE`) and corner (`TOP_ECO_CORNER`); a round in bypass or scan repairs hold alone |
+| `make event_builder-signed` | `event_builder-final`, then sign-off's extraction and three repair rounds: func at the slow corner with the partition outputs buffered (variant eco), hold in func at the fast corner (eco2), hold in scan at the slow corner (eco3) |
 | `make stub_finder-check-floorplan` | holds the placed partition to the floorplan and scan targets |
 | `make stub_finder-check-floorplan-fault`, `make stub_finder-check-logs-fault` | show the floorplan check and the flow log check failing on planted faults |
 | `make stub_finder-early`, `make event_builder-early` | `signoff run --early` on each level |
 
 `make ci` runs, in turn, the function checks of both levels, the coverage check of both levels,
-the four-state simulation and its fault case, the mutation check, the partition's flow through
+the four-state simulation and its fault case, the merger's testbench, the mutation check, the partition's flow through
 global placement with its log check (an unconstrained endpoint, a constraint that matches nothing,
 an illegal macro or an unconnected supply fails it), detailed placement with the floorplan and
 scan check, the two fault cases, `signoff run --early` on the placed partition, and the top's
