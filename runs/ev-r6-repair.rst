@@ -270,5 +270,50 @@ func at the slow corner (10 endpoints) and hold -0.074 ns in scan at the slow co
 endpoints), -0.007 ns in scan and -0.001 ns in func and bypass at the fast corner. The scan shift
 through all eight chains of the routed netlist gives no bit wrong.
 
+Hand-off views
+--------------
+
+``make handoff``, at commit 9d1b48d with only this record edited, built every view of both
+levels into ``build/handoff`` (43 files in ``MANIFEST.txt``), the partition's from sf-r4 eco2 and
+the top's from ``eco3`` into ``build/handoff/event_builder``: GDS, LEF abstract (3,320 x 1,571.1 um, 306 pins, 380
+obstructions), netlists with and without supply pins, SPEF and Liberty at three corners and the
+SDC of each mode, each mode's files read alone on the final database. The slow model against flat
+timing of the routed top with its SPEF (``model_compare.txt``, without derates), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - check
+     - model
+     - flat
+     - model minus flat
+   * - ``clk_ref``
+     - insertion, min / max
+     - 4.683 / 4.688
+     - 4.683 / 4.688
+     - 0 / 0
+   * - ``pll_enable``
+     - setup / hold
+     - -3.774 / 3.904
+     - -3.774 / 3.904
+     - 0 / 0
+   * - ``pll_config[0]``
+     - setup / hold
+     - -3.695 / 3.828
+     - -3.695 / 3.828
+     - 0 / 0
+   * - ``pll_lock``
+     - clock to output, max / min
+     - 5.236 / 5.236
+     - 5.152 / 5.134
+     - +0.084 / +0.102
+
+The model has arcs only for the ports timed from ``clk_ref``. The core and AXI clocks start inside
+the block (``u_pll/clk_out``, the AXI multiplexer), so the links, ``fc_resync``, the serializer and
+the AXI ports have no arc (10 of 18 figures), and their flat figures are given instead. The
+figures of ``fe0_data`` and of ``fc_resync`` setup rest on the partition's abstract and are
+estimates.
+
 Not run on ev-r6: DRC on ``eco3`` (ev-so4 ran it on ``eco2``, which differs by 25 cells and 46
-nets), ``make handoff`` for the top, and the comparison of the top's timing model with flat timing.
+nets).
