@@ -51,7 +51,9 @@ placement, and the PLL checks (keep-out, supply isolation, interface timing in e
 corner) pass. Flat timing fails with setup -0.219 ns in func at the slow corner and hold -0.074 ns
 in scan at the slow corner. A pattern shifts through all eight scan chains of the routed netlist
 with no bit wrong. The partition's own checks pass. The four-state run and the merger's testbench
-simulate the RTL and run in CI.
+simulate the RTL and run in CI. `make handoff` builds every view of both levels from the last round
+(43 files, commit 9d1b48d), and the top's slow timing model matches flat timing on its `clk_ref`
+arcs (record ev-r6).
 
 ## RTL freeze
 
