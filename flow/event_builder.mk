@@ -112,15 +112,16 @@ TOP_ECO_VARIANT ?= eco
 TOP_ECO_CORNER ?= slow
 TOP_ECO_SPEF ?= $(TOP_WORK)/so/parasitics
 TOP_ECO_MODE ?= func
+TOP_ECO_SDC = $(CURDIR)/constraints/event_builder_$(TOP_ECO_MODE).sdc
+TOP_ECO_OTHER_MODE = $(filter-out func,$(TOP_ECO_MODE))
 TOP_ECO_SOURCE = $(TOP_WORK)/results/ihp-sg13g2/event_builder/$(TOP_ECO_FROM)
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/event_builder/$(TOP_ECO_VARIANT)
 .PHONY: event_builder-eco
 event_builder-eco: $(TOP_ECO_SOURCE)/6_final.odb
 	$(call eco_round,$(TOP_MAKE),$(TOP_ECO_SOURCE),$(TOP_ECO_RESULTS),$(TOP_ECO_VARIANT),\
-	  $(CURDIR)/constraints/event_builder_$(TOP_ECO_MODE).sdc,$(TOP_ECO_SPEF),$(TOP_ECO_MEND),\
-	  CORNERS=$(TOP_ECO_CORNER) HOLD_SLACK_MARGIN=0.05 SETUP_SLACK_MARGIN=0.1 \
-	  $(if $(filter-out func,$(TOP_ECO_MODE)),ECO_HOLD_ONLY=1),$(CURDIR)/flow/event_builder/eco.tcl,\
-	  $(if $(filter-out func,$(TOP_ECO_MODE)),$(CURDIR)/constraints/event_builder_$(TOP_ECO_MODE).sdc))
+	  $(TOP_ECO_SDC),$(TOP_ECO_SPEF),$(TOP_ECO_MEND),\
+	  CORNERS=$(TOP_ECO_CORNER) HOLD_SLACK_MARGIN=0.05 SETUP_SLACK_MARGIN=0.1 $(if $(TOP_ECO_OTHER_MODE),ECO_HOLD_ONLY=1),$(CURDIR)/flow/event_builder/eco.tcl,\
+	  $(if $(TOP_ECO_OTHER_MODE),$(TOP_ECO_SDC)))
 
 # the signed-off top
 # The routed base gets three rounds of post-route repair, one mode and corner a round, each on

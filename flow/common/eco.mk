@@ -10,7 +10,7 @@
 define eco_round
 	mkdir -p $(3)
 	cp $(2)/6_final.odb $(3)/5_eco.odb
-	cp $(if $(strip $(10)),$(strip $(10)),$(2)/6_final.sdc) $(3)/5_eco.sdc
+	cp $(or $(strip $(10)),$(2)/6_final.sdc) $(3)/5_eco.sdc
 	cp $(2)/6_final.sdc $(3)/6_final.sdc
 	cp $(2)/1_2_yosys.v $(2)/1_2_yosys.sdc $(3)/
 	$(if $(strip $(7)),$(1) FLOW_VARIANT=$(4) CORNERS="slow fast typ" ECO_SDC=$(strip $(5)) ECO_SPEF=$(abspath $(strip $(6))) \

@@ -101,7 +101,7 @@ for {set round 0} {$round < 12} {incr round} {
 set partition_arrival [tcl::mathfunc::max {*}[lmap pin $partition_pins {pin_arrival $pin}]]
 
 # gated branches
-# The merger's gates hang on leaves of the core tree, and their registers came out up to 0.9 ns
+# The merger's gates hang on leaves of the core tree, and their registers came out up to 1.2 ns
 # after the core registers' mean, over the insertion delay limit at the slow corner (run ev-r5).
 # Each gate whose registers are more than 0.1 ns late is moved up the core tree one net at a time,
 # onto nets with fewer than eight loads, as long as its registers stay after the mean.

@@ -3,13 +3,14 @@ source [file join [file dirname [info script]] .. common eco_start.tcl]
 # A round in another mode than func (ECO_HOLD_ONLY) repairs hold alone, so that it leaves the
 # func round's repair as it stands.
 set full_round [expr {![info exists ::env(ECO_HOLD_ONLY)] && "slow" in $::env(CORNERS)}]
+set new_cells [expr {$full_round && ![info exists ::env(ECO_MEND)]}]
 
 # partition outputs
 # A partition's output budget holds its driver to a short load, and the nets from the eastern
 # partition to the event counters run up to 1.6 mm, which took two of its outputs over budget
 # (run ev-r6). Every partition output whose net spans more than 400 um gets a buffer beside its
 # pin, in the strip.
-if {$full_round && ![info exists ::env(ECO_MEND)]} {
+if {$new_cells} {
   set buffered 0
   foreach partition [get_cells -filter "ref_name == stub_finder"] {
     foreach pin [get_pins -of_objects $partition -filter "direction == output"] {
@@ -31,7 +32,7 @@ if {$full_round && ![info exists ::env(ECO_MEND)]} {
 # repair on the routed database
 # repair_design leaves nets under case analysis alone, and the test enables are held at 0 in
 # this mode, so their case is lifted while it runs.
-if {$full_round && ![info exists ::env(ECO_MEND)]} {
+if {$new_cells} {
   set test_enables [get_ports {test_mode scan_en}]
   unset_case_analysis $test_enables
   repair_design -slew_margin 20 -cap_margin 40 -match_cell_footprint -verbose
@@ -52,15 +53,15 @@ proc plain_load {iterm} {
     || [string match sg13g2_antenna* $name] || [string match sg13g2_tie* $name]}]
 }
 
-if {$full_round && ![info exists ::env(ECO_MEND)]} {
+if {$new_cells} {
   set ported {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
+  foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set logic [lsearch -all -inline -not [lmap iterm [$net getITerms] {plain_load $iterm}] 1]
     if {![llength $logic]} continue
-    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_2] port_buffer_[llength $ported]]
-    set outside [odb::dbNet_create [ord::get_db_block] port_buffer_[llength $ported]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] port_buffer_[llength $ported]]
+    set outside [odb::dbNet_create $block port_buffer_[llength $ported]]
     $bterm disconnect
     $bterm connect $outside
     if {[$bterm getIoType] eq "INPUT"} {
