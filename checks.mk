@@ -116,3 +116,29 @@ checks-channels-fault: $(CHECKS_TOP_ODB)
 checks-pll-fault: $(CHECKS_TOP_ODB) $(CHECKS_FLAT_LOGS)
 	sh tests/cases/check_pll_fault.sh $< $(CHECKS_OUT)/fault/pll \
 	  $(foreach session,$(CHECKS_SESSIONS),$(CHECKS_OUT)/flat/$(session)/pll.tsv)
+
+# the stricter antenna deck on each level's final GDS, with the nets behind each gate over the bar
+# signoff's antenna check reads the kit's deck, which takes any diffusion on a net as protection,
+# and on the top it skips the nets into the partitions. This check stands in for both and is not
+# part of checks: see the README's status. The top's GDS holds the partitions, so its run judges
+# them in place too (about 20 minutes); the partition's alone takes about 5.
+CHECKS_TOP_GDS ?= $(CHECKS_TOP)/6_final.gds
+CHECKS_FINDER_GDS ?= $(CHECKS_FINDER)/6_final.gds
+.PHONY: checks-antenna checks-antenna-stub_finder checks-antenna-event_builder checks-antenna-fault
+checks-antenna:
+	status=0; \
+	$(MAKE) --no-print-directory checks-antenna-stub_finder || status=1; \
+	$(MAKE) --no-print-directory checks-antenna-event_builder || status=1; \
+	exit $$status
+
+checks-antenna-stub_finder: $(CHECKS_FINDER_GDS) $(CHECKS_FINDER_ODB)
+	scripts/check_antenna_strict.sh $(CHECKS_FINDER_GDS) stub_finder $(CHECKS_OUT)/antenna/stub_finder \
+	  "stub_finder=$(CHECKS_FINDER_ODB)"
+
+checks-antenna-event_builder: $(CHECKS_TOP_GDS) $(CHECKS_TOP_ODB) $(CHECKS_FINDER_ODB)
+	scripts/check_antenna_strict.sh $(CHECKS_TOP_GDS) event_builder $(CHECKS_OUT)/antenna/event_builder \
+	  "event_builder=$(CHECKS_TOP_ODB) stub_finder=$(CHECKS_FINDER_ODB)"
+
+# the judge on planted reports: it fails each fault and passes the clean and the tolerated report
+checks-antenna-fault:
+	sh tests/cases/check_antenna_strict_fault.sh $(CHECKS_OUT)/fault/antenna

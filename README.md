@@ -152,12 +152,13 @@ is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make coverage`, `make mutants` | the coverage check of both levels, the mutation check of the top's bench |
 | `make four-state`, `make four-state-fault` | the Icarus run from an all-unknown start, and its planted fault |
 | `make scan-shift-stub_finder`, `make scan-shift-event_builder`, `make scan-shift-fault` | a pattern shifted through every chain of the routed netlists, and the planted fault |
+| `make checks-antenna`, `make checks-antenna-fault` | the stricter form of the kit's antenna deck that `signoff help closing` gives, on each level's final GDS, with the net behind each gate over the bar (not part of `make signoff`; see Status); and its judge on planted reports |
 | `make checks`, `make checks-faults` | flat timing, insertion delay, utilization, channels and the PLL checks on the final layouts, and their planted faults |
 | `make stub_finder-signed` | the partition from synthesis to its signed-off variant eco2: the flow, sign-off's extraction, a repair round, and a round that mends the pins left over their limits (stages: `stub_finder-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-final`, `-eco`) |
 | `make event_builder-abstract` | the partition's LEF and Liberty views, one corner a session |
 | `make event_builder-final` | the top from synthesis to GDS at 8 threads, detailed routing at 12, with fast-corner hold in a step of its own after the tree (stages: `event_builder-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-gds`) |
 | `make event_builder-eco` | a post-route repair round of the top on sign-off's parasitics of one mode (`TOP_ECO_MODE`) and corner (`TOP_ECO_CORNER`); a round in bypass or scan repairs hold alone |
-| `make event_builder-signed` | `event_builder-final`, then sign-off's extraction and three repair rounds: func at the slow corner with the partition outputs buffered (variant eco), hold in func at the fast corner (eco2), hold in scan at the slow corner (eco3) |
+| `make event_builder-signed` | `event_builder-final`, then six post-route repair rounds, each on sign-off's extraction of the round before: func at the slow corner with the partition outputs buffered (variant eco), hold in func at the fast corner (eco2), hold in scan at the slow corner (eco3), and three mending rounds in func at the slow corner (eco4 to eco6: sizing, pin swaps and buffers at the ports that meet logic; eco6 also routes the long partition output nets again at twice the spacing), then the extraction of eco6 that the own checks read |
 | `make stub_finder-check-floorplan` | holds the placed partition to the floorplan and scan targets |
 | `make stub_finder-check-floorplan-fault`, `make stub_finder-check-logs-fault` | show the floorplan check and the flow log check failing on planted faults |
 | `make stub_finder-early`, `make event_builder-early` | `signoff run --early` on each level |
@@ -166,8 +167,8 @@ is read from `$PDK_ROOT/ihp-sg13g2`.
 the four-state simulation and its fault case, the merger's testbench, the mutation check, the partition's flow through
 global placement with its log check (an unconstrained endpoint, a constraint that matches nothing,
 an illegal macro or an unconnected supply fails it), detailed placement with the floorplan and
-scan check, the two fault cases, `signoff run --early` on the placed partition, and the top's
-synthesis with `signoff run --early` on its netlist. It takes about 18 minutes and ends
+scan check, the two fault cases, `signoff run --early` on the placed partition, the top's
+synthesis with `signoff run --early` on its netlist, and the antenna judge on its planted reports. It takes about 18 minutes and ends
 with one line of the form `ci: N passed, N failed`. `make signoff` ends the same way with
 `signoff: N passed, N failed`, and its step logs are in `build/signoff/steps`.
 
