@@ -40,7 +40,9 @@ removes both folders.
      - abstract with the outline, every pin on its layer, and obstructions over the whole block on
        every layer it uses, cut back around each pin by the layer's spacing. The top's PLL keep-out
        ring is obstructed on every layer and holds no pin. ``LEVEL_lef.txt`` lists the pins by edge
-       and layer.
+       and layer. The pins carry no antenna values (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), so an
+       antenna check of the chip cannot judge the nets that cross the block's edge; the same holds
+       for the partition's abstract inside the top (README, status).
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - timing model in func at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, each
        written in its own session with that corner's SPEF, from the func constraints without
