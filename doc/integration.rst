@@ -7,9 +7,12 @@ and the PLL ``clock_pll`` as a black box (instance ``u_pll``). The block uses al
 to TopMetal2 for its supply, so nothing is routed over it. Its ports, formats and registers are
 specified in *Event builder interface*.
 
-The partition is signed off on its 52% outline (run sf-r4, SIGNOFF PASS). The top is signed off
-on the 3,320 um by 1,571.10 um die (run ev-r6, variant ``eco6``, SIGNOFF PASS in run ev-so10), and
-the project's own checks pass on it.
+Release 1.0 is run rel-1, one ``make signoff`` from a clean checkout. The partition gives
+SIGNOFF PASS on its 52% outline (variant ``eco2``, the same layout as run sf-r4). The top gives
+SIGNOFF PASS on the 3,320 um by 1,571.10 um die (variant ``eco6``, with the same figures as run
+ev-r6's ``eco6``), and the own checks that ``make signoff`` runs pass on it. The stricter antenna
+deck finds three tie-held inputs of ``u_finder0`` and one SRAM input net in the partition over its
+bar (README, release 1.0).
 
 Views
 -----
@@ -406,8 +409,8 @@ the mean clock arrival on, and outputs must hold until it. Every input is driven
      - 5.0 / 19.70
      - 20.0 / 19.75
 
-The block's flat timing check on the signed-off top (run ev-r6, variant ``eco6``, with sign-off's
-extraction of each level) gives these least margins to the budgets, in ns, with the port that sets
+The block's flat timing check on the released top (run rel-1, variant ``eco6``, with sign-off's
+extraction of each level; its boundary tables equal those of run ev-r6's ``eco6``) gives these least margins to the budgets, in ns, with the port that sets
 each:
 
 .. list-table::

@@ -340,7 +340,7 @@ Runs on ``eco4``, ``eco5`` and ``eco6``. The runs of the parasitics to the const
 (ev-so6, ev-so7, ev-so9) took the top on the command line, with the configuration of commit
 4a260ca for eco4 and eco5 and of be73545 for eco6; the whole runs with ``--record`` used the
 configuration of commits 881c1e4 (ev-so8) and 6ffff1f (ev-so10). The last whole run's summary lines
-are in ``runs/signoff_event_builder.txt``.
+are in ``runs/signoff_event_builder_r6_eco6.txt``.
 
 .. list-table::
    :header-rows: 1

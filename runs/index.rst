@@ -229,7 +229,7 @@ commit column. A dash means the stage did not produce the figure.
      - 0 (KLayout deck)
      - 297,543 (52.13%)
      - 1d8f1c1
-     - :doc:`sf-r4-outline`, whole sign-off run SIGNOFF PASS (runs/signoff_stub_finder.txt)
+     - :doc:`sf-r4-outline`, whole sign-off run SIGNOFF PASS (runs/signoff_stub_finder_r4.txt)
    * - ev-try
      - event_builder
      - global route, 3,320 x 1,590 um with sf-r3's views
@@ -278,3 +278,65 @@ commit column. A dash means the stage did not produce the figure.
        routing; f9a600a for the first three repair rounds, 4a260ca, 881c1e4 and 6ffff1f for
        eco4 to eco6 and their sign-off
      - :doc:`ev-r6-repair`
+   * - ant-1
+     - event_builder
+     - the stricter antenna deck by hand on ev-r6 ``eco6`` (21 min, 2.8 GB)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 8 gates over 220 on four nets (three tie-held inputs of ``u_finder0``, one SRAM input net in
+       ``stub_finder``)
+     - \-
+     - 372cffb (deck written by hand); the check committed in 30f4526
+     - :doc:`rel-1-release`
+   * - ant-t1
+     - event_builder
+     - trial repair round on a copy of ev-r6 ``eco6``: diodes beside the 106 tie-held partition
+       inputs; stopped at detailed routing
+     - \-
+     - \-
+     - \-
+     - \-
+     - 295 router violations from iteration 7 to 9 (shorts, spacing), not converging
+     - \-
+     - script outside the repository, on 372cffb
+     - :doc:`rel-1-release`
+   * - ant-2
+     - event_builder
+     - probe: the partition's gate areas given to its master in a copy of ev-r6 ``eco6``, then
+       OpenROAD's ``check_antennas``
+     - \-
+     - \-
+     - \-
+     - \-
+     - four net violations, tie-held inputs ``west_in_address[13]``, ``[14]``, ``[15]``, ``[1]`` of
+       ``u_finder0``
+     - \-
+     - scripts outside the repository, on 372cffb
+     - :doc:`rel-1-release`
+   * - rel-1
+     - stub_finder
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout: routed, repaired (``eco2``),
+       whole sign-off under the release bars SIGNOFF PASS, 30 checks; DEF equal to sf-r4's
+     - +0.122 sign-off, slow
+     - 0.00
+     - +0.080 sign-off
+     - 0
+     - 0 (sign-off DRC); stricter antenna deck: one SRAM input net at 273.9
+     - 297,543 (final, sign-off); 46.43% after placement
+     - 372cffb
+     - :doc:`rel-1-release`, runs/signoff_stub_finder.txt
+   * - rel-1
+     - event_builder
+     - the same run: routed, six repair rounds (``eco`` to ``eco6``), whole sign-off under the release
+       bars SIGNOFF PASS, 31 checks, own checks and hand-off views; release 1.0
+     - +0.083 sign-off, slow, func
+     - 0.00
+     - +0.030 sign-off, every mode and corner
+     - 0
+     - 0 (router, sign-off DRC); stricter antenna deck: three tie-held inputs of ``u_finder0`` over
+       220
+     - 622,350 (all cells, sign-off)
+     - 372cffb
+     - :doc:`rel-1-release`, runs/signoff_event_builder.txt

@@ -15,50 +15,56 @@ The picture shows the top of run ev-r6 on its 3,320 um by 1,571.10 um die: the f
 partitions (blue) in a row along the north, each with its four SRAMs (yellow, the middle two
 abutting), the PLL (red) at the south-west corner, and the standard cells of the top (grey) in the
 south strip. It is drawn by `scripts/floorplan_picture.tcl` and `scripts/floorplan_picture.py`
-from the database after global routing. The signed-off top (ev-r6, variant eco6) is [runs/pictures/event_builder_r6_routed.png](runs/pictures/event_builder_r6_routed.png), drawn by `scripts/layout_picture.py` from its GDS; the other routed layouts are in [runs/pictures/](runs/pictures).
+from the database after global routing. The released top (run rel-1, variant eco6) is [runs/pictures/event_builder_rel1_routed.png](runs/pictures/event_builder_rel1_routed.png), drawn by `scripts/layout_picture.py` from its GDS; the other routed layouts are in [runs/pictures/](runs/pictures).
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and the hand-off notes in
 [doc/integration.rst](doc/integration.rst). Runs are recorded in [runs/](runs/index.rst).
 
-## Status
+## Release 1.0
 
-Both levels give SIGNOFF PASS on their final layouts, and every own check passes. The design is
-not yet released: those layouts have still to be rebuilt by one `make signoff` from a clean
-checkout (last paragraph). The partition `stub_finder` is signed off on its 52% outline: a
-whole `signoff run` of its final layout gives SIGNOFF PASS (run sf-r4, variant eco2, commit
-1d8f1c1, verdict in [runs/signoff_stub_finder.txt](runs/signoff_stub_finder.txt), record in
-[runs/sf-r4-outline.rst](runs/sf-r4-outline.rst)). Rebuilt from synthesis at commit 52eba01, it
-gave the same figures and SIGNOFF PASS again.
+Release 1.0 (tag `v1.0`) is the layouts of run rel-1: one `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of commit 372cffb with `build/` empty, which rebuilt both levels from the
+RTL in 4 h 59 min on 15 cores and ended with `signoff: 15 passed, 0 failed` (record
+[runs/rel-1-release.rst](runs/rel-1-release.rst)). Both levels give SIGNOFF PASS under sign-off's
+release bars, and every own check that `make signoff` runs passes. One rule is not met in full:
+the stricter antenna deck, which stands in where sign-off's antenna check does not reach, finds
+four nets over its bar (last item). The design is not signed off on the antenna rule, and
+`signoff/pending` lists it.
 
-The top `event_builder` is signed off on its 52% outline: a whole `signoff run` of its final layout
-gives SIGNOFF PASS, 30 checks, with setup +0.083 ns and hold +0.030 ns in every mode and corner
-and DRC and LVS clean (run ev-r6, variant eco6, sign-off run ev-so10 at commit 6ffff1f, verdict in
-[runs/signoff_event_builder.txt](runs/signoff_event_builder.txt), record in
-[runs/ev-r6-repair.rst](runs/ev-r6-repair.rst)). Under sign-off's release bars (`--release`,
-commit 5099cf6) both levels give SIGNOFF PASS on the same layouts. The strip is levelled by a partial blockage over
-its east end during placement, the merger's clock gates are moved up the core tree, and repair and
-antenna repair after global routing are on. Detailed routing reached no violation in 24 minutes,
-and six post-route repair rounds followed: func slow, func fast hold, scan slow hold and three
-mending rounds in func slow, which sized up the last capacitance pins, closed setup by sizing and
-pin swaps, buffered the three ports that met logic, and routed the long partition output nets
-again at twice the spacing.
+- Partition `stub_finder`: SIGNOFF PASS, 30 checks, on its 52% outline, with setup +0.122 ns and
+  hold +0.080 ns, DRC and LVS clean, 15.69 mW. Its DEF and netlist equal those of run sf-r4,
+  variant eco2, byte for byte.
+- Top `event_builder`: SIGNOFF PASS, 31 checks, on its 52% outline, with setup +0.083 ns and hold
+  +0.030 ns in every mode and corner, DRC and LVS clean, 94.7 mW. The strip is levelled by a
+  partial blockage over its east end during placement, the merger's clock gates are moved up the
+  core tree, and repair and antenna repair after global routing are on. Six post-route repair
+  rounds follow routing: func slow, func fast hold, scan slow hold, and three mending rounds in
+  func slow that size up the last capacitance pins, close setup by sizing and pin swaps, buffer
+  the ports that meet logic and route the long partition output nets again at twice the spacing.
+  The first three rounds gave layouts equal to run ev-r6's byte for byte. The last three differ
+  from ev-r6's in net names and one more port buffer, and give the same timing figures.
+- Own checks: flat timing on sign-off's extraction of both levels meets setup and hold in every
+  mode and corner with sign-off's figures. It holds the partition budgets in all four placements
+  (least margin +0.184 ns). Insertion delay is 4.919 ns against 5.1 ns. Utilization, channels,
+  the PLL keep-out, supply isolation and interface timing pass, and so do their planted faults. A
+  pattern shifts through both partition chains and all eight top chains with no bit wrong. The
+  four-state, wrap and merger simulations pass. `make handoff` builds 43 files.
+- Open, antenna: sign-off's antenna check reads the kit's deck. That deck counts a driver that
+  only a higher metal joins as protection, and it skips the nets into the partitions, whose
+  abstract has no antenna values. The stricter deck of `signoff help closing` (`make
+  checks-antenna`, added after the release run started and not part of `make signoff` at v1.0)
+  fails on these nets:
+  - three inputs of `u_finder0` that a tie cell holds: `west_in_address[15]` at 357.7,
+    `[1]` at 255.3 and `[13]` at 236.2, against the rule's 200, with 220 allowed;
+  - one SRAM input net inside `stub_finder`, at 273.9.
 
-Every own check passes on the final layouts (commit 6ffff1f): flat timing on sign-off's
-extraction of each level at each corner meets setup and hold in every mode and corner with
-sign-off's figures and holds the partitions' budgets in all four placements; insertion delay
-(4.919 ns at the slow corner against 5.1 ns), utilization, channels and the PLL checks (keep-out,
-supply isolation, interface timing in every mode and corner) pass; a pattern shifts through all
-eight scan chains of the routed netlist with no bit wrong. `signoff/pending` is empty. The
-partition's own checks pass. The four-state run and the merger's testbench simulate the RTL and
-run in CI. `make handoff` builds every view of both levels from the last round (43 files), and the
-top's slow timing model matches flat timing on its `clk_ref` arcs (record ev-r6).
-
-The final layouts were reached over several runs, with scripts that changed between the rounds,
-so one `make signoff` from a clean checkout has yet to rebuild them end to end. The committed
-chain repeats exactly where it was run again: its first repair round from the routed base gave a
-layout equal to ev-r6's byte for byte.
+  The flow places a diode beside every other partition input, but leaves out the tie-held ones.
+  Given the partition's gate areas, OpenROAD's own antenna check finds these inputs of
+  `u_finder0` and `west_in_address[14]`. The record gives the causes, that probe, a post-route
+  trial that did not converge, and where the fix belongs: antenna values in the partition's
+  abstract and diodes for the tie-held inputs before global routing.
 
 ## RTL freeze
 
@@ -92,33 +98,34 @@ their buffers and hold cells.
 | mutants, top bench | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | runs/verification.rst, 864c88c |
 | partition cells, first synthesis | 15,000 planned | 15,235 without buffers at CLUSTERS = 4 (16,608 in sign-off's count of the final synthesis) | sf-s2, e386f26 |
 | top cells, first synthesis | 13,000 planned | 19,594 without buffers, partitions and PLL excluded | ev-p4, f0a8477 |
-| partition outline (die area) | at most 1,012,100 um2 | 1,012,069 um2 (790 x 1,281.10 um) | sign-off goals on sf-r4 eco2, 1d8f1c1 |
-| partition utilization, after placement | 52% | 46.43% (265,004 um2 of 570,757 um2); 52.13% on the final layout, not judged | own check on sf-r4 (placement of variant base; eco2), rebuilt at 52eba01 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, setup +0.122 ns, hold +0.080 ns, DRC and LVS clean | sf-r4 eco2, 1d8f1c1 |
-| partition power | none | 15.7 mW on the workload | sf-r4 eco2, 1d8f1c1 |
-| top power | none | 94.7 mW on the workload, the partitions at their own 15.69 mW each; the PLL counts only what its Liberty states | ev-so10 on ev-r6 eco6, 6ffff1f |
-| partition scan shift | both chains | 956 and 955 flops, no bit wrong | make scan-shift-stub_finder on sf-r4 eco2, 1d8f1c1 |
-| crossing number and COMMIT_p wrap | checked on both sides | both wraps pass, the planted fault fails | make wrap, edaa8e9 |
-| top outline (die area) | at most 5,216,100 um2 | 5,216,052 um2 (3,320 x 1,571.10 um), goal passes | ev-so10 on ev-r6 eco6, 6ffff1f |
-| top setup, slow corner | met | +0.083 ns in func (eco5: +0.071 ns; eco3: -0.592 ns; ev-r5: -24.9 ns) | ev-so10 on ev-r6 eco6, 6ffff1f |
-| top hold, removal and recovery | met | met in every mode and corner, worst +0.030 ns | ev-so10 on ev-r6 eco6, 6ffff1f |
-| top routing violations | 0 | 0 (router and sign-off's routing check), DRC and LVS clean, antenna rules met | ev-so10 on ev-r6 eco6, 6ffff1f |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (eco5: SIGNOFF PASS in ev-so8); not yet repeated by one `make signoff` from a clean checkout | ev-so10 on ev-r6 eco6, 6ffff1f |
-| channels between partitions | 40 um at most | 39.92 um | own check on ev-r6 eco6, 6ffff1f |
-| insertion delay from the PLL output | 5.1 ns | 4.919 ns slow, 2.168 ns fast, on sign-off's extraction (eco3 on the flow's: 4.814 ns; ev-r5: 5.195 ns) | own check on ev-r6 eco6 with sf-r4 eco2, 6ffff1f |
-| flat timing with extracted parasitics | met | met in every mode and corner on sign-off's extraction: setup +0.083 ns (func, slow), hold +0.030 ns (scan, fast) | own check on ev-r6 eco6 with sf-r4 eco2, 6ffff1f |
-| partition port budgets, four placements | the table in doc/integration.rst, every mode | held in every mode and placement, least margin +0.184 ns (bypass, slow, `u_finder0` `scan_in[1]`); `fc_resync` at most 5.212 ns against its 6.3 ns; on eco5 `u_finder0` `event_corrected[1]` was 0.131 ns over | own check on ev-r6 eco6, 6ffff1f |
-| PLL keep-out, supply isolation, interface timing | clean in every mode | all pass in func, bypass and scan at both corners (worst hold 0.046 ns, bypass fast) | own check on ev-r6 eco6, 6ffff1f |
-| scan shift through every chain | all chains | partition 956 and 955 flops (sf-r3 eco2, 864c88c); top eight chains of 1,631 to 1,633 flops, no bit wrong | make scan-shift-event_builder on ev-r6 eco6 with sf-r4 eco2, 6ffff1f |
-| no unknown control output after reset (R5) | none | none in func and bypass | scripts/sim/four_state.sh, 864c88c |
-| static IR drop | 1% per level, 2% per rail | see the table below | sign-off ir, sf-r4 eco2 and ev-so10 on ev-r6 eco6 |
+| partition outline (die area) | at most 1,012,100 um2 | 1,012,069 um2 (790 x 1,281.10 um), goal passes | sign-off goals in rel-1, 372cffb |
+| partition utilization, after placement | 52% | 46.43% (265,004 um2 of 570,757 um2); 52.13% on the final layout, not judged | own check in rel-1, 372cffb |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks, setup +0.122 ns, hold +0.080 ns, DRC and LVS clean | rel-1, 372cffb |
+| partition power | none | 15.69 mW on the workload | rel-1, 372cffb |
+| top power | none | 94.7 mW on the workload, the partitions at their own 15.69 mW each; the PLL counts only what its Liberty states | rel-1, 372cffb |
+| partition scan shift | both chains | 956 and 955 flops, no bit wrong | make scan-shift-stub_finder in rel-1, 372cffb |
+| crossing number and COMMIT_p wrap | checked on both sides | both wraps pass, the planted fault fails | make wrap in rel-1, 372cffb |
+| top outline (die area) | at most 5,216,100 um2 | 5,216,052 um2 (3,320 x 1,571.10 um), goal passes | sign-off goals in rel-1, 372cffb |
+| top setup, slow corner | met | +0.083 ns in func (ev-r6 eco3: -0.592 ns; ev-r5: -24.9 ns) | rel-1, 372cffb |
+| top hold, removal and recovery | met | met in every mode and corner, worst +0.030 ns | rel-1, 372cffb |
+| top routing violations | 0 | 0 (router and sign-off's routing check), DRC and LVS clean, sign-off's antenna check passes | rel-1, 372cffb |
+| antenna, stricter deck of `signoff help closing` | ratio at most 200 (220 may stand) | FAIL: three tie-held inputs of `u_finder0` at 357.7, 255.3 and 236.2; one SRAM input net in `stub_finder` at 273.9 | make checks-antenna on rel-1, 372cffb's layouts, 30f4526 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks | rel-1, 372cffb |
+| channels between partitions | 40 um at most | 39.92 um | own check in rel-1, 372cffb |
+| insertion delay from the PLL output | 5.1 ns | 4.919 ns slow, 2.168 ns fast, on sign-off's extraction (ev-r5: 5.195 ns) | own check in rel-1, 372cffb |
+| flat timing with extracted parasitics | met | met in every mode and corner on sign-off's extraction: setup +0.083 ns (func, slow), hold +0.030 ns (scan, fast) | own check in rel-1, 372cffb |
+| partition port budgets, four placements | the table in doc/integration.rst, every mode | held in every mode and placement, least margin +0.184 ns (bypass, slow, `u_finder0` `scan_in[1]`); `fc_resync` at most 5.212 ns against its 6.3 ns | own check in rel-1, 372cffb (the same boundary tables as ev-r6 eco6) |
+| PLL keep-out, supply isolation, interface timing | clean in every mode | all pass in func, bypass and scan at both corners (worst hold 0.046 ns, bypass fast) | own check in rel-1, 372cffb |
+| scan shift through every chain | all chains | partition 956 and 955 flops; top eight chains of 1,631 to 1,633 flops, no bit wrong | make scan-shift-stub_finder and scan-shift-event_builder in rel-1, 372cffb |
+| no unknown control output after reset (R5) | none | none in func and bypass | make four-state in rel-1, 372cffb |
+| static IR drop | 1% per level, 2% per rail | see the table below | sign-off ir in rel-1, 372cffb |
 | merger queue-full wait | reached by a test or built only where reachable | reached by the merger's testbench (6 cycles in 3 of 6 cases), three mutants fail it | make merger-wait, d28870b |
 
 Static IR drop per rail, from sign-off's analysis with ideal supplies (the partition fed at its
 TopMetal1 pins, the top over every TopMetal2 strap, the PLL supply at its pin with the PLL's 4 mA
-budget). The top's figures come from run ev-r6, variant eco6 (ev-so10, commit 6ffff1f).
+budget). Both levels' figures come from run rel-1 (commit 372cffb).
 
-| rail | partition (sf-r4 eco2) | top (ev-so10 on ev-r6 eco6) | summed | limit |
+| rail | partition (rel-1) | top (rel-1) | summed | limit |
 |---|---|---|---|---|
 | VDD | 0.059% (0.70 mV) | 0.064% (0.76 mV) | 0.123% | 2% |
 | VSS | 0.064% (0.77 mV) | 0.065% (0.78 mV) | 0.129% | 2% |
