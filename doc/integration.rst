@@ -45,7 +45,7 @@ removes both folders.
        ring is obstructed on every layer and holds no pin. ``LEVEL_lef.txt`` lists the pins by edge
        and layer. The pins carry no antenna values (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), so an
        antenna check of the chip cannot judge the nets that cross the block's edge; the same holds
-       for the partition's abstract inside the top (README, status).
+       for the partition's abstract inside the top (README, release 1.0).
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - timing model in func at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, each
        written in its own session with that corner's SPEF, from the func constraints without
@@ -410,8 +410,8 @@ the mean clock arrival on, and outputs must hold until it. Every input is driven
      - 20.0 / 19.75
 
 The block's flat timing check on the released top (run rel-1, variant ``eco6``, with sign-off's
-extraction of each level; its boundary tables equal those of run ev-r6's ``eco6``) gives these least margins to the budgets, in ns, with the port that sets
-each:
+extraction of each level; its boundary tables equal those of run ev-r6's ``eco6``) gives these
+least margins to the budgets, in ns, with the port that sets each:
 
 .. list-table::
    :header-rows: 1

@@ -109,7 +109,7 @@ their buffers and hold cells.
 | top setup, slow corner | met | +0.083 ns in func (ev-r6 eco3: -0.592 ns; ev-r5: -24.9 ns) | rel-1, 372cffb |
 | top hold, removal and recovery | met | met in every mode and corner, worst +0.030 ns | rel-1, 372cffb |
 | top routing violations | 0 | 0 (router and sign-off's routing check), DRC and LVS clean, sign-off's antenna check passes | rel-1, 372cffb |
-| antenna, stricter deck of `signoff help closing` | ratio at most 200 (220 may stand) | FAIL: three tie-held inputs of `u_finder0` at 357.7, 255.3 and 236.2; one SRAM input net in `stub_finder` at 273.9 | make checks-antenna on rel-1, 372cffb's layouts, 30f4526 |
+| antenna, stricter deck of `signoff help closing` | ratio at most 200 (220 may stand) | FAIL: three tie-held inputs of `u_finder0` at 357.7, 255.3 and 236.2; one SRAM input net in `stub_finder` at 273.9 | make checks-antenna (commit 30f4526) on the layouts of rel-1, 372cffb |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks | rel-1, 372cffb |
 | channels between partitions | 40 um at most | 39.92 um | own check in rel-1, 372cffb |
 | insertion delay from the PLL output | 5.1 ns | 4.919 ns slow, 2.168 ns fast, on sign-off's extraction (ev-r5: 5.195 ns) | own check in rel-1, 372cffb |
