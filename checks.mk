@@ -99,7 +99,7 @@ checks-pll: $(CHECKS_TOP_ODB) $(CHECKS_FLAT_LOGS)
 
 # fault cases: each passes only if its check fails on the planted fault
 checks-faults: checks-flat-timing-fault checks-insertion-fault checks-utilization-fault checks-channels-fault \
-  checks-pll-fault
+  checks-pll-fault checks-antenna-fault
 
 checks-flat-timing-fault: $(CHECKS_FLAT_INPUTS)
 	$(call checks_env,slow) sh tests/cases/check_flat_timing_fault.sh $(CHECKS_OUT)/fault/flat_timing
@@ -119,9 +119,9 @@ checks-pll-fault: $(CHECKS_TOP_ODB) $(CHECKS_FLAT_LOGS)
 
 # the stricter antenna deck on each level's final GDS, with the nets behind each gate over the bar
 # signoff's antenna check reads the kit's deck, which takes any diffusion on a net as protection,
-# and on the top it skips the nets into the partitions. This check stands in for both and is not
-# part of checks: see the README's status. The top's GDS holds the partitions, so its run judges
-# them in place too (about 20 minutes); the partition's alone takes about 5.
+# even a driver that only a higher metal joins. make signoff runs each level's deck in the lane
+# of that level's checks. The top's GDS holds the partitions, so its run judges them in place too
+# (about 20 minutes); the partition's alone takes about 5.
 CHECKS_TOP_GDS ?= $(CHECKS_TOP)/6_final.gds
 CHECKS_FINDER_GDS ?= $(CHECKS_FINDER)/6_final.gds
 .PHONY: checks-antenna checks-antenna-stub_finder checks-antenna-event_builder checks-antenna-fault

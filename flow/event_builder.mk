@@ -106,7 +106,8 @@ event_builder-signoff:
 # post-route repair
 # Repair reads a routed variant with sign-off's parasitics of one corner and writes a new
 # variant, whose results folder then holds the whole set of final files. With TOP_ECO_MEND set,
-# a round mends only the pins that the round before left over their limits.
+# a round mends only the pins that the round before left over their limits, and with
+# TOP_ECO_SPACED set it also routes the long partition output nets again at twice the spacing.
 TOP_ECO_FROM ?= base
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_CORNER ?= slow
@@ -126,32 +127,45 @@ event_builder-eco: $(TOP_ECO_SOURCE)/6_final.odb
 
 # the signed-off top
 # The routed base gets six rounds of post-route repair, one mode and corner a round, each on
-# sign-off's extraction of the round before: func at the slow corner (slew, capacitance, setup and
-# hold), hold in func at the fast corner, hold in scan at the slow corner, where the axi registers
-# read the counters across the scan tree's skew, and three mending rounds in func at the slow
-# corner, the last of which routes the long partition output nets again at twice the spacing.
-# A mending round sizes up or buffers the pins left over their limits, repairs setup and hold with
-# cells sized in place and pins swapped, and buffers the ports that still meet logic, since
-# repair_design no longer runs on the stored global routes after three rounds (RSZ-0074). The last
-# round's extraction is the one that the own checks read.
+# sign-off's extraction of the round before. The scan round repairs hold at the slow corner, where
+# the axi registers read the counters across the scan tree's skew. A mending round sizes up or
+# buffers the pins left over their limits, repairs setup and hold with cells sized in place and
+# pins swapped, and buffers the ports that still meet logic, since repair_design no longer runs on
+# the stored global routes after three rounds (RSZ-0074). The last round's extraction is the one
+# that the own checks read.
+# Each round is a target of its own that depends on the round it starts from. In one generated
+# recipe, make -n would run every line after the first sub-make, the extractions too.
 TOP_VARIANTS = $(TOP_WORK)/results/ihp-sg13g2/event_builder
-.PHONY: event_builder-signed
-event_builder-signed: event_builder-final
-	signoff run signoff/event_builder.toml -D top=$(TOP_VARIANTS)/base --only parasitics --out $(TOP_WORK)/so
-	$(MAKE) --no-print-directory event_builder-eco
-	signoff run signoff/event_builder.toml -D top=$(TOP_VARIANTS)/eco --only parasitics --out $(TOP_WORK)/so_eco
-	$(MAKE) --no-print-directory event_builder-eco TOP_ECO_FROM=eco TOP_ECO_VARIANT=eco2 TOP_ECO_CORNER=fast \
-	  TOP_ECO_SPEF=$(TOP_WORK)/so_eco/parasitics
-	signoff run signoff/event_builder.toml -D top=$(TOP_VARIANTS)/eco2 --only parasitics --out $(TOP_WORK)/so_eco2
-	$(MAKE) --no-print-directory event_builder-eco TOP_ECO_FROM=eco2 TOP_ECO_VARIANT=eco3 TOP_ECO_CORNER=slow \
-	  TOP_ECO_MODE=scan TOP_ECO_SPEF=$(TOP_WORK)/so_eco2/parasitics
-	signoff run signoff/event_builder.toml -D top=$(TOP_VARIANTS)/eco3 --only parasitics --out $(TOP_WORK)/so_eco3
-	$(MAKE) --no-print-directory event_builder-eco TOP_ECO_FROM=eco3 TOP_ECO_VARIANT=eco4 TOP_ECO_MEND=1 \
-	  TOP_ECO_SPEF=$(TOP_WORK)/so_eco3/parasitics
-	signoff run signoff/event_builder.toml -D top=$(TOP_VARIANTS)/eco4 --only parasitics --out $(TOP_WORK)/so_eco4
-	$(MAKE) --no-print-directory event_builder-eco TOP_ECO_FROM=eco4 TOP_ECO_VARIANT=eco5 TOP_ECO_MEND=1 \
-	  TOP_ECO_SPEF=$(TOP_WORK)/so_eco4/parasitics
-	signoff run signoff/event_builder.toml -D top=$(TOP_VARIANTS)/eco5 --only parasitics --out $(TOP_WORK)/so_eco5
-	$(MAKE) --no-print-directory event_builder-eco TOP_ECO_FROM=eco5 TOP_ECO_VARIANT=eco6 TOP_ECO_MEND=1 TOP_ECO_SPACED=1 \
-	  TOP_ECO_SPEF=$(TOP_WORK)/so_eco5/parasitics
-	signoff run signoff/event_builder.toml -D top=$(TOP_VARIANTS)/eco6 --only parasitics --out $(TOP_WORK)/so_eco6
+top_extraction = $(TOP_WORK)/so$(if $(filter-out base,$(1)),_$(1))
+top_extract = signoff run signoff/event_builder.toml -D top=$(TOP_VARIANTS)/$(1) --only parasitics --out $(call top_extraction,$(1))
+
+.PHONY: event_builder-signed event_builder-signed-base
+event_builder-signed: event_builder-signed-eco6
+
+event_builder-signed-base: event_builder-final
+	$(call top_extract,base)
+
+# The repair script repairs hold alone in another mode than func or away from the slow corner, so
+# a hold scope sets nothing and is only checked against the mode and corner.
+# $(call top_eco_round,VARIANT,SOURCE,MODE,CORNER,SCOPE)
+define top_eco_round
+ifneq ($(filter hold,$(5)),$(if $(filter-out func:slow,$(3):$(4)),hold))
+$$(error round $(1) in $(3) at the $(4) corner cannot have the scope $(5))
+endif
+.PHONY: event_builder-signed-$(1)
+event_builder-signed-$(1): event_builder-signed-$(2)
+	$$(MAKE) --no-print-directory event_builder-eco TOP_ECO_FROM=$(2) TOP_ECO_VARIANT=$(1) TOP_ECO_MODE=$(3) \
+	  TOP_ECO_CORNER=$(4) TOP_ECO_MEND=$(if $(filter mend spaced,$(5)),1) TOP_ECO_SPACED=$(if $(filter spaced,$(5)),1) \
+	  TOP_ECO_SPEF=$(call top_extraction,$(2))/parasitics
+	$(call top_extract,$(1))
+endef
+
+# repair rounds
+# Each row gives the variant, the variant it starts from, the mode, the corner and the scope (full,
+# hold, mend, or spaced, which mends and routes the long partition output nets at twice the spacing).
+$(eval $(call top_eco_round,eco,base,func,slow,full))
+$(eval $(call top_eco_round,eco2,eco,func,fast,hold))
+$(eval $(call top_eco_round,eco3,eco2,scan,slow,hold))
+$(eval $(call top_eco_round,eco4,eco3,func,slow,mend))
+$(eval $(call top_eco_round,eco5,eco4,func,slow,mend))
+$(eval $(call top_eco_round,eco6,eco5,func,slow,spaced))

@@ -6,10 +6,12 @@
 # lane, and the run exits non-zero if any failed.
 #   simulation         four-state, its fault, the merger's testbench, wrap (no layout)
 #   partition          the partition from the RTL to its signed-off layout
-#   partition checks   its sign-off run and scan shift, once the partition is built
+#   partition checks   its sign-off run, scan shift and the stricter antenna deck, once the
+#                      partition is built
 #   top                the partition's views, the top from the RTL through its repair rounds
 #   top checks         the own checks and the scan shift of the top, on the last round's extraction
-#                      and the partition's sign-off parasitics, then the hand-off views
+#                      and the partition's sign-off parasitics, the stricter antenna deck on the
+#                      top's GDS, then the hand-off views
 #   top sign-off       the top's whole sign-off run, whose LVS and DRC read the partition's
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -26,11 +28,11 @@ lane() {
 lane simulation four-state four-state-fault merger-wait wrap &
 simulation=$!
 lane partition stub_finder-signed
-lane partition_checks signoff-stub_finder scan-shift-stub_finder &
+lane partition_checks signoff-stub_finder scan-shift-stub_finder checks-antenna-stub_finder &
 partition_checks=$!
 lane top event_builder-abstract event_builder-signed
 wait "${partition_checks}"
-lane top_checks checks checks-faults scan-shift-event_builder scan-shift-fault handoff &
+lane top_checks checks checks-faults scan-shift-event_builder scan-shift-fault checks-antenna-event_builder handoff &
 top_checks=$!
 lane top_signoff signoff-event_builder
 wait "${top_checks}" "${simulation}"

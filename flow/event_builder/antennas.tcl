@@ -1,7 +1,7 @@
 # partition antennas
-# The partition's abstract has no antenna values, so a net that crosses its edge can break the
-# rule in the GDS while check_antennas passes. A diode goes beside each partition input and
-# beside each gate that a partition drives.
+# The flow's antenna repair counts a driver's diffusion as protection even where only a higher
+# metal joins it, so a net that crosses a partition's edge gets a diode beside each partition
+# input and beside each gate that a partition drives, ahead of that repair.
 set block [ord::get_db_block]
 
 # the count is global, because hook scripts run inside a procedure
@@ -31,8 +31,8 @@ foreach partition [$block getInsts] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
 
-    # inputs held by a tie cell, such as the outer neighbour links at the ends of the row,
-    # never switch and sit where no row is, so they get no diode
+    # the outer neighbour links at the ends of the row are held by tie cells and sit where no row
+    # is, so the partition protects them with diodes beside their first gates
     set driver [$net getFirstOutput]
     if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
 

@@ -53,36 +53,12 @@ repair_timing_helper -hold
 # a register whose output also feeds logic, so every port that meets logic gets a buffer here. The
 # buffers come after repair, which would look for global routes of their new nets. They are added
 # in the mending rounds, as in run ev-r6, whose first round had no port buffering.
+# The port keeps its net's name and the net on the logic's side becomes port_net_N. A port net
+# named like its buffer (port_buffer_N) was left without parasitics by the extraction (run ev-r6).
 proc plain_load {iterm} {
   set name [[[$iterm getInst] getMaster] getName]
   return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]
     || [string match sg13g2_antenna* $name] || [string match sg13g2_tie* $name]}]
-}
-
-# A net named like the buffer that drives it, or like a port that it is not on, makes the
-# extraction and the netlist ambiguous. The first buffered ports (run ev-r6, eco4) left the port's
-# name on the logic's side and named the port's net like its buffer, so such nets are renamed.
-proc inside_net_name {} {
-  set block [ord::get_db_block]
-  set index 0
-  while {[$block findNet port_net_$index] ne "NULL"} {
-    incr index
-  }
-  return port_net_$index
-}
-
-if {$full_round} {
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getName] eq [$bterm getName] || [llength [$net getBTerms]] != 1} continue
-    set taken [$block findNet [$bterm getName]]
-    if {$taken eq "NULL" && [$block findInst [$net getName]] eq "NULL"} continue
-    if {$taken ne "NULL"} {
-      $taken rename [inside_net_name]
-    }
-    $net rename [$bterm getName]
-    utl::info FLW 979 "net of port [$bterm getName] renamed after it"
-  }
 }
 
 if {$full_round && !$new_cells} {
@@ -92,14 +68,13 @@ if {$full_round && !$new_cells} {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set logic [lsearch -all -inline -not [lmap iterm [$net getITerms] {plain_load $iterm}] 1]
     if {![llength $logic]} continue
-    # the port's net keeps the port's name, and the net on the logic's side is named anew
     set index 0
-    while {[$block findInst port_buffer_$index] ne "NULL"} {
+    while {[$block findInst port_buffer_$index] ne "NULL" || [$block findNet port_net_$index] ne "NULL"} {
       incr index
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] port_buffer_$index]
     set name [$net getName]
-    $net rename [inside_net_name]
+    $net rename port_net_$index
     set outside [odb::dbNet_create $block $name]
     $bterm disconnect
     $bterm connect $outside

@@ -79,6 +79,7 @@ export FINDER_SRAM_LEAD = 0.8
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FINDER_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FINDER_DIR)/antennas.tcl
 
 # post-route repair
 # Clock pins are held to 0.17 ns at the slow corner, which keeps them under sign-off's 150 ps at
