@@ -142,3 +142,8 @@ checks-antenna-event_builder: $(CHECKS_TOP_GDS) $(CHECKS_TOP_ODB) $(CHECKS_FINDE
 # the judge on planted reports: it fails each fault and passes the clean and the tolerated report
 checks-antenna-fault:
 	sh tests/cases/check_antenna_strict_fault.sh $(CHECKS_OUT)/fault/antenna
+
+# the LEF's antenna values on a small block with planted faults
+.PHONY: checks-antenna-lef-fault
+checks-antenna-lef-fault:
+	sh tests/cases/check_antenna_lef_fault.sh $(CHECKS_OUT)/fault/antenna_lef

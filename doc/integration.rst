@@ -43,9 +43,8 @@ removes both folders.
      - abstract with the outline, every pin on its layer, and obstructions over the whole block on
        every layer it uses, cut back around each pin by the layer's spacing. The top's PLL keep-out
        ring is obstructed on every layer and holds no pin. ``LEVEL_lef.txt`` lists the pins by edge
-       and layer. The pins carry no antenna values (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), so an
-       antenna check of the chip cannot judge the nets that cross the block's edge; the same holds
-       for the partition's abstract inside the top (README, release 1.0).
+       and layer. Every signal pin carries the antenna values of the final database, described
+       below the table.
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - timing model in func at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, each
        written in its own session with that corner's SPEF, from the func constraints without
@@ -62,6 +61,26 @@ removes both folders.
        ``sdc.tcl``, which they source
    * - ``model_compare.txt``
      - top only, the slow model against flat timing of the routed top at nine ports
+
+The antenna values of each signal pin in ``LEVEL.lef`` are derived from the final database by
+``scripts/antenna_lef.tcl`` and ``scripts/antenna_lef.py``, and the partition's abstract in the top
+(``make event_builder-abstract``) gets them the same way from the database it is written from. They
+assume the single gate-oxide model (``ANTENNAMODEL OXIDE1``), and every area is in um2. An input's
+``ANTENNAGATEAREA`` is the sum of the gate areas of every input that the pin's net reaches inside
+the block, each as given in its cell's LEF (standard cells, SRAMs and, at the top, the partitions),
+so it is the gate oxide over which charge collected at the next level is spread. An output's
+``ANTENNADIFFAREA`` is the diffusion of the cell that drives it, and an input whose net carries
+antenna diodes (``sg13g2_antennanp``) also has an ``ANTENNADIFFAREA``, the diodes' diffusion,
+through which that charge can drain. Both are given on the pin's layer. ``ANTENNAPARTIALMETALAREA``
+gives, for each metal layer that the net uses inside the block, the merged area of its wires, via
+landings and pin shapes, and ``ANTENNAPARTIALCUTAREA`` the area of its via cuts on each cut layer.
+OpenROAD's ``check_antennas`` and ``repair_antennas`` read only the largest gate area of the
+default model and the largest diffusion area of a block's pin, so they judge the wires outside
+the block without the metal inside it. Inputs that reach no gate (unused ``cfg_control`` and
+``cfg_window`` bits of the partition) carry partial areas alone. Where a port's net reaches the PLL,
+its pins count with the stand-in values of ``views/clock_pll.lef`` (0.5 um2 of gate on each input,
+2.0 um2 of diffusion on each output), and the values must be derived again once the PLL's own views
+arrive.
 
 The constraints set every port delay from the mean clock arrival at the registers, which
 ``sdc.tcl`` measures on the propagated tree. They must therefore be read after the netlist and

@@ -36,7 +36,9 @@ event_builder-views:
 # the views are written from the partition's own database, one corner a session, because
 # with several corners loaded the fast view gets the slow clock-to-output. The driving
 # cells are taken out of its constraints so that no arc includes the clock port's driver,
-# and each library is named after its corner so that the corners can be loaded together.
+# and each library is named after its corner so that the corners can be loaded together. The LEF
+# gets each pin's antenna values from the same database, and the raw one is kept aside, so that a
+# failed annotation leaves no LEF for the top to read.
 event_builder-abstract:
 	mkdir -p $(PARTITION_ABSTRACT)
 	cp $(PARTITION_SOURCE)/$(PARTITION_STAGE).odb $(PARTITION_ABSTRACT)/
@@ -48,6 +50,17 @@ event_builder-abstract:
 	    do-generate_abstract || exit 1; \
 	  sed -i "1s/^library (stub_finder)/library (stub_finder_$$corner)/" $(PARTITION_ABSTRACT)/stub_finder_$$corner.lib; \
 	done
+	mv $(PARTITION_ABSTRACT)/stub_finder.lef $(PARTITION_ABSTRACT)/stub_finder_raw.lef
+	ANTENNA_DB=$(PARTITION_ABSTRACT)/$(PARTITION_STAGE).odb ANTENNA_FACTS=$(PARTITION_ABSTRACT)/stub_finder_antenna.txt \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/antenna_lef.tcl
+	$(or $(PYTHON_EXE),python3) scripts/antenna_lef.py $(PARTITION_ABSTRACT)/stub_finder_raw.lef \
+	  $(PARTITION_ABSTRACT)/stub_finder_antenna.txt $(PARTITION_ABSTRACT)/stub_finder.lef \
+	  $(PARTITION_ABSTRACT)/stub_finder_antenna_summary.txt $(if $(filter 5_route 6_final,$(PARTITION_STAGE)),,--placed)
+	openroad -python -no_init -no_splash -threads 1 -exit scripts/antenna_lef_check.py $(PARTITION_ABSTRACT)/stub_finder.lef \
+	  $(PARTITION_ABSTRACT) --read $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef > $(PARTITION_ABSTRACT)/antenna_readback.log 2>&1 || \
+	  { tail -5 $(PARTITION_ABSTRACT)/antenna_readback.log; exit 1; }
+	! grep -i 'warning\|error' $(PARTITION_ABSTRACT)/antenna_readback.log
 	PARTITION_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib" \
 	  PARTITION_ODB=$(PARTITION_ABSTRACT)/$(PARTITION_STAGE).odb PARTITION_SPEF=$(PARTITION_ABSTRACT)/$(PARTITION_STAGE).spef \

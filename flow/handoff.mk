@@ -116,16 +116,27 @@ handoff-$(1)-sdc:
 	    { tail -5 $(HANDOFF_SCRATCH)/$(1)_sdc_$$(mode).log; exit 1; }$$(newline)\
 	  tail -1 $(HANDOFF_SCRATCH)/$(1)_sdc_$$(mode).log$$(newline))
 
+# Antenna values come from the final database. At the top, the partition's values are those of
+# the abstract that the top was built with, and the PLL's are its stand-in views' own.
 handoff-$(1)-lef:
-	$$(call handoff_need,$$(handoff_results_$(1))/6_final.odb $(HANDOFF_TECH_LEF))
+	$$(call handoff_need,$$(handoff_results_$(1))/6_final.odb $(HANDOFF_TECH_LEF) \
+	  $(if $(filter event_builder,$(1)),$(HANDOFF_FINDER_ABSTRACT)/stub_finder.lef))
 	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_SCRATCH)
 	HANDOFF_DB=$$(handoff_results_$(1))/6_final.odb HANDOFF_LEF=$(HANDOFF_SCRATCH)/$(1)_raw.lef \
-	  HANDOFF_FACTS=$(HANDOFF_SCRATCH)/$(1)_facts.txt HANDOFF_KEEPOUT_MASTER=$$(handoff_keepout_$(1)) \
-	  $(HANDOFF_OPENROAD) scripts/handoff/abstract.tcl
-	$(HANDOFF_PYTHON) scripts/handoff/abstract_lef.py $(HANDOFF_SCRATCH)/$(1)_raw.lef $(HANDOFF_SCRATCH)/$(1)_facts.txt \
+	  HANDOFF_FACTS=$(HANDOFF_SCRATCH)/$(1)_facts.txt HANDOFF_ANTENNA=$(HANDOFF_SCRATCH)/$(1)_antenna.txt \
+	  HANDOFF_KEEPOUT_MASTER=$$(handoff_keepout_$(1)) $(HANDOFF_OPENROAD) scripts/handoff/abstract.tcl
+	$(HANDOFF_PYTHON) scripts/antenna_lef.py $(HANDOFF_SCRATCH)/$(1)_raw.lef $(HANDOFF_SCRATCH)/$(1)_antenna.txt \
+	  $(HANDOFF_SCRATCH)/$(1)_antenna.lef $(HANDOFF_SCRATCH)/$(1)_antenna_summary.txt \
+	  $(if $(filter event_builder,$(1)),--lef $(HANDOFF_FINDER_ABSTRACT)/stub_finder.lef --stand-in clock_pll)
+	$(HANDOFF_PYTHON) scripts/handoff/abstract_lef.py $(HANDOFF_SCRATCH)/$(1)_antenna.lef $(HANDOFF_SCRATCH)/$(1)_facts.txt \
 	  $(HANDOFF_TECH_LEF) $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1)_lef.txt --supplies $$(handoff_supplies_$(1))
 	HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_LEF=$(HANDOFF)/$(1)/$(1).lef HANDOFF_FACTS=$(HANDOFF_SCRATCH)/$(1)_facts.txt \
 	  $(HANDOFF_OPENROAD) scripts/handoff/lef_check.tcl
+	openroad -python -no_init -no_splash -threads 1 -exit scripts/antenna_lef_check.py $(HANDOFF)/$(1)/$(1).lef \
+	  $(HANDOFF_SCRATCH) --read $(HANDOFF_TECH_LEF) > $(HANDOFF_SCRATCH)/$(1)_antenna_readback.log 2>&1 || \
+	  { tail -5 $(HANDOFF_SCRATCH)/$(1)_antenna_readback.log; exit 1; }
+	! grep -i 'warning\|error' $(HANDOFF_SCRATCH)/$(1)_antenna_readback.log
+	tail -1 $(HANDOFF_SCRATCH)/$(1)_antenna_readback.log
 
 handoff-$(1)-netlist:
 	$$(call handoff_need,$$(handoff_results_$(1))/6_final.odb)

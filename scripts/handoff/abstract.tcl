@@ -1,5 +1,5 @@
-# usage: HANDOFF_DB=X.odb HANDOFF_LEF=raw.lef HANDOFF_FACTS=facts.txt [HANDOFF_KEEPOUT_MASTER=clock_pll]
-#   openroad -no_init -threads 1 -exit scripts/handoff/abstract.tcl
+# usage: HANDOFF_DB=X.odb HANDOFF_LEF=raw.lef HANDOFF_FACTS=facts.txt HANDOFF_ANTENNA=antenna.txt
+#   [HANDOFF_KEEPOUT_MASTER=clock_pll] openroad -no_init -threads 1 -exit scripts/handoff/abstract.tcl
 read_db $::env(HANDOFF_DB)
 set block [ord::get_db_block]
 proc um {value} {
@@ -43,3 +43,8 @@ if {[info exists ::env(HANDOFF_KEEPOUT_MASTER)] && $::env(HANDOFF_KEEPOUT_MASTER
   }
 }
 close $facts
+
+# antenna facts of the signal pins, for scripts/antenna_lef.py
+unset -nocomplain ::env(ANTENNA_DB)
+set ::env(ANTENNA_FACTS) $::env(HANDOFF_ANTENNA)
+source [file join [file dirname [info script]] .. antenna_lef.tcl]

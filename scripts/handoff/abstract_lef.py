@@ -38,7 +38,10 @@ def read_lef(path):
     pins = []
     for found in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", text, re.M | re.S):
         body = found.group(2)
-        attributes = [line.strip() for line in body.split("PORT")[0].splitlines() if line.strip()]
+        # the antenna lines keep their indent under ANTENNAMODEL
+        head = [line.rstrip() for line in body.split("PORT")[0].splitlines() if line.strip()]
+        margin = min((len(line) - len(line.lstrip()) for line in head), default=0)
+        attributes = [line[margin:] for line in head]
         shapes = []
         for port in re.finditer(r"PORT\n(.*?)\n\s*END\n", body, re.S):
             layer = None
@@ -51,7 +54,10 @@ def read_lef(path):
                 elif words:
                     sys.exit(f"FAIL  pin {found.group(1)}: unexpected '{line.strip()}' in {path}")
         use = next((line.split()[1] for line in attributes if line.startswith("USE ")), "SIGNAL")
-        pins.append({"name": found.group(1), "attributes": attributes, "use": use, "shapes": shapes})
+        direction = next((line.split()[1] for line in attributes if line.startswith("DIRECTION ")), "")
+        antenna = {line.split()[0] for line in attributes if line.lstrip().startswith("ANTENNA")}
+        pins.append({"name": found.group(1), "attributes": attributes, "use": use, "direction": direction,
+                     "antenna": antenna, "shapes": shapes})
     obstruction = re.search(r"^  OBS\n(.*?)^  END\n", text, re.M | re.S)
     layers = re.findall(r"LAYER\s+(\S+)\s*;", obstruction.group(1)) if obstruction else []
     return macro, units, size, pins, layers
@@ -209,6 +215,19 @@ for pin in pins:
     groups.setdefault((edge, layers), []).append(pin["name"])
 for (edge, layers), names in sorted(groups.items()):
     report.append(f"{edge}\t{layers}\t{len(names)}\t{bus_ranges(names)}")
+report.append("")
+
+# antenna values, written by scripts/antenna_lef.py
+signals = [pin for pin in pins if pin["use"] not in ("POWER", "GROUND")]
+for pin in signals:
+    if "ANTENNAPARTIALMETALAREA" not in pin["antenna"]:
+        failures.append(f"pin {pin['name']} has no antenna values")
+    elif pin["direction"] == "OUTPUT" and "ANTENNADIFFAREA" not in pin["antenna"]:
+        failures.append(f"output {pin['name']} has no ANTENNADIFFAREA")
+gated = [pin for pin in signals if "ANTENNAGATEAREA" in pin["antenna"]]
+report.append(f"antenna values: {len(gated)} pins with ANTENNAGATEAREA, "
+              f"{sum(1 for pin in signals if 'ANTENNADIFFAREA' in pin['antenna'])} with ANTENNADIFFAREA, "
+              f"{sum(1 for pin in signals if pin['direction'] == 'INPUT' and pin not in gated)} inputs without a gate")
 report.append("")
 report.append("supply pins\nname\tuse\tlayer\tshapes\tedges")
 for pin in pins:
