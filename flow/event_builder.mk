@@ -121,6 +121,9 @@ event_builder-signoff:
 # variant, whose results folder then holds the whole set of final files. With TOP_ECO_MEND set,
 # a round mends only the pins that the round before left over their limits, and with
 # TOP_ECO_SPACED set it also routes the long partition output nets again at twice the spacing.
+# With TOP_ECO_LAST set, the pins to mend also include those that only scan times, since func
+# holds the test enables, and register clock pins over 0.17 ns of slew at the slow corner, which
+# keeps them under sign-off's 150 ps at the typical one.
 TOP_ECO_FROM ?= base
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_CORNER ?= slow
@@ -136,10 +139,11 @@ event_builder-eco: $(TOP_ECO_SOURCE)/6_final.odb
 	  $(TOP_ECO_SDC),$(TOP_ECO_SPEF),$(TOP_ECO_MEND),\
 	  CORNERS=$(TOP_ECO_CORNER) HOLD_SLACK_MARGIN=0.05 SETUP_SLACK_MARGIN=0.1 $(if $(TOP_ECO_OTHER_MODE),ECO_HOLD_ONLY=1) \
 	  $(if $(TOP_ECO_SPACED),ECO_SPACED_OUTPUTS=1),$(CURDIR)/flow/event_builder/eco.tcl,\
-	  $(if $(TOP_ECO_OTHER_MODE),$(TOP_ECO_SDC)))
+	  $(if $(TOP_ECO_OTHER_MODE),$(TOP_ECO_SDC)),\
+	  $(if $(TOP_ECO_LAST),ECO_FREE_CASE="test_mode scan_en" ECO_CLOCK_SLEW=0.17))
 
 # the signed-off top
-# The routed base gets six rounds of post-route repair, one mode and corner a round, each on
+# The routed base gets seven rounds of post-route repair, one mode and corner a round, each on
 # sign-off's extraction of the round before. The scan round repairs hold at the slow corner, where
 # the axi registers read the counters across the scan tree's skew. A mending round sizes up or
 # buffers the pins left over their limits, repairs setup and hold with cells sized in place and
@@ -153,7 +157,7 @@ top_extraction = $(TOP_WORK)/so$(if $(filter-out base,$(1)),_$(1))
 top_extract = signoff run signoff/event_builder.toml -D top=$(TOP_VARIANTS)/$(1) --only parasitics --out $(call top_extraction,$(1))
 
 .PHONY: event_builder-signed event_builder-signed-base
-event_builder-signed: event_builder-signed-eco6
+event_builder-signed: event_builder-signed-eco7
 
 event_builder-signed-base: event_builder-final
 	$(call top_extract,base)
@@ -168,17 +172,19 @@ endif
 .PHONY: event_builder-signed-$(1)
 event_builder-signed-$(1): event_builder-signed-$(2)
 	$$(MAKE) --no-print-directory event_builder-eco TOP_ECO_FROM=$(2) TOP_ECO_VARIANT=$(1) TOP_ECO_MODE=$(3) \
-	  TOP_ECO_CORNER=$(4) TOP_ECO_MEND=$(if $(filter mend spaced,$(5)),1) TOP_ECO_SPACED=$(if $(filter spaced,$(5)),1) \
-	  TOP_ECO_SPEF=$(call top_extraction,$(2))/parasitics
+	  TOP_ECO_CORNER=$(4) TOP_ECO_MEND=$(if $(filter mend spaced last,$(5)),1) TOP_ECO_SPACED=$(if $(filter spaced,$(5)),1) \
+	  TOP_ECO_LAST=$(if $(filter last,$(5)),1) TOP_ECO_SPEF=$(call top_extraction,$(2))/parasitics
 	$(call top_extract,$(1))
 endef
 
 # repair rounds
 # Each row gives the variant, the variant it starts from, the mode, the corner and the scope (full,
-# hold, mend, or spaced, which mends and routes the long partition output nets at twice the spacing).
+# hold, mend, spaced, which mends and routes the long partition output nets at twice the spacing,
+# or last, which mends what scan and the clock pins' slew leave too).
 $(eval $(call top_eco_round,eco,base,func,slow,full))
 $(eval $(call top_eco_round,eco2,eco,func,fast,hold))
 $(eval $(call top_eco_round,eco3,eco2,scan,slow,hold))
 $(eval $(call top_eco_round,eco4,eco3,func,slow,mend))
 $(eval $(call top_eco_round,eco5,eco4,func,slow,mend))
 $(eval $(call top_eco_round,eco6,eco5,func,slow,spaced))
+$(eval $(call top_eco_round,eco7,eco6,func,slow,last))

@@ -3,7 +3,7 @@
 # thread and sign-off's extraction on three, and the targets run one after the other.
 HANDOFF := $(CURDIR)/build/handoff
 HANDOFF_SCRATCH := $(CURDIR)/build/handoff_scratch
-HANDOFF_TOP_RESULTS ?= $(CURDIR)/build/event_builder/results/ihp-sg13g2/event_builder/eco6
+HANDOFF_TOP_RESULTS ?= $(CURDIR)/build/event_builder/results/ihp-sg13g2/event_builder/eco7
 HANDOFF_FINDER_RESULTS ?= $(CURDIR)/build/stub_finder/results/ihp-sg13g2/stub_finder/eco2
 # the partition's views that the top was built and signed off with
 HANDOFF_FINDER_ABSTRACT ?= $(CURDIR)/build/event_builder/partition/results/ihp-sg13g2/stub_finder/base

@@ -6,7 +6,7 @@
 # constraints once read cannot be removed in the session. Its database is then written with that
 # mode's constraints, which the final report and the next round must not read: the routed
 # variant's SDC replaces them. In scan the report's metrics never ended (run ev-r6).
-# $(call eco_round,FLOW,FROM,TO,VARIANT,SDC,SPEF,MEND,SETTINGS,SCRIPT[,LOAD_SDC])
+# $(call eco_round,FLOW,FROM,TO,VARIANT,SDC,SPEF,MEND,SETTINGS,SCRIPT[,LOAD_SDC[,LIST_SETTINGS]])
 define eco_round
 	mkdir -p $(3)
 	cp $(2)/6_final.odb $(3)/5_eco.odb
@@ -14,7 +14,7 @@ define eco_round
 	cp $(2)/6_final.sdc $(3)/6_final.sdc
 	cp $(2)/1_2_yosys.v $(2)/1_2_yosys.sdc $(3)/
 	$(if $(strip $(7)),$(1) FLOW_VARIANT=$(4) CORNERS="slow fast typ" ECO_SDC=$(strip $(5)) ECO_SPEF=$(abspath $(strip $(6))) \
-	  ECO_VIOLATORS=$(3)/violators.txt RUN_SCRIPT=$(CURDIR)/flow/common/eco_violators.tcl \
+	  ECO_VIOLATORS=$(3)/violators.txt $(strip $(11)) RUN_SCRIPT=$(CURDIR)/flow/common/eco_violators.tcl \
 	  RUN_LOG_NAME_STEM=6_0_violators run)
 	$(1) FLOW_VARIANT=$(4) ECO_SDC=$(strip $(5)) ECO_SPEF=$(abspath $(strip $(6))) ECO_VIOLATORS=$(3)/violators.txt \
 	  $(if $(strip $(7)),ECO_MEND=1) $(strip $(8)) RUN_SCRIPT=$(9) RUN_LOG_NAME_STEM=6_0_eco run

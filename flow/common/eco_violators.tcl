@@ -12,6 +12,13 @@ foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_2
   }
 }
 
+# A last round also lists the nets that only another mode times, with the given ports' case
+# lifted, and register clock pins over ECO_CLOCK_SLEW, a slow-corner figure that stands for
+# sign-off's clock slew limit at the typical corner.
+if {[info exists ::env(ECO_FREE_CASE)]} {
+  unset_case_analysis [get_ports $::env(ECO_FREE_CASE)]
+}
+
 set file [open $::env(ECO_VIOLATORS) w]
 foreach check {max_capacitance max_slew} {
   sta::redirect_string_begin
@@ -20,6 +27,14 @@ foreach check {max_capacitance max_slew} {
   foreach line [split $text \n] {
     if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
       puts $file "$check $pin"
+    }
+  }
+}
+if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+      puts $file "max_slew [get_full_name $pin]"
     }
   }
 }
