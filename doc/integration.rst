@@ -12,7 +12,9 @@ SIGNOFF PASS on its 52% outline (variant ``eco2``, the same layout as run sf-r4)
 SIGNOFF PASS on the 3,320 um by 1,571.10 um die (variant ``eco6``, with the same figures as run
 ev-r6's ``eco6``), and the own checks that ``make signoff`` runs pass on it. The stricter antenna
 deck finds three tie-held inputs of ``u_finder0`` and one SRAM input net in the partition over its
-bar (README, release 1.0).
+bar (README, release 1.0). The flow since passes that deck at both levels and writes antenna
+values into every LEF (run rel-2), but its top has not yet passed sign-off in a clean run (README,
+toward release 1.1).
 
 Views
 -----

@@ -340,3 +340,77 @@ commit column. A dash means the stage did not produce the figure.
      - 622,350 (all cells, sign-off)
      - 372cffb
      - :doc:`rel-1-release`, runs/signoff_event_builder.txt
+   * - sf-a1
+     - stub_finder
+     - the partition's flow with the antenna diodes, in a clone of its own: routed, two repair
+       rounds, whole sign-off under the release bars SIGNOFF PASS, 30 checks
+     - +0.085 sign-off, slow
+     - 0.00
+     - +0.081 sign-off
+     - 0
+     - 0 (sign-off DRC); stricter antenna deck: no gate over the bar, worst 200.6
+     - 298,860 (final, sign-off)
+     - a36f9d7
+     - :doc:`rel-2-antenna`
+   * - ant-3
+     - event_builder
+     - probe: release 1.0's top rebuilt from 2abb27e, then OpenROAD's ``check_antennas`` on its
+       ``eco6`` with the partition's LEF as written and with antenna values
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 net violations with the plain LEF; 4 with antenna values (``west_in_address[13]``,
+       ``[14]``, ``[15]``, ``[1]`` of ``u_finder0``); 0 on rel-2's ``eco6``
+     - \-
+     - 2abb27e for the rebuild, c4d5415 for the LEF; the ``check_antennas`` session is a script
+       outside the repository
+     - :doc:`rel-2-antenna`
+   * - rep-1
+     - event_builder
+     - the table's round ``eco4`` from the rebuilt release 1.0 top's ``eco3``
+     - \-
+     - \-
+     - \-
+     - \-
+     - DEF, netlist and SDC equal byte for byte to the old recipe's ``eco4``
+     - \-
+     - c4d5415 against 2abb27e
+     - :doc:`rel-2-antenna`
+   * - rel-2
+     - stub_finder
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout: the same layout as sf-a1,
+       SIGNOFF PASS under the release bars, 30 checks
+     - +0.085 sign-off, slow
+     - 0.00
+     - +0.081 sign-off
+     - 0
+     - 0 (sign-off DRC); stricter antenna deck: no gate over the bar
+     - 298,860 (final, sign-off); 46.43% after placement
+     - c4d5415
+     - :doc:`rel-2-antenna`
+   * - rel-2
+     - event_builder
+     - the same run: routed, six repair rounds, own checks and hand-off pass; whole sign-off under
+       the release bars SIGNOFF FAIL on clocks (160.75 ps against 150 at typ), electrical (304.9 fF
+       against 300 in scan) and record
+     - +0.043 sign-off, slow, func
+     - 0.00
+     - +0.034 sign-off, every mode and corner
+     - 0
+     - 0 (router, sign-off DRC); stricter antenna deck: no item
+     - 604,230 (all cells, sign-off)
+     - c4d5415
+     - :doc:`rel-2-antenna`
+   * - fix-1
+     - event_builder
+     - the seventh repair round (``eco7``) on a copy of rel-2's databases, then the whole sign-off
+       run with ``--record`` SIGNOFF PASS, 30 checks (record left out), own checks but utilization
+     - +0.069 sign-off, slow, func
+     - 0.00
+     - +0.032 sign-off, every mode and corner
+     - 0
+     - 0 (router, sign-off DRC); stricter antenna deck: no item
+     - 604,257 (all cells, sign-off)
+     - bc64644
+     - :doc:`rel-2-antenna`, runs/signoff_event_builder_fix1.txt

@@ -1,30 +1,30 @@
 name,figure,value
 event_builder,bench_cycles_per_frame,3
 event_builder,bench_latency_cycles,89
-event_builder,cell_area_um2,622350
+event_builder,cell_area_um2,604257
 event_builder,core_area_um2,5.0335e+06
 event_builder,die_area_um2,5.21605e+06
-event_builder,excepted_endpoints,60
+event_builder,excepted_endpoints,56
 event_builder,exceptions,20
-event_builder,hold_slack_ns,0.030263
+event_builder,hold_slack_ns,0.032003
 event_builder,max_delays_ns,8
 event_builder,period_ns,24.95
-event_builder,power_mw,94.697
-event_builder,setup_slack_ns,0.082554
+event_builder,power_mw,94.6441
+event_builder,setup_slack_ns,0.068686
 event_builder,synth_cells,21368
-event_builder,timed_endpoints,56326
-event_builder,wire_length_um,2.20794e+06
+event_builder,timed_endpoints,56324
+event_builder,wire_length_um,2.10036e+06
 stub_finder,bench_cycles_per_frame,3
 stub_finder,bench_latency_cycles,89
-stub_finder,cell_area_um2,297543
+stub_finder,cell_area_um2,298864
 stub_finder,core_area_um2,994222
 stub_finder,die_area_um2,1.01207e+06
 stub_finder,excepted_endpoints,0
 stub_finder,exceptions,2
-stub_finder,hold_slack_ns,0.08025
+stub_finder,hold_slack_ns,0.080723
 stub_finder,period_ns,8.317
-stub_finder,power_mw,15.6897
-stub_finder,setup_slack_ns,0.121668
+stub_finder,power_mw,15.7252
+stub_finder,setup_slack_ns,0.084656
 stub_finder,synth_cells,16608
 stub_finder,timed_endpoints,17864
-stub_finder,wire_length_um,1.08482e+06
+stub_finder,wire_length_um,1.08575e+06

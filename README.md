@@ -22,6 +22,39 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 [doc/design_review.rst](doc/design_review.rst) and the hand-off notes in
 [doc/integration.rst](doc/integration.rst). Runs are recorded in [runs/](runs/index.rst).
 
+## Toward release 1.1
+
+Release 1.1 is to make the layouts antenna-clean at both levels. Run rel-2, one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit c4d5415, ended with `signoff: 16 passed,
+1 failed` in 2 h 51 min (record [runs/rel-2-antenna.rst](runs/rel-2-antenna.rst)). It is not a
+release, because the top's sign-off run failed, and v1.1 is not tagged yet.
+
+- Antennas: the stricter deck of `signoff help closing` now runs in `make signoff` and passes at
+  both levels. The partition finds no gate over the bar, and the top finds no item at all, the
+  partitions in place included. The partition places a diode beside the first gate of each
+  neighbour link input, which the top may hold with a far tie cell, and beside each SRAM input
+  whose driver lies 40 um or more away. The partition's LEF in the top and both hand-off LEFs
+  carry each signal pin's antenna values, written from the routed database, and sign-off's
+  antenna check of the top now judges the nets into the partitions.
+- Partition `stub_finder`: SIGNOFF PASS under the release bars, 30 checks, setup +0.085 ns, hold
+  +0.081 ns, 15.73 mW.
+- Top `event_builder`: sign-off under the release bars failed on three checks. One scan-enable
+  net that only scan times was 304.9 fF against 300, two register clock pins had 160.75 ps of
+  slew at the typical corner against 150, and the record check compared with rel-1's layout.
+  Setup is +0.043 ns (rel-1: +0.083 ns), hold +0.034 ns, insertion delay 4.931 ns, 94.65 mW, and
+  every own check passes.
+- A seventh repair round (`eco7`, commit bc64644) mends the nets that only scan times and the
+  clock pins over their slew. On a copy of rel-2's databases it clears both, and the top's whole
+  sign-off run passes 30 checks with setup +0.069 ns and hold +0.032 ns (run fix-1 in the
+  record, outside a clean `make signoff`, and with the record check left out while it wrote
+  `runs/signoff.csv`). No clean `make signoff` has run it yet, so `signoff/pending` is empty but
+  the design is not released at this commit.
+- The six repair rounds of the top are one table of rounds in `flow/event_builder.mk`. A round
+  of the table repeats the old recipe's layout byte for byte (run rep-1).
+
+The routed partition of rel-2 is [runs/pictures/stub_finder_rel2_routed.png](runs/pictures/stub_finder_rel2_routed.png)
+and the routed top [runs/pictures/event_builder_rel2_routed.png](runs/pictures/event_builder_rel2_routed.png).
+
 ## Release 1.0
 
 Release 1.0 (tag `v1.0`) is the layouts of run rel-1: one `make signoff SIGNOFF_FLAGS=--release`
@@ -109,7 +142,7 @@ their buffers and hold cells.
 | top setup, slow corner | met | +0.083 ns in func (ev-r6 eco3: -0.592 ns; ev-r5: -24.9 ns) | rel-1, 372cffb |
 | top hold, removal and recovery | met | met in every mode and corner, worst +0.030 ns | rel-1, 372cffb |
 | top routing violations | 0 | 0 (router and sign-off's routing check), DRC and LVS clean, sign-off's antenna check passes | rel-1, 372cffb |
-| antenna, stricter deck of `signoff help closing` | ratio at most 200 (220 may stand) | FAIL: three tie-held inputs of `u_finder0` at 357.7, 255.3 and 236.2; one SRAM input net in `stub_finder` at 273.9 | make checks-antenna (commit 30f4526) on the layouts of rel-1, 372cffb |
+| antenna, stricter deck of `signoff help closing` | ratio at most 200 (220 may stand) | release 1.0 FAIL: three tie-held inputs of `u_finder0` at 357.7, 255.3 and 236.2, one SRAM input net in `stub_finder` at 273.9; rel-2 (not released) PASS at both levels, the partition's worst gate at 200.6, the top with no item | make checks-antenna (commit 30f4526) on the layouts of rel-1, 372cffb; make signoff in rel-2, c4d5415 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks | rel-1, 372cffb |
 | channels between partitions | 40 um at most | 39.92 um | own check in rel-1, 372cffb |
 | insertion delay from the PLL output | 5.1 ns | 4.919 ns slow, 2.168 ns fast, on sign-off's extraction (ev-r5: 5.195 ns) | own check in rel-1, 372cffb |
@@ -151,7 +184,7 @@ is read from `$PDK_ROOT/ihp-sg13g2`.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` |
-| `make signoff` | both levels from the RTL to GDS, the whole sign-off run of each, the own checks, the scan shift, four-state, wrap and merger simulations, and the hand-off views, in lanes that run side by side (`scripts/signoff.sh`, about five hours on 15 cores; step logs in `build/signoff/steps`); `make signoff SIGNOFF_FLAGS=--release` applies sign-off's release bars, under which an open item fails |
+| `make signoff` | both levels from the RTL to GDS, the whole sign-off run of each, the own checks, the scan shift, four-state, wrap and merger simulations, and the hand-off views, in lanes that run side by side (`scripts/signoff.sh`, three to five hours on 15 cores; step logs in `build/signoff/steps`); `make signoff SIGNOFF_FLAGS=--release` applies sign-off's release bars, under which an open item fails |
 | `make handoff` | every hand-off view of both levels into `build/handoff`: GDS, LEF abstract, Liberty at three corners, netlists, SPEF, SDC, the PLL stand-in views and the top's model against flat timing |
 | `make merger-wait` | the merger's testbench, which reaches the queue-full wait through the merger's own ports, with three planted mutants (about a minute) |
 | `make wrap` | the bench run that deposits the block and crossing counters just short of their wrap, with its planted fault (about 40 minutes, most of it the Verilator build) |
@@ -159,13 +192,13 @@ is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make coverage`, `make mutants` | the coverage check of both levels, the mutation check of the top's bench |
 | `make four-state`, `make four-state-fault` | the Icarus run from an all-unknown start, and its planted fault |
 | `make scan-shift-stub_finder`, `make scan-shift-event_builder`, `make scan-shift-fault` | a pattern shifted through every chain of the routed netlists, and the planted fault |
-| `make checks-antenna`, `make checks-antenna-fault` | the stricter form of the kit's antenna deck that `signoff help closing` gives, on each level's final GDS, with the net behind each gate over the bar (not part of `make signoff`; see Status); and its judge on planted reports |
+| `make checks-antenna`, `make checks-antenna-fault`, `make checks-antenna-lef-fault` | the stricter form of the kit's antenna deck that `signoff help closing` gives, on each level's final GDS, with the net behind each gate over the bar (part of `make signoff`); its judge on planted reports; and the LEF antenna values' own failures on a small planted block |
 | `make checks`, `make checks-faults` | flat timing, insertion delay, utilization, channels and the PLL checks on the final layouts, and their planted faults |
 | `make stub_finder-signed` | the partition from synthesis to its signed-off variant eco2: the flow, sign-off's extraction, a repair round, and a round that mends the pins left over their limits (stages: `stub_finder-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-final`, `-eco`) |
-| `make event_builder-abstract` | the partition's LEF and Liberty views, one corner a session |
+| `make event_builder-abstract` | the partition's LEF and Liberty views, one corner a session, with each LEF pin's antenna values written from the partition's database and read back |
 | `make event_builder-final` | the top from synthesis to GDS at 8 threads, detailed routing at 12, with fast-corner hold in a step of its own after the tree (stages: `event_builder-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-gds`) |
 | `make event_builder-eco` | a post-route repair round of the top on sign-off's parasitics of one mode (`TOP_ECO_MODE`) and corner (`TOP_ECO_CORNER`); a round in bypass or scan repairs hold alone |
-| `make event_builder-signed` | `event_builder-final`, then six post-route repair rounds, each on sign-off's extraction of the round before: func at the slow corner with the partition outputs buffered (variant eco), hold in func at the fast corner (eco2), hold in scan at the slow corner (eco3), and three mending rounds in func at the slow corner (eco4 to eco6: sizing, pin swaps and buffers at the ports that meet logic; eco6 also routes the long partition output nets again at twice the spacing), then the extraction of eco6 that the own checks read |
+| `make event_builder-signed` | `event_builder-final`, then seven post-route repair rounds from one table of rounds, each on sign-off's extraction of the round before: func at the slow corner with the partition outputs buffered (variant eco), hold in func at the fast corner (eco2), hold in scan at the slow corner (eco3), three mending rounds in func at the slow corner (eco4 to eco6: sizing, pin swaps and buffers at the ports that meet logic; eco6 also routes the long partition output nets again at twice the spacing), and a last mending round (eco7) that also mends nets that only scan times and register clock pins over 0.17 ns of slew, then the extraction of eco7 that the own checks read; each round is a target of its own (`event_builder-signed-eco4`) |
 | `make stub_finder-check-floorplan` | holds the placed partition to the floorplan and scan targets |
 | `make stub_finder-check-floorplan-fault`, `make stub_finder-check-logs-fault` | show the floorplan check and the flow log check failing on planted faults |
 | `make stub_finder-early`, `make event_builder-early` | `signoff run --early` on each level |
@@ -175,7 +208,8 @@ the four-state simulation and its fault case, the merger's testbench, the mutati
 global placement with its log check (an unconstrained endpoint, a constraint that matches nothing,
 an illegal macro or an unconnected supply fails it), detailed placement with the floorplan and
 scan check, the two fault cases, `signoff run --early` on the placed partition, the top's
-synthesis with `signoff run --early` on its netlist, and the antenna judge on its planted reports. It takes about 18 minutes and ends
+synthesis with `signoff run --early` on its netlist, the antenna judge on its planted reports and
+the LEF antenna values on a planted block. It takes about 18 minutes and ends
 with one line of the form `ci: N passed, N failed`. `make signoff` ends the same way with
 `signoff: N passed, N failed`, and its step logs are in `build/signoff/steps`.
 
