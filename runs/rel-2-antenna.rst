@@ -291,4 +291,5 @@ Not done, and weaknesses
   held by construction.
 - The lookup of ``make checks-antenna`` still names the SRAM pin nearest a gate, which named the
   wrong pin on rel-1. It is only read when a gate is over the bar.
-- The top's setup margin fell by 40 ps, and its cause was not traced.
+- The top's setup margin fell by 40 ps in rel-2 and stands 14 ps below release 1.0's after
+  fix-1 (+0.069 against +0.083 ns). Its cause was not traced.
