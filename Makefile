@@ -13,6 +13,7 @@ help:
 	@echo "make signoff    both levels from the RTL to GDS, the sign-off runs and the project's own checks"
 
 include flow/common/eco.mk
+include flow/common/antenna.mk
 -include flow/stub_finder.mk
 -include flow/event_builder.mk
 -include checks.mk

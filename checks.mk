@@ -1,4 +1,4 @@
-CHECKS_TOP ?= build/event_builder/results/ihp-sg13g2/event_builder/eco7
+CHECKS_TOP ?= build/event_builder/results/ihp-sg13g2/event_builder/$(TOP_SIGNED)
 CHECKS_FINDER ?= build/stub_finder/results/ihp-sg13g2/stub_finder/eco2
 CHECKS_TOP_ODB ?= $(CHECKS_TOP)/6_final.odb
 CHECKS_FINDER_ODB ?= $(CHECKS_FINDER)/6_final.odb
@@ -8,7 +8,7 @@ CHECKS_FINDER_PLACED ?= build/stub_finder/results/ihp-sg13g2/stub_finder/base/3_
 # partitions are read flat in place of their views. The flow's 6_final.spef has one RC corner.
 # The top's is the one that make event_builder-signed takes of its last round, so that the checks
 # need not wait for the top's whole sign-off run.
-CHECKS_TOP_PARASITICS ?= build/event_builder/so_eco7/parasitics
+CHECKS_TOP_PARASITICS ?= build/event_builder/so_$(TOP_SIGNED)/parasitics
 CHECKS_FINDER_PARASITICS ?= build/signoff/stub_finder/parasitics
 checks_pvt = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter fast,$(1)),fast_1p32V_m40C,$(error no corner $(1))))
 CHECKS_SDC_DIR ?= constraints

@@ -56,11 +56,8 @@ event_builder-abstract:
 	$(or $(PYTHON_EXE),python3) scripts/antenna_lef.py $(PARTITION_ABSTRACT)/stub_finder_raw.lef \
 	  $(PARTITION_ABSTRACT)/stub_finder_antenna.txt $(PARTITION_ABSTRACT)/stub_finder.lef \
 	  $(PARTITION_ABSTRACT)/stub_finder_antenna_summary.txt $(if $(filter 5_route 6_final,$(PARTITION_STAGE)),,--placed)
-	openroad -python -no_init -no_splash -threads 1 -exit scripts/antenna_lef_check.py $(PARTITION_ABSTRACT)/stub_finder.lef \
-	  $(PARTITION_ABSTRACT) --read $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef > $(PARTITION_ABSTRACT)/antenna_readback.log 2>&1 || \
-	  { tail -5 $(PARTITION_ABSTRACT)/antenna_readback.log; exit 1; }
-	! grep -i 'warning\|error' $(PARTITION_ABSTRACT)/antenna_readback.log
+	$(call antenna_readback,$(PARTITION_ABSTRACT)/stub_finder.lef,$(PARTITION_ABSTRACT),$(PARTITION_ABSTRACT)/antenna_readback.log,\
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef)
 	PARTITION_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib" \
 	  PARTITION_ODB=$(PARTITION_ABSTRACT)/$(PARTITION_STAGE).odb PARTITION_SPEF=$(PARTITION_ABSTRACT)/$(PARTITION_STAGE).spef \
@@ -153,11 +150,12 @@ event_builder-eco: $(TOP_ECO_SOURCE)/6_final.odb
 # Each round is a target of its own that depends on the round it starts from. In one generated
 # recipe, make -n would run every line after the first sub-make, the extractions too.
 TOP_VARIANTS = $(TOP_WORK)/results/ihp-sg13g2/event_builder
+TOP_SIGNED := eco7
 top_extraction = $(TOP_WORK)/so$(if $(filter-out base,$(1)),_$(1))
 top_extract = signoff run signoff/event_builder.toml -D top=$(TOP_VARIANTS)/$(1) --only parasitics --out $(call top_extraction,$(1))
 
 .PHONY: event_builder-signed event_builder-signed-base
-event_builder-signed: event_builder-signed-eco7
+event_builder-signed: event_builder-signed-$(TOP_SIGNED)
 
 event_builder-signed-base: event_builder-final
 	$(call top_extract,base)

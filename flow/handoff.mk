@@ -3,7 +3,7 @@
 # thread and sign-off's extraction on three, and the targets run one after the other.
 HANDOFF := $(CURDIR)/build/handoff
 HANDOFF_SCRATCH := $(CURDIR)/build/handoff_scratch
-HANDOFF_TOP_RESULTS ?= $(CURDIR)/build/event_builder/results/ihp-sg13g2/event_builder/eco7
+HANDOFF_TOP_RESULTS ?= $(CURDIR)/build/event_builder/results/ihp-sg13g2/event_builder/$(TOP_SIGNED)
 HANDOFF_FINDER_RESULTS ?= $(CURDIR)/build/stub_finder/results/ihp-sg13g2/stub_finder/eco2
 # the partition's views that the top was built and signed off with
 HANDOFF_FINDER_ABSTRACT ?= $(CURDIR)/build/event_builder/partition/results/ihp-sg13g2/stub_finder/base
@@ -132,10 +132,8 @@ handoff-$(1)-lef:
 	  $(HANDOFF_TECH_LEF) $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1)_lef.txt --supplies $$(handoff_supplies_$(1))
 	HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_LEF=$(HANDOFF)/$(1)/$(1).lef HANDOFF_FACTS=$(HANDOFF_SCRATCH)/$(1)_facts.txt \
 	  $(HANDOFF_OPENROAD) scripts/handoff/lef_check.tcl
-	openroad -python -no_init -no_splash -threads 1 -exit scripts/antenna_lef_check.py $(HANDOFF)/$(1)/$(1).lef \
-	  $(HANDOFF_SCRATCH) --read $(HANDOFF_TECH_LEF) > $(HANDOFF_SCRATCH)/$(1)_antenna_readback.log 2>&1 || \
-	  { tail -5 $(HANDOFF_SCRATCH)/$(1)_antenna_readback.log; exit 1; }
-	! grep -i 'warning\|error' $(HANDOFF_SCRATCH)/$(1)_antenna_readback.log
+	$$(call antenna_readback,$(HANDOFF)/$(1)/$(1).lef,$(HANDOFF_SCRATCH),$(HANDOFF_SCRATCH)/$(1)_antenna_readback.log,\
+	  $(HANDOFF_TECH_LEF))
 	tail -1 $(HANDOFF_SCRATCH)/$(1)_antenna_readback.log
 
 handoff-$(1)-netlist:
