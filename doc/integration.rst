@@ -7,21 +7,18 @@ and the PLL ``clock_pll`` as a black box (instance ``u_pll``). The block uses al
 to TopMetal2 for its supply, so nothing is routed over it. Its ports, formats and registers are
 specified in *Event builder interface*.
 
-Release 1.0 is run rel-1, one ``make signoff`` from a clean checkout. The partition gives
-SIGNOFF PASS on its 52% outline (variant ``eco2``, the same layout as run sf-r4). The top gives
-SIGNOFF PASS on the 3,320 um by 1,571.10 um die (variant ``eco6``, with the same figures as run
-ev-r6's ``eco6``), and the own checks that ``make signoff`` runs pass on it. The stricter antenna
-deck finds three tie-held inputs of ``u_finder0`` and one SRAM input net in the partition over its
-bar (README, release 1.0). The flow since passes that deck at both levels and writes antenna
-values into every LEF (run rel-2), but its top has not yet passed sign-off in a clean run (README,
-toward release 1.1).
+Release 1.1 is run rel-3, one ``make signoff`` from a clean checkout. The partition gives
+SIGNOFF PASS on its 52% outline (variant ``eco2``) and the top on the 3,320 um by 1,571.10 um die
+(variant ``eco7``), the own checks that ``make signoff`` runs pass on both, and the stricter
+antenna deck finds no gate over its bar at either level. Every LEF of the hand-off carries the
+antenna values of its pins (see Views).
 
 Views
 -----
 
 ``make handoff`` builds every view from the final layouts of both levels into ``build/handoff``.
 Generated views are not committed. It takes the top from
-``build/event_builder/results/ihp-sg13g2/event_builder/eco6``, the last post-route repair round
+``build/event_builder/results/ihp-sg13g2/event_builder/eco7``, the last post-route repair round
 (another folder by ``HANDOFF_TOP_RESULTS``),
 the partition from its signed-off variant ``eco2`` in ``build/stub_finder``, and the partition's
 abstract views with which the top was built and signed off from ``build/event_builder/partition``
@@ -430,9 +427,9 @@ the mean clock arrival on, and outputs must hold until it. Every input is driven
      - 5.0 / 19.70
      - 20.0 / 19.75
 
-The block's flat timing check on the released top (run rel-1, variant ``eco6``, with sign-off's
-extraction of each level; its boundary tables equal those of run ev-r6's ``eco6``) gives these
-least margins to the budgets, in ns, with the port that sets each:
+The block's flat timing check on the released top (run rel-3, variant ``eco7``, with sign-off's
+extraction of each level) gives these least margins to the budgets, in ns, with the port that
+sets each:
 
 .. list-table::
    :header-rows: 1
@@ -443,35 +440,35 @@ least margins to the budgets, in ns, with the port that sets each:
      - ``u_finder2``
      - ``u_finder3`` (east)
    * - func, slow
-     - +0.218 (``scan_in[1]``)
-     - +0.532 (``scan_in[0]``)
-     - +0.582 (``event_corrected[0]``)
-     - +0.671 (``event_corrected[0]``)
+     - +0.435 (``event_corrected[0]``)
+     - +0.507 (``scan_in[0]``)
+     - +0.536 (``event_corrected[1]``)
+     - +0.596 (``event_corrected[1]``)
    * - func, fast
-     - +1.159 (``scan_in[1]``)
-     - +1.219 (``scan_in[0]``)
-     - +1.394 (``scan_in[1]``)
-     - +1.226 (``scan_in[1]``)
+     - +1.373 (``scan_in[1]``)
+     - +1.232 (``scan_in[0]``)
+     - +1.325 (``scan_in[1]``)
+     - +1.306 (``scan_in[0]``)
    * - bypass, slow
-     - +0.184 (``scan_in[1]``)
-     - +0.497 (``scan_in[0]``)
-     - +0.979 (``scan_in[1]``)
-     - +0.762 (``scan_in[1]``)
+     - +0.748 (``scan_in[1]``)
+     - +0.476 (``scan_in[0]``)
+     - +0.798 (``scan_in[1]``)
+     - +0.775 (``scan_in[1]``)
    * - bypass, fast
-     - +1.144 (``scan_in[1]``)
-     - +1.204 (``scan_in[0]``)
-     - +1.379 (``scan_in[1]``)
-     - +1.211 (``scan_in[1]``)
+     - +1.359 (``scan_in[1]``)
+     - +1.219 (``scan_in[0]``)
+     - +1.312 (``scan_in[1]``)
+     - +1.293 (``scan_in[0]``)
    * - scan, slow
-     - +5.073 (``scan_en``)
-     - +5.783 (``scan_en``)
-     - +4.885 (``scan_en``)
-     - +4.244 (``scan_en``)
+     - +5.531 (``scan_en``)
+     - +4.782 (``scan_en``)
+     - +5.700 (``scan_en``)
+     - +5.637 (``scan_en``)
    * - scan, fast
-     - +8.292 (``scan_en``)
-     - +8.466 (``scan_en``)
-     - +8.210 (``scan_en``)
-     - +8.007 (``scan_en``)
+     - +8.506 (``scan_en``)
+     - +8.093 (``scan_en``)
+     - +8.407 (``scan_en``)
+     - +8.390 (``scan_en``)
 
 Where legalization could not place a partition output's buffer beside the pin, the pin drives the
 net to it. The last repair round routes those nets that are longer than 100 um at twice the

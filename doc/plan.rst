@@ -628,8 +628,8 @@ and SRAM clock pin, AXI registers included. It is budgeted at 3.0 ns in the top 
 a partition, 4.6 ns against the limit of 5.1 ns set by the serializer, and the project's check
 ``checks-insertion`` holds the routed design to the limit at the slow and fast corners, on
 sign-off's extraction (max RC at the slow corner, min RC at the fast one). In the released top
-(run rel-1, variant ``eco6``, as in run ev-r6's ``eco6``) the latest pin is at 4.919 ns at the
-slow corner, a register of the merger's queue, and 2.168 ns at the fast one. On the flow's own extraction, with one RC corner,
+(run rel-3, variant ``eco7``) the latest pin is at 4.931 ns at the slow corner, a register of the
+merger's queue, and 2.155 ns at the fast one (release 1.0, run rel-1: 4.919 and 2.168 ns). On the flow's own extraction, with one RC corner,
 the routed ``base`` read 4.798 ns at the slow corner, a register behind one of the merger's gates,
 and 2.272 ns at the fast one. The partitions' registers end by 4.742 ns
 and the SRAM clock pins by 3.471 ns at the slow corner (*Levelled strip, gated branches and

@@ -414,3 +414,39 @@ commit column. A dash means the stage did not produce the figure.
      - 604,257 (all cells, sign-off)
      - bc64644
      - :doc:`rel-2-antenna`, runs/signoff_event_builder_fix1.txt
+   * - rel-3
+     - stub_finder
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout: the same layout as rel-2,
+       SIGNOFF PASS under the release bars, 30 checks; release 1.1
+     - +0.085 sign-off, slow
+     - 0.00
+     - +0.081 sign-off
+     - 0
+     - 0 (sign-off DRC); stricter antenna deck: no gate over the bar, worst 200.6
+     - 298,860 (final, sign-off); 46.43% after placement
+     - 9d2941a
+     - :doc:`rel-3-release`, runs/signoff_stub_finder_rel3.txt
+   * - rel-3
+     - event_builder
+     - the same run: routed, seven repair rounds (``eco7`` equal to fix-1's), whole sign-off under
+       the release bars SIGNOFF PASS, 31 checks, own checks and hand-off views; release 1.1
+     - +0.069 sign-off, slow, func
+     - 0.00
+     - +0.032 sign-off, every mode and corner
+     - 0
+     - 0 (router, sign-off DRC); stricter antenna deck: no item
+     - 604,257 (all cells, sign-off)
+     - 9d2941a
+     - :doc:`rel-3-release`, runs/signoff_event_builder_rel3.txt
+   * - path-1
+     - both
+     - probe: the nets driven along the worst setup paths of rel-3's partition (one path) and top
+       (two paths, ``eco7``) looked up for antenna diodes in the routed databases
+     - \-
+     - \-
+     - \-
+     - \-
+     - no diode on any of the 25 partition nets or the 45 top nets
+     - \-
+     - 9d2941a; the look-up is an OpenROAD session outside the repository
+     - :doc:`rel-3-release`

@@ -15,45 +15,63 @@ The picture shows the top of run ev-r6 on its 3,320 um by 1,571.10 um die: the f
 partitions (blue) in a row along the north, each with its four SRAMs (yellow, the middle two
 abutting), the PLL (red) at the south-west corner, and the standard cells of the top (grey) in the
 south strip. It is drawn by `scripts/floorplan_picture.tcl` and `scripts/floorplan_picture.py`
-from the database after global routing. The released top (run rel-1, variant eco6) is [runs/pictures/event_builder_rel1_routed.png](runs/pictures/event_builder_rel1_routed.png), drawn by `scripts/layout_picture.py` from its GDS; the other routed layouts are in [runs/pictures/](runs/pictures).
+from the database after global routing. The released top (run rel-3, variant eco7) is [runs/pictures/event_builder_rel3_routed.png](runs/pictures/event_builder_rel3_routed.png), drawn by `scripts/layout_picture.py` from its GDS; the other routed layouts are in [runs/pictures/](runs/pictures).
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and the hand-off notes in
 [doc/integration.rst](doc/integration.rst). Runs are recorded in [runs/](runs/index.rst).
 
-## Toward release 1.1
+## Release 1.1
 
-Release 1.1 is to make the layouts antenna-clean at both levels. Run rel-2, one `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of commit c4d5415, ended with `signoff: 16 passed,
-1 failed` in 2 h 51 min (record [runs/rel-2-antenna.rst](runs/rel-2-antenna.rst)). It is not a
-release, because the top's sign-off run failed, and v1.1 is not tagged yet.
+Release 1.1 (tag `v1.1`) is the layouts of run rel-3: one `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of commit 9d2941a with `build/` empty, which rebuilt both levels from the RTL
+in 2 h 56 min on 15 cores and ended with `signoff: 17 passed, 0 failed` (record
+[runs/rel-3-release.rst](runs/rel-3-release.rst)). Both levels give SIGNOFF PASS under sign-off's
+release bars, every own check that `make signoff` runs passes, and `signoff/pending` is empty.
+The RTL is unchanged from release 1.0.
 
-- Antennas: the stricter deck of `signoff help closing` now runs in `make signoff` and passes at
-  both levels. The partition finds no gate over the bar, and the top finds no item at all, the
-  partitions in place included. The partition places a diode beside the first gate of each
-  neighbour link input, which the top may hold with a far tie cell, and beside each SRAM input
-  whose driver lies 40 um or more away. The partition's LEF in the top and both hand-off LEFs
-  carry each signal pin's antenna values, written from the routed database, and sign-off's
-  antenna check of the top now judges the nets into the partitions.
-- Partition `stub_finder`: SIGNOFF PASS under the release bars, 30 checks, setup +0.085 ns, hold
-  +0.081 ns, 15.73 mW.
-- Top `event_builder`: sign-off under the release bars failed on three checks. One scan-enable
-  net that only scan times was 304.9 fF against 300, two register clock pins had 160.75 ps of
-  slew at the typical corner against 150, and the record check compared with rel-1's layout.
-  Setup is +0.043 ns (rel-1: +0.083 ns), hold +0.034 ns, insertion delay 4.931 ns, 94.65 mW, and
-  every own check passes.
-- A seventh repair round (`eco7`, commit bc64644) mends the nets that only scan times and the
-  clock pins over their slew. On a copy of rel-2's databases it clears both, and the top's whole
-  sign-off run passes 30 checks with setup +0.069 ns and hold +0.032 ns (run fix-1 in the
-  record, outside a clean `make signoff`, and with the record check left out while it wrote
-  `runs/signoff.csv`). No clean `make signoff` has run it yet, so `signoff/pending` is empty but
-  the design is not released at this commit.
-- The six repair rounds of the top are one table of rounds in `flow/event_builder.mk`. A round
-  of the table repeats the old recipe's layout byte for byte (run rep-1).
+What changed is the antenna rule. Release 1.0 passed sign-off's antenna check but not the stricter
+deck of `signoff help closing`, on three tie-held inputs of `u_finder0` and one SRAM input net in
+the partition. In 1.1:
 
-The routed partition of rel-2 is [runs/pictures/stub_finder_rel2_routed.png](runs/pictures/stub_finder_rel2_routed.png)
-and the routed top [runs/pictures/event_builder_rel2_routed.png](runs/pictures/event_builder_rel2_routed.png).
+- The partition places an antenna diode beside the first gate of each neighbour link input, which
+  the top may hold with a far tie cell, and beside each SRAM input whose driver lies 40 um or more
+  away (205 diodes).
+- The partition's LEF that the top reads and both hand-off LEFs carry each signal pin's antenna
+  values, written from the routed database (see the integration notes). The top's antenna repair
+  and sign-off's antenna check now judge the nets into the partitions.
+- `make signoff` runs the stricter deck at both levels. It finds no gate over its bar in the
+  partition (worst 200.6, under the 220 that may stand) and no item at all in the top.
+- A seventh repair round of the top (`eco7`) mends the nets that only scan times and the register
+  clock pins whose slew the six rounds left over sign-off's limit.
+- The top's six earlier repair rounds are one table in `flow/event_builder.mk`.
+
+| figure | release 1.0 (rel-1) | release 1.1 (rel-3) |
+|---|---|---|
+| partition setup, hold | +0.122 ns, +0.080 ns | +0.085 ns, +0.081 ns |
+| partition cells, power | 297,540 um2, 15.69 mW | 298,860 um2, 15.73 mW |
+| top setup, hold | +0.083 ns, +0.030 ns | +0.069 ns, +0.032 ns |
+| top cells, wire, power | 622,350 um2, 2.208 m, 94.70 mW | 604,257 um2, 2.100 m, 94.64 mW |
+| insertion delay, slow | 4.919 ns | 4.931 ns |
+| least partition budget margin | +0.184 ns | +0.435 ns |
+| stricter antenna deck | four nets over the bar | no gate over the bar |
+
+Setup margin is 37 ps below release 1.0's in the partition and 14 ps below in the top. The worst
+paths of both levels carry no diode (probe path-1). The partition's cells moved to make room for
+the diodes and its routes and post-route repair followed, and the top was laid out anew because
+its abstract and antenna repair changed. Three weaknesses are left. On the partition, 20 of the 142 far-driven SRAM
+inputs lost their diode when the post-route hold repair split their nets, so the deck passes
+them on this layout but the rule is not held by construction. The net lookup of `make
+checks-antenna` names the SRAM pin nearest a gate, which was wrong once. `--record` cannot be
+combined with `--release`, so the recorded figures come from a run outside the release run (fix-1,
+with the same layout).
+
+The routed top of rel-3 is [runs/pictures/event_builder_rel3_routed.png](runs/pictures/event_builder_rel3_routed.png)
+and the routed partition, the same layout as rel-2's,
+[runs/pictures/stub_finder_rel2_routed.png](runs/pictures/stub_finder_rel2_routed.png). Run rel-2,
+the release candidate that failed the top's sign-off before the seventh round, is recorded in
+[runs/rel-2-antenna.rst](runs/rel-2-antenna.rst).
 
 ## Release 1.0
 
@@ -64,7 +82,7 @@ RTL in 4 h 59 min on 15 cores and ended with `signoff: 15 passed, 0 failed` (rec
 release bars, and every own check that `make signoff` runs passes. One rule is not met in full:
 the stricter antenna deck, which stands in where sign-off's antenna check does not reach, finds
 four nets over its bar (last item). The design is not signed off on the antenna rule, and
-`signoff/pending` lists it.
+`signoff/pending` listed it at that tag.
 
 - Partition `stub_finder`: SIGNOFF PASS, 30 checks, on its 52% outline, with setup +0.122 ns and
   hold +0.080 ns, DRC and LVS clean, 15.69 mW. Its DEF and netlist equal those of run sf-r4,
@@ -116,9 +134,9 @@ as a goal on the die area.
 
 Partition utilization is measured after placement, as its budget is defined, and reads 46.43%
 (265,004 um2 of the 570,757 um2 left by the SRAMs and their halos, run sf-r4). The outline was
-derived from the previous final partition's 296,068 um2 of cells. The final layout holds
-297,543 um2, or 52.13%, because the tree, the repairs and two rounds of post-route repair add
-their buffers and hold cells.
+derived from the previous final partition's 296,068 um2 of cells. The final layout of
+release 1.1 holds 298,864 um2, or 52.36% (run rel-3), because the tree, the repairs, the antenna
+diodes and two rounds of post-route repair add their cells.
 
 ## Targets and results
 
@@ -131,37 +149,37 @@ their buffers and hold cells.
 | mutants, top bench | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | runs/verification.rst, 864c88c |
 | partition cells, first synthesis | 15,000 planned | 15,235 without buffers at CLUSTERS = 4 (16,608 in sign-off's count of the final synthesis) | sf-s2, e386f26 |
 | top cells, first synthesis | 13,000 planned | 19,594 without buffers, partitions and PLL excluded | ev-p4, f0a8477 |
-| partition outline (die area) | at most 1,012,100 um2 | 1,012,069 um2 (790 x 1,281.10 um), goal passes | sign-off goals in rel-1, 372cffb |
-| partition utilization, after placement | 52% | 46.43% (265,004 um2 of 570,757 um2); 52.13% on the final layout, not judged | own check in rel-1, 372cffb |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks, setup +0.122 ns, hold +0.080 ns, DRC and LVS clean | rel-1, 372cffb |
-| partition power | none | 15.69 mW on the workload | rel-1, 372cffb |
-| top power | none | 94.7 mW on the workload, the partitions at their own 15.69 mW each; the PLL counts only what its Liberty states | rel-1, 372cffb |
-| partition scan shift | both chains | 956 and 955 flops, no bit wrong | make scan-shift-stub_finder in rel-1, 372cffb |
-| crossing number and COMMIT_p wrap | checked on both sides | both wraps pass, the planted fault fails | make wrap in rel-1, 372cffb |
-| top outline (die area) | at most 5,216,100 um2 | 5,216,052 um2 (3,320 x 1,571.10 um), goal passes | sign-off goals in rel-1, 372cffb |
-| top setup, slow corner | met | +0.083 ns in func (ev-r6 eco3: -0.592 ns; ev-r5: -24.9 ns) | rel-1, 372cffb |
-| top hold, removal and recovery | met | met in every mode and corner, worst +0.030 ns | rel-1, 372cffb |
-| top routing violations | 0 | 0 (router and sign-off's routing check), DRC and LVS clean, sign-off's antenna check passes | rel-1, 372cffb |
-| antenna, stricter deck of `signoff help closing` | ratio at most 200 (220 may stand) | release 1.0 FAIL: three tie-held inputs of `u_finder0` at 357.7, 255.3 and 236.2, one SRAM input net in `stub_finder` at 273.9; rel-2 (not released) PASS at both levels, the partition's worst gate at 200.6, the top with no item | make checks-antenna (commit 30f4526) on the layouts of rel-1, 372cffb; make signoff in rel-2, c4d5415 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks | rel-1, 372cffb |
-| channels between partitions | 40 um at most | 39.92 um | own check in rel-1, 372cffb |
-| insertion delay from the PLL output | 5.1 ns | 4.919 ns slow, 2.168 ns fast, on sign-off's extraction (ev-r5: 5.195 ns) | own check in rel-1, 372cffb |
-| flat timing with extracted parasitics | met | met in every mode and corner on sign-off's extraction: setup +0.083 ns (func, slow), hold +0.030 ns (scan, fast) | own check in rel-1, 372cffb |
-| partition port budgets, four placements | the table in doc/integration.rst, every mode | held in every mode and placement, least margin +0.184 ns (bypass, slow, `u_finder0` `scan_in[1]`); `fc_resync` at most 5.212 ns against its 6.3 ns | own check in rel-1, 372cffb (the same boundary tables as ev-r6 eco6) |
-| PLL keep-out, supply isolation, interface timing | clean in every mode | all pass in func, bypass and scan at both corners (worst hold 0.046 ns, bypass fast) | own check in rel-1, 372cffb |
-| scan shift through every chain | all chains | partition 956 and 955 flops; top eight chains of 1,631 to 1,633 flops, no bit wrong | make scan-shift-stub_finder and scan-shift-event_builder in rel-1, 372cffb |
-| no unknown control output after reset (R5) | none | none in func and bypass | make four-state in rel-1, 372cffb |
-| static IR drop | 1% per level, 2% per rail | see the table below | sign-off ir in rel-1, 372cffb |
+| partition outline (die area) | at most 1,012,100 um2 | 1,012,069 um2 (790 x 1,281.10 um), goal passes | sign-off goals in rel-3, 9d2941a |
+| partition utilization, after placement | 52% | 46.43% (265,004 um2 of 570,757 um2); 52.36% on the final layout, not judged | own check in rel-3, 9d2941a |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks, setup +0.085 ns, hold +0.081 ns, DRC and LVS clean | rel-3, 9d2941a |
+| partition power | none | 15.73 mW on the workload | rel-3, 9d2941a |
+| top power | none | 94.64 mW on the workload, the partitions at their own 15.73 mW each; the PLL counts only what its Liberty states | rel-3, 9d2941a |
+| partition scan shift | both chains | 956 and 955 flops, no bit wrong | make scan-shift-stub_finder in rel-3, 9d2941a |
+| crossing number and COMMIT_p wrap | checked on both sides | both wraps pass, the planted fault fails | make wrap in rel-3, 9d2941a |
+| top outline (die area) | at most 5,216,100 um2 | 5,216,052 um2 (3,320 x 1,571.10 um), goal passes | sign-off goals in rel-3, 9d2941a |
+| top setup, slow corner | met | +0.069 ns in func (rel-1: +0.083 ns; ev-r6 eco3: -0.592 ns; ev-r5: -24.9 ns) | rel-3, 9d2941a |
+| top hold, removal and recovery | met | met in every mode and corner, worst +0.032 ns | rel-3, 9d2941a |
+| top routing violations | 0 | 0 (router and sign-off's routing check), DRC and LVS clean, sign-off's antenna check passes with the partitions' inputs judged | rel-3, 9d2941a |
+| antenna, stricter deck of `signoff help closing` | ratio at most 200 (220 may stand) | PASS at both levels: the partition's worst gate at 200.6, the top with no item (release 1.0 failed on three tie-held inputs of `u_finder0` and one SRAM input net) | make checks-antenna in rel-3, 9d2941a |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks | rel-3, 9d2941a |
+| channels between partitions | 40 um at most | 39.92 um | own check in rel-3, 9d2941a |
+| insertion delay from the PLL output | 5.1 ns | 4.931 ns slow, 2.155 ns fast, on sign-off's extraction (rel-1: 4.919 ns; ev-r5: 5.195 ns) | own check in rel-3, 9d2941a |
+| flat timing with extracted parasitics | met | met in every mode and corner on sign-off's extraction: setup +0.069 ns (func, slow), hold +0.032 ns (fast) | own check in rel-3, 9d2941a |
+| partition port budgets, four placements | the table in doc/integration.rst, every mode | held in every mode and placement, least margin +0.435 ns (func, slow, `u_finder0` `event_corrected[0]`); `fc_resync` at most 5.177 ns against its 6.3 ns | own check in rel-3, 9d2941a |
+| PLL keep-out, supply isolation, interface timing | clean in every mode | all pass in func, bypass and scan at both corners (worst hold 0.050 ns, func and scan fast) | own check in rel-3, 9d2941a |
+| scan shift through every chain | all chains | partition 956 and 955 flops; top eight chains of 1,631 to 1,633 flops, no bit wrong | make scan-shift-stub_finder and scan-shift-event_builder in rel-3, 9d2941a |
+| no unknown control output after reset (R5) | none | none in func and bypass | make four-state in rel-3, 9d2941a |
+| static IR drop | 1% per level, 2% per rail | see the table below | sign-off ir in rel-3, 9d2941a |
 | merger queue-full wait | reached by a test or built only where reachable | reached by the merger's testbench (6 cycles in 3 of 6 cases), three mutants fail it | make merger-wait, d28870b |
 
 Static IR drop per rail, from sign-off's analysis with ideal supplies (the partition fed at its
 TopMetal1 pins, the top over every TopMetal2 strap, the PLL supply at its pin with the PLL's 4 mA
-budget). Both levels' figures come from run rel-1 (commit 372cffb).
+budget). Both levels' figures come from run rel-3 (commit 9d2941a).
 
-| rail | partition (rel-1) | top (rel-1) | summed | limit |
+| rail | partition (rel-3) | top (rel-3) | summed | limit |
 |---|---|---|---|---|
-| VDD | 0.059% (0.70 mV) | 0.064% (0.76 mV) | 0.123% | 2% |
-| VSS | 0.064% (0.77 mV) | 0.065% (0.78 mV) | 0.129% | 2% |
+| VDD | 0.059% (0.71 mV) | 0.106% (1.28 mV) | 0.166% | 2% |
+| VSS | 0.064% (0.77 mV) | 0.055% (0.66 mV) | 0.120% | 2% |
 | VDD_PLL at 4 mA | none (the PLL is at the top) | 0.031% (0.37 mV) | 0.031% | 2% |
 | VSS_PLL at 4 mA | none | 0.031% (0.37 mV) | 0.031% | 2% |
 
@@ -184,7 +202,7 @@ is read from `$PDK_ROOT/ihp-sg13g2`.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` |
-| `make signoff` | both levels from the RTL to GDS, the whole sign-off run of each, the own checks, the scan shift, four-state, wrap and merger simulations, and the hand-off views, in lanes that run side by side (`scripts/signoff.sh`, three to five hours on 15 cores; step logs in `build/signoff/steps`); `make signoff SIGNOFF_FLAGS=--release` applies sign-off's release bars, under which an open item fails |
+| `make signoff` | both levels from the RTL to GDS, the whole sign-off run of each, the own checks, the scan shift, four-state, wrap and merger simulations, and the hand-off views, in lanes that run side by side (`scripts/signoff.sh`, about three hours on 15 cores; step logs in `build/signoff/steps`); `make signoff SIGNOFF_FLAGS=--release` applies sign-off's release bars, under which an open item fails |
 | `make handoff` | every hand-off view of both levels into `build/handoff`: GDS, LEF abstract, Liberty at three corners, netlists, SPEF, SDC, the PLL stand-in views and the top's model against flat timing |
 | `make merger-wait` | the merger's testbench, which reaches the queue-full wait through the merger's own ports, with three planted mutants (about a minute) |
 | `make wrap` | the bench run that deposits the block and crossing counters just short of their wrap, with its planted fault (about 40 minutes, most of it the Verilator build) |
