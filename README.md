@@ -24,12 +24,12 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Release 1.1
 
-Release 1.1 (tag `v1.1`) is the layouts of run rel-3: one `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of commit 9d2941a with `build/` empty, which rebuilt both levels from the RTL
-in 2 h 56 min on 15 cores and ended with `signoff: 17 passed, 0 failed` (record
-[runs/rel-3-release.rst](runs/rel-3-release.rst)). Both levels give SIGNOFF PASS under sign-off's
-release bars, every own check that `make signoff` runs passes, and `signoff/pending` is empty.
-The RTL is unchanged from release 1.0.
+Release 1.1 (tag `v1.1`, on commit 657d667, which adds the record to 9d2941a) is the layouts of run
+rel-3: one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 9d2941a with
+`build/` empty, which rebuilt both levels from the RTL in 2 h 56 min on 15 cores and ended with
+`signoff: 17 passed, 0 failed` (record [runs/rel-3-release.rst](runs/rel-3-release.rst)). Both
+levels give SIGNOFF PASS under sign-off's release bars, every own check that `make signoff` runs
+passes, and `signoff/pending` is empty. The RTL is unchanged from release 1.0.
 
 What changed is the antenna rule. Release 1.0 passed sign-off's antenna check but not the stricter
 deck of `signoff help closing`, on three tie-held inputs of `u_finder0` and one SRAM input net in
@@ -75,14 +75,14 @@ the release candidate that failed the top's sign-off before the seventh round, i
 
 ## Release 1.0
 
-Release 1.0 (tag `v1.0`) is the layouts of run rel-1: one `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of commit 372cffb with `build/` empty, which rebuilt both levels from the
-RTL in 4 h 59 min on 15 cores and ended with `signoff: 15 passed, 0 failed` (record
-[runs/rel-1-release.rst](runs/rel-1-release.rst)). Both levels give SIGNOFF PASS under sign-off's
-release bars, and every own check that `make signoff` runs passes. One rule is not met in full:
-the stricter antenna deck, which stands in where sign-off's antenna check does not reach, finds
-four nets over its bar (last item). The design is not signed off on the antenna rule, and
-`signoff/pending` listed it at that tag.
+Release 1.0 (tag `v1.0`, on commit 97ced20, which adds the record to 372cffb) is the layouts of run
+rel-1: one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 372cffb with
+`build/` empty, which rebuilt both levels from the RTL in 4 h 59 min on 15 cores and ended with
+`signoff: 15 passed, 0 failed` (record [runs/rel-1-release.rst](runs/rel-1-release.rst)). Both
+levels give SIGNOFF PASS under sign-off's release bars, and every own check that `make signoff` runs
+passes. One rule is not met in full: the stricter antenna deck, which stands in where sign-off's
+antenna check does not reach, finds four nets over its bar (last item). The design is not signed off
+on the antenna rule, and `signoff/pending` listed it at that tag.
 
 - Partition `stub_finder`: SIGNOFF PASS, 30 checks, on its 52% outline, with setup +0.122 ns and
   hold +0.080 ns, DRC and LVS clean, 15.69 mW. Its DEF and netlist equal those of run sf-r4,
