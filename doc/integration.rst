@@ -471,11 +471,11 @@ sets each:
      - +8.390 (``scan_en``)
 
 Where legalization could not place a partition output's buffer beside the pin, the pin drives the
-net to it. The last repair round routes those nets that are longer than 100 um at twice the
-spacing (26 nets): ``u_finder0``'s ``event_corrected[1]``, whose 211 um net loads the pin with
+net to it. The sixth repair round (``eco6``) routes those nets that are longer than 100 um at twice
+the spacing (26 nets): ``u_finder0``'s ``event_corrected[1]``, whose 211 um net loads the pin with
 189 fF, 121 fF of it coupling, against the 20 fF that the budget assumes, went from 0.131 ns over
 its budget to 0.221 ns within it (*Levelled strip, gated branches and repair at global route*,
-sign-off of the last round).
+sign-off of that round).
 
 ``fc_resync`` reaches the four partitions from one pin of the block, across the die, so it has the
 larger outside share. The partition takes it into one register placed right below its pin.

@@ -10,7 +10,8 @@ under the release bars, and the stricter antenna deck finds no gate over its bar
 Steps
 -----
 
-The run went from 19:15:52 to 22:12:16 (UTC, 22 December 2026). Its lanes are those of ``scripts/signoff.sh``.
+The run went from 19:15:52 to 22:12:16 (UTC, 22 December 2026). Its lanes are those of
+``scripts/signoff.sh``.
 
 .. list-table::
    :header-rows: 1
@@ -120,47 +121,9 @@ The own checks pass:
    * - planted faults (``checks-faults``, ``scan-shift-fault``)
      - each fails its check
 
-The least margins to the partition budgets below are budget less arrival for inputs and time left
-outside less budget for outputs, from each session's ``boundary.tsv``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - mode, corner
-     - ``u_finder0``
-     - ``u_finder1``
-     - ``u_finder2``
-     - ``u_finder3``
-   * - func, slow
-     - +0.435
-     - +0.507
-     - +0.536
-     - +0.596
-   * - func, fast
-     - +1.373
-     - +1.232
-     - +1.325
-     - +1.306
-   * - bypass, slow
-     - +0.748
-     - +0.476
-     - +0.798
-     - +0.775
-   * - bypass, fast
-     - +1.359
-     - +1.219
-     - +1.312
-     - +1.293
-   * - scan, slow
-     - +5.531
-     - +4.782
-     - +5.700
-     - +5.637
-   * - scan, fast
-     - +8.506
-     - +8.093
-     - +8.407
-     - +8.390
+The least margins to the partition budgets in every mode, corner and placement, from each
+session's ``boundary.tsv`` (budget less arrival for inputs, time left outside less budget for
+outputs), are the table under Partition budgets in *Event builder integration notes*.
 
 The routed top (``eco7``, drawn by ``scripts/layout_picture.py`` from its GDS):
 
@@ -204,20 +167,21 @@ Against release 1.0
      - 31
      - 31
 
-Both levels gave setup margin away, which the fixes were meant to avoid: the partition 37 ps and
-the top 14 ps. The partition's worst path runs inside it, from ``u_sorter.second_stage[41]`` to
-``u_sorter.stub_chip[0]`` (+0.085 ns). A look-up in the routed database (probe path-1, an OpenROAD session outside the
-repository) finds no diode on any of the 25 nets that the path drives. The diodes were placed
-after global routing, and legalization moved cells by up to 21.5 um to make room for them (record
-rel-2), so the detailed routes and the post-route repair that followed differ from 1.0's.
+Both levels gave setup margin away, which the fixes were meant to avoid: the partition 37 ps and the
+top 14 ps. The partition's worst path runs inside it, from ``u_sorter.second_stage[41]`` to
+``u_sorter.stub_chip[0]`` (+0.085 ns). A look-up in the routed database (probe path-1, an OpenROAD
+session outside the repository) finds no diode on any of the 25 nets that the path drives. The
+diodes were placed after global routing, and legalization moved cells by up to 21.5 um to make room
+for them (record rel-2), so the detailed routes and the post-route repair that followed differ from
+1.0's.
 
-In the top, the two worst paths lie inside the top, from
-``u_stub_merger.work_magnitude[69]`` to ``lane_data[61]`` (+0.069 ns) and from
-``u_block_builder.stream_word[3]`` to ``ser_data[18]`` (+0.077 ns), both through buffers that
-placement inserted. The same look-up on ``eco7`` finds no antenna diode on any of the 45 nets that these paths drive, and the
-partition's view gives a clock latency 31 ps shorter than at 1.0 (2.142 against 2.173 ns,
-slow). The loss is therefore the top's own placement and repair, laid out anew because its
-abstract and antenna repair changed, and not a diode on the path. It was not traced further.
+In the top, the two worst paths lie inside it, from ``u_stub_merger.work_magnitude[69]`` to
+``lane_data[61]`` (+0.069 ns) and from ``u_block_builder.stream_word[3]`` to ``ser_data[18]``
+(+0.077 ns), both through buffers that placement inserted. The same look-up on ``eco7`` finds no
+antenna diode on any of the 45 nets that these paths drive, and the partition's view gives a clock
+latency 31 ps shorter than at 1.0 (2.142 against 2.173 ns, slow). The loss is therefore the top's
+own placement and repair, laid out anew because its abstract and antenna repair changed, and not a
+diode on the path. It was not traced further.
 
 Not done, and weaknesses
 ------------------------

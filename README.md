@@ -58,11 +58,11 @@ the partition. In 1.1:
 | stricter antenna deck | four nets over the bar | no gate over the bar |
 
 Setup margin is 37 ps below release 1.0's in the partition and 14 ps below in the top. The worst
-paths of both levels carry no diode (probe path-1). The partition's cells moved to make room for
-the diodes and its routes and post-route repair followed, and the top was laid out anew because
-its abstract and antenna repair changed. Three weaknesses are left. On the partition, 20 of the 142 far-driven SRAM
-inputs lost their diode when the post-route hold repair split their nets, so the deck passes
-them on this layout but the rule is not held by construction. The net lookup of `make
+paths of both levels carry no diode (probe path-1). The partition's cells moved to make room for the
+diodes and its routes and post-route repair followed, and the top was laid out anew because its
+abstract and antenna repair changed. Three weaknesses are left. On the partition, 20 of the 142
+far-driven SRAM inputs lost their diode when the post-route hold repair split their nets, so the
+deck passes them on this layout but the rule is not held by construction. The net lookup of `make
 checks-antenna` names the SRAM pin nearest a gate, which was wrong once. `--record` cannot be
 combined with `--release`, so the recorded figures come from a run outside the release run (fix-1,
 with the same layout).
