@@ -30,11 +30,11 @@ CHECKS_FLAT_INPUTS := $(CHECKS_TOP_NETLIST) $(CHECKS_FINDER_NETLIST) scripts/che
 checks_env = CHECK_TOP_NETLIST=$(CHECKS_TOP_NETLIST) CHECK_TOP_SPEF=$(CHECKS_TOP_PARASITICS)/$(call checks_pvt,$(1)).spef \
   CHECK_FINDER_NETLIST=$(CHECKS_FINDER_NETLIST) CHECK_FINDER_SPEF=$(CHECKS_FINDER_PARASITICS)/$(call checks_pvt,$(1)).spef
 
-.PHONY: checks checks-flat-timing checks-insertion checks-utilization checks-channels checks-pll \
+.PHONY: checks checks-flat-timing checks-insertion checks-utilization checks-channels checks-pll checks-spares \
   checks-faults checks-flat-timing-fault checks-insertion-fault checks-utilization-fault checks-channels-fault \
-  checks-pll-fault
+  checks-pll-fault checks-spares-fault
 
-checks: checks-flat-timing checks-insertion checks-utilization checks-channels checks-pll
+checks: checks-flat-timing checks-insertion checks-utilization checks-channels checks-pll checks-spares
 
 # netlists for flat timing
 $(CHECKS_OUT)/netlist/event_builder.v: $(CHECKS_TOP_ODB) scripts/check_flat_netlist.tcl
@@ -92,6 +92,21 @@ checks-channels: $(CHECKS_TOP_ODB)
 	openroad -no_init -exit -db $< scripts/check_top_channels.tcl > $(CHECKS_OUT)/channels.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|      )' $(CHECKS_OUT)/channels.log; exit $$status
 
+# spare clusters
+# The placed partition's spare flops are still free, since they are held only once the tree is built.
+include flow/common/spares.mk
+checks-spares: $(CHECKS_FINDER_PLACED) $(CHECKS_FINDER_ODB) $(CHECKS_TOP_ODB)
+	mkdir -p $(CHECKS_OUT)/spares
+	status=0; \
+	for entry in placed:$(CHECKS_FINDER_PLACED) final:$(CHECKS_FINDER_ODB) top:$(CHECKS_TOP_ODB); do \
+	  name=$${entry%%:*}; odb=$${entry#*:}; \
+	  SPARE_FLOPS_FREE=$$([ $$name = placed ] && echo 1 || echo 0) \
+	    openroad -no_init -exit -db $$odb scripts/check_spares.tcl > $(CHECKS_OUT)/spares/$$name.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $(CHECKS_OUT)/spares/$$name.log | tail -n 1 | grep . || { echo "FAIL  spares: no verdict in $$name.log"; status=1; }; \
+	  grep -E '^FAIL  [a-z_]+:' $(CHECKS_OUT)/spares/$$name.log | sed 's/^/      /'; \
+	done; \
+	exit $$status
+
 # pll keep-out, supply and interface timing
 checks-pll: $(CHECKS_TOP_ODB) $(CHECKS_FLAT_LOGS)
 	sh scripts/check_pll.sh $(CHECKS_TOP_ODB) $(foreach session,$(CHECKS_SESSIONS),$(CHECKS_OUT)/flat/$(session)/pll.tsv) \
@@ -99,7 +114,7 @@ checks-pll: $(CHECKS_TOP_ODB) $(CHECKS_FLAT_LOGS)
 
 # fault cases: each passes only if its check fails on the planted fault
 checks-faults: checks-flat-timing-fault checks-insertion-fault checks-utilization-fault checks-channels-fault \
-  checks-pll-fault checks-antenna-fault
+  checks-pll-fault checks-spares-fault checks-antenna-fault
 
 checks-flat-timing-fault: $(CHECKS_FLAT_INPUTS)
 	$(call checks_env,slow) sh tests/cases/check_flat_timing_fault.sh $(CHECKS_OUT)/fault/flat_timing
@@ -109,6 +124,9 @@ checks-insertion-fault: $(CHECKS_FLAT_INPUTS)
 
 checks-utilization-fault: $(CHECKS_FINDER_PLACED)
 	sh tests/cases/check_partition_utilization_fault.sh $< $(CHECKS_OUT)/fault/utilization
+
+checks-spares-fault: $(CHECKS_FINDER_ODB)
+	sh tests/cases/check_spares_fault.sh $< $(CHECKS_OUT)/fault/spares
 
 checks-channels-fault: $(CHECKS_TOP_ODB)
 	sh tests/cases/check_top_channels_fault.sh $< $(CHECKS_OUT)/fault/channels

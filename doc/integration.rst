@@ -50,7 +50,8 @@ removes both folders.
        driving cells and with clock source latency 0. ``LEVEL_lib.txt`` lists the arcs.
    * - ``LEVEL.v``, ``LEVEL.pg.v``
      - final netlist, without and with supply pins, with the SRAMs, the partitions and the PLL as
-       cells. Fillers, decaps and other cells without a signal pin are left out.
+       cells. Fillers, decaps and other cells without a signal pin are left out. The spare cells
+       (``spare_*``) are in it, with their inputs on tie cells and their outputs open.
    * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - parasitics of the final layout from sign-off's own extraction, one file for each corner
    * - ``sdc/``

@@ -906,6 +906,138 @@ top, and synthesis and the partition placement give the figures. The south strip
 less the keep-out, is far larger than the top's logic needs, and its height is set by the PLL and
 the buses that run along it.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells for late fixes made in metal alone. The clusters are
+placed by ``flow/common/spares.tcl`` from each level's ``POST_GLOBAL_PLACE_TCL``, once the logic has
+been placed globally, and the detailed placer then legalizes them with the rest. Every cluster
+contains the same cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_inv_1``
+     - 2
+     - inverting a signal or an enable
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - gating a signal or decoding one more condition
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - an AND-OR or OR-AND term in one stage, the usual shape of a changed enable
+   * - ``sg13g2_mux2_1``
+     - 1
+     - selecting or bypassing a register's input
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a polarity under control, or a parity bit
+   * - ``sg13g2_buf_4``
+     - 1
+     - driving a long net or splitting a fanout
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a missed register or pipeline stage, the same scan flop with reset as the logic's
+   * - ``sg13g2_tielo``
+     - 3
+     - holding 22 inputs low
+   * - ``sg13g2_tiehi``
+     - 1
+     - holding the flop's ``RESET_B`` high
+
+A cluster is 48.48 um wide in one row and takes 183.25 um2. Every input is tied by a tie cell of
+its own cluster, at most eight inputs to a tie cell because of the library's fanout limit. The
+flop's ``RESET_B`` is tied high (deasserted), and every other input low, its ``CLK`` included, so
+that the flop is no clock sink. Outputs are left open. The mix and the tie settings are in
+``flow/common/spares.mk``, and each level's ``config.mk`` sets its pitch.
+
+The instances are named ``spare_<cluster>_<cell>`` (``spare_12_nand2_1``, and ``spare_12_inv_1_2``
+for the second inverter), and the tie nets ``spare_<cluster>_tie_<n>``. Every count of the
+project's own checks takes them apart by that name. The utilization check reports the figure with
+and without them and judges the one with them, the scan shift counts spare flops apart from the
+chains, and the insertion delay check leaves out a spare flop whose clock pin is still tied.
+
+The gates, the tie cells and the tie nets are set dont_touch when they are created, so that the
+resizer neither sizes nor removes them. The flop is set dont_touch only in ``POST_CTS_TCL``
+(``flow/common/spares_held.tcl``), ahead of the timing repair after the tree, because the tree
+builder stops on a dont_touch register (ODB-0370). Since its clock pin is tied, the spare flop is
+not on any clock net during the tree build and does not change it. The partition's tree has the
+same sinks with the spares as without them.
+
+Placement
+^^^^^^^^^
+
+The clusters go only where rows are free, away from macros, partitions, the PLL, their halos and
+every placement blockage, which the script finds by querying the rows of the database. Rows that
+are closer than half a pitch form one band, and every band that holds a register gets an even grid
+no coarser than the pitch. A grid point that falls on an obstacle moves to the nearest free row,
+and it is dropped where a cluster already stands within half the smaller pitch. At the top, the
+rows along the north edge hold no register and get no cluster, and the grid points over the PLL
+move to the rows above or beside its keep-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``stub_finder``
+     - ``event_builder``
+   * - pitch, x by y
+     - 120 um by 136 um
+     - 100 um by 120 um
+   * - bands and grid
+     - band C 3 x 7, bands A and B 1 x 7 each
+     - south strip 2 x 33, less two near the PLL
+   * - clusters, cells
+     - 35, 490
+     - 64, 896
+   * - spare area
+     - 6,414 um2
+     - 11,728 um2
+   * - share of the final cell area (298,860 um2 and 604,257 um2 in rel-3)
+     - 2.1%
+     - 1.9%
+   * - cell area after placement, without and with spares
+     - 265,004 um2 and 271,418 um2
+     - 497,563 um2 and 509,291 um2
+   * - partition utilization, without and with spares
+     - 46.43% and 47.55%
+     - no limit
+   * - farthest register from a cluster's centre
+     - 86.2 um
+     - 76.3 um
+
+The top's cell area is that of the global placement, before the resizer. Every register must have
+a cluster's centre within 100 um, and ``scripts/check_spares.tcl`` checks that with the rest
+(``make checks-spares``): every cluster complete, every input tied by its own cluster's tie cell
+at the right level, every output open, dont_touch set, and no spare over a macro or blockage. It
+reads the placed partition, where the spare flops may still be free, and the final database of
+each level.
+
+Using a spare flop
+^^^^^^^^^^^^^^^^^^
+
+A metal-only change first clears dont_touch on the spare cells and tie nets that it rewires, since
+odb refuses to connect or disconnect their pins otherwise, and sets it again afterwards. A spare
+flop takes its clock from the nearest leaf net of the tree that drives fewer than eight clock
+pins, because the library's fanout limit of 8 binds the leaves too (``CTS_CLUSTER_SIZE``). Its
+reset comes from the nearest net that drives the ``RESET_B`` pins of registers in the same reset
+domain, and ``SCE`` and ``SCD`` stay tied low, so the chains do not change.
+
+The leaf then carries one more sink, the flop's ``CLK`` pin (2.7 fF at the slow corner) and the
+wire to it (about 0.145 fF per um by the flow's clock wire estimate). The leaf buffer's output
+slows a little, so the registers on that leaf are clocked later than before, which adds to the
+skew against the rest of the tree and to the insertion delay if that leaf was the latest. No
+other leaf changes. The new flop's clock arrival is that of its leaf, and with close to 2,000
+registers in a partition the mean register latency, from which the port budgets count, moves by
+far less than a picosecond. The change is timed on sign-off's extraction like any other, with the
+clock pin slew limit, the setup and hold of the new paths and the reset's recovery and removal
+checks on the new flop.
+
 Scan
 ----
 

@@ -23,6 +23,7 @@ if {[llength $clock] != 1 || $origin > 1e20 || $origin < -1e20} {
 set groups {}
 set unclocked {}
 set reference {}
+set spares 0
 set table [open $reports/insertion.tsv w]
 puts $table "pin\tgroup\tlatest_ns\tearliest_ns"
 foreach pin [all_registers -clock_pins] {
@@ -31,6 +32,12 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   set clocks [lmap entry [get_property $pin clocks] {get_name $entry}]
+
+  # a spare flop's clock pin stays tied until a change connects it to the tree
+  if {![llength $clocks] && [regexp {(^|/)spare_\d+_[^/]*/CLK$} $name]} {
+    incr spares
+    continue
+  }
   if {![llength $clocks]} {
     lappend unclocked $name
     continue
@@ -79,6 +86,7 @@ puts [format "      skew, partition against top registers: mean %.3f ns, from %.
   [expr {[tcl::mathfunc::min {*}$partition_late] - [tcl::mathfunc::max {*}$top_late]}] \
   [expr {[tcl::mathfunc::max {*}$partition_late] - [tcl::mathfunc::min {*}$top_late]}]]
 puts "      [llength $reference] register clock pins on clk_ref alone: [lrange $reference 0 2]"
+puts "      $spares spare flop clock pins tied, left out"
 if {[llength $unclocked]} {
   puts "FAIL  insertion $corner: [llength $unclocked] register clock pins without a clock: [lrange $unclocked 0 2]"
   exit 1

@@ -18,6 +18,8 @@ proc box_of {box} {
 # cell area by class
 # fillers and decaps (CORE_SPACER) are left out, every other standard cell counts
 set area 0.0
+set spare_area 0.0
+set spare_clusters {}
 set classes {}
 set srams {}
 foreach inst [$block getInsts] {
@@ -32,12 +34,17 @@ foreach inst [$block getInsts] {
     continue
   }
   dict incr classes $type
-  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {$area + $cell_area}]
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
+    dict set spare_clusters $cluster 1
+    set spare_area [expr {$spare_area + $cell_area}]
+  }
 }
 dict for {class count} $classes {
   puts [format "      %-24s %6d" $class $count]
 }
-puts "      counted: every standard cell with taps ([expr {[dict exists $classes CORE_WELLTAP] ? [dict get $classes CORE_WELLTAP] : 0}] here) and antenna diodes, without fillers and decaps"
+puts "      counted: every standard cell with taps ([expr {[dict exists $classes CORE_WELLTAP] ? [dict get $classes CORE_WELLTAP] : 0}] here), antenna diodes and spare cells, without fillers and decaps"
 
 # core less the srams and their halos
 # the halo is taken on the north and south sides only, as in the size derivation, and the
@@ -69,6 +76,9 @@ set available [expr {$core - $blocked}]
 set ok [expr {[llength $srams] == 4 && $available > 0 && $area > 0}]
 set utilization [expr {$available > 0 ? 100.0 * $area / $available : 0.0}]
 puts [format "      core %.0f um2, %d srams with halos %.0f um2, available %.0f um2" $core [llength $srams] $blocked $available]
+set logic_utilization [expr {$available > 0 ? 100.0 * ($area - $spare_area) / $available : 0.0}]
+puts [format "      spare cells %.0f um2 in %d clusters, without them %.0f um2 and %.2f%%" $spare_area \
+  [dict size $spare_clusters] [expr {$area - $spare_area}] $logic_utilization]
 puts [format "      standard cells %.0f um2, utilization %.2f%%, limit %.0f%%" $area $utilization $utilization_limit]
 if {$ok && $utilization <= $utilization_limit} {
   puts [format "PASS  partition utilization %.2f%% of %.0f um2" $utilization $available]

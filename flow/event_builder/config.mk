@@ -70,6 +70,9 @@ export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export PLACE_DENSITY ?= 0.66
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/clock_muxes.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/placed.tcl
+# spare cell clusters, on a grid of x by y um
+include $(PROJECT_ROOT)/flow/common/spares.mk
+export SPARE_PITCH = 100 120
 # A partial blockage of 85% over the strip's east end (x 2,200 to 3,300 um) during global
 # placement: the strip's density then came out between 66% and 76% from x 400 to 3,200 um after
 # placement, where the block builder's corner had reached 83% without it, and the estimate at

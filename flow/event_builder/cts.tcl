@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. common spares_held.tcl]
+
 # forwarded clock
 # clk_axi_out is driven from the leaf of the axi tree nearest the port, so that the
 # forwarded edge and the axi registers' edges leave the tree together.

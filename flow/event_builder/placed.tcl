@@ -77,3 +77,5 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 utl::info FLW 991 "$removed partial blockages removed"
+
+source [file join [file dirname [info script]] .. common spares.tcl]

@@ -64,6 +64,9 @@ export POST_GLOBAL_PLACE_TCL = $(FINDER_DIR)/placed.tcl
 export FINDER_BAND_INSET = 10
 export FINDER_SCAN_STRIPE = 30
 export PLACE_DENSITY ?= 0.62
+# spare cell clusters, on a grid of x by y um
+include $(PROJECT_ROOT)/flow/common/spares.mk
+export SPARE_PITCH = 120 136
 export HOLD_SLACK_MARGIN = 0.03
 export SETUP_SLACK_MARGIN = 0.0
 

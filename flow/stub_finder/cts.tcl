@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. common spares_held.tcl]
+
 # Port budgets count from the registers' mean clock arrival, which exists only once the tree is
 # built, so the constraints are read again ahead of timing repair.
 set ::clock_tree_built 1

@@ -98,3 +98,5 @@ utl::info FLW 922 [format "%s at (%.2f, %.2f), below fc_resync" [$resync_registe
   [ord::dbu_to_microns $resync_x] [ord::dbu_to_microns $resync_y]]
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+source [file join [file dirname [info script]] .. common spares.tcl]

@@ -218,6 +218,7 @@ class Design:
         self.cells = cells
         self.loads = {}
         self.flop_counts = {}
+        self.spare_counts = {}
         self.memo = {}
 
     def kind(self, cell_name):
@@ -256,9 +257,14 @@ class Design:
         loads = {}
         outputs = {}
         flops = 0
+        spares = 0
         for instance, (cell, pins) in module.instances.items():
             if cell not in self.modules and self.kind(cell) == "scan_flop":
-                flops += 1
+                # spare flops stand apart from the chains, with every input tied
+                if instance.lstrip("\\").startswith("spare_"):
+                    spares += 1
+                else:
+                    flops += 1
             for pin, bits in pins.items():
                 bits = expand(module, bits)
                 if cell in self.modules:
@@ -276,13 +282,19 @@ class Design:
         for instance, (cell, pins) in module.instances.items():
             if cell in self.modules:
                 flops += self.scan_flops(cell)
+                spares += self.spare_flops(cell)
         self.loads[module_name] = (loads, outputs)
         self.flop_counts[module_name] = flops
+        self.spare_counts[module_name] = spares
         return self.loads[module_name]
 
     def scan_flops(self, module_name):
         self.index(module_name)
         return self.flop_counts[module_name]
+
+    def spare_flops(self, module_name):
+        self.index(module_name)
+        return self.spare_counts[module_name]
 
     def output_net(self, module_name, instance, pin):
         loads, outputs = self.index(module_name)
@@ -513,9 +525,11 @@ def main():
                       f"{', inverted' if inverted else ''}")
 
     scan_flops = design.scan_flops(arguments.top)
-    report.append(f"scan flops in the netlist {scan_flops}, on chains {len(on_chains)}")
-    if len(on_chains) != scan_flops:
-        errors.append(f"{scan_flops - len(on_chains)} scan flops are on no chain")
+    logic_on_chains = [name for name in on_chains if not name.split("/")[-1].lstrip("\\").startswith("spare_")]
+    report.append(f"scan flops in the netlist {scan_flops}, on chains {len(logic_on_chains)}, "
+                  f"spare flops {design.spare_flops(arguments.top)} (counted apart)")
+    if len(logic_on_chains) != scan_flops:
+        errors.append(f"{scan_flops - len(logic_on_chains)} scan flops are on no chain")
 
     with open(arguments.report, "w") as handle:
         for line in report:
