@@ -153,12 +153,18 @@ foreach row [$block getRows] {
   set available [expr {$available + $free * ($ury - $lly)}]
 }
 set area 0.0
+set spare_area 0.0
 foreach cell $cells {
-  set area [expr {$area + [um [[$cell getMaster] getWidth]] * [um [[$cell getMaster] getHeight]]}]
+  set cell_area [expr {[um [[$cell getMaster] getWidth]] * [um [[$cell getMaster] getHeight]]}]
+  set area [expr {$area + $cell_area}]
+  if {[string match spare_* [$cell getName]]} {
+    set spare_area [expr {$spare_area + $cell_area}]
+  }
 }
 set utilization [expr {100.0 * $area / $available}]
 verdict [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] utilization \
-  [format "%.1f%% (cells %.0f um2 over %.0f um2 of rows outside keep-outs), target %.0f%%" $utilization $area $available $utilization_target]
+  [format "%.1f%% (cells %.0f um2 over %.0f um2 of rows outside keep-outs, %.1f%% without %.0f um2 of spares), target %.0f%%" \
+    $utilization $area $available [expr {100.0 * ($area - $spare_area) / $available}] $spare_area $utilization_target]
 
 # pin sides
 set band_c_top [tcl::mathfunc::min {*}[lmap inst $ordered {um [[$inst getBBox] yMin]}]]
@@ -241,9 +247,14 @@ proc loads_through_buffers {net} {
   }
   return $found
 }
+# spare flops stay off the chains
 set scan_flops 0
+set spare_flops 0
 foreach cell $cells {
-  if {[[$cell getMaster] findMTerm SCD] ne "NULL"} {
+  if {[[$cell getMaster] findMTerm SCD] eq "NULL"} continue
+  if {[string match spare_* [$cell getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
@@ -268,7 +279,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict [expr {$complete == $scan_chains_target && [setting FINDER_SCAN_CHAINS] == $scan_chains_target && $visited == $scan_flops && $scan_flops > 0}] \
-  scan "$complete chains of [join $lengths {, }] flops, $visited of $scan_flops scan flops, target $scan_chains_target chains"
+  scan "$complete chains of [join $lengths {, }] flops, $visited of $scan_flops scan flops, $spare_flops spare flops apart, target $scan_chains_target chains"
 
 # routing layers
 set top [[$tech findLayer $top_signal_layer] getRoutingLevel]
