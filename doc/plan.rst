@@ -911,8 +911,9 @@ Spare cells
 
 Both levels carry clusters of spare cells for late fixes made in metal alone. The clusters are
 placed by ``flow/common/spares.tcl`` from each level's ``POST_GLOBAL_PLACE_TCL``, once the logic has
-been placed globally, and the detailed placer then legalizes them with the rest. Every cluster
-contains the same cells.
+been placed globally. Each cluster stands on legal sites and is held FIRM, so that the detailed
+placer moves the logic around it and no later legalization breaks it up. Every cluster contains
+the same cells.
 
 .. list-table::
    :header-rows: 1
@@ -957,9 +958,10 @@ that the flop is no clock sink. Outputs are left open. The mix and the tie setti
 
 The instances are named ``spare_<cluster>_<cell>`` (``spare_12_nand2_1``, and ``spare_12_inv_1_2``
 for the second inverter), and the tie nets ``spare_<cluster>_tie_<n>``. Every count of the
-project's own checks takes them apart by that name. The utilization check reports the figure with
-and without them and judges the one with them, the scan shift counts spare flops apart from the
-chains, and the insertion delay check leaves out a spare flop whose clock pin is still tied.
+project's own checks takes them apart by that name. The partition's utilization and floorplan
+checks give utilization with and without them and judge the figure with them. The floorplan check
+and the scan shift count spare flops apart from the chains, and the insertion delay check leaves
+out a spare flop whose clock pin is still tied.
 
 The gates, the tie cells and the tie nets are set dont_touch when they are created, so that the
 resizer neither sizes nor removes them. The flop is set dont_touch only in ``POST_CTS_TCL``
@@ -1013,8 +1015,9 @@ move to the rows above or beside its keep-out.
 
 The top's cell area is that of the global placement, before the resizer. Every register must have
 a cluster's centre within 100 um, and ``scripts/check_spares.tcl`` checks that with the rest
-(``make checks-spares``): every cluster complete, every input tied by its own cluster's tie cell
-at the right level, every output open, dont_touch set, and no spare over a macro or blockage. It
+(``make checks-spares``): every cluster complete and every cell of it within 50 um of its centre,
+every input tied by its own cluster's tie cell at the right level, every output open, dont_touch
+set, and no spare over a macro or blockage. It
 reads the placed partition, where the spare flops may still be free, and the final database of
 each level.
 

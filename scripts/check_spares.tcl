@@ -4,6 +4,7 @@
 # dont_touch.
 
 set reach 100.0
+set spread 50.0
 
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
@@ -68,13 +69,24 @@ dict for {cluster members} $clusters {
 verdict [expr {[dict size $clusters] > 0 && ![llength $incomplete]}] clusters \
   "[dict size $clusters] clusters of [llength $spares] cells, [llength $incomplete] incomplete[examples $incomplete]"
 
-# reach
+# clusters held together
 set centres {}
+set strays {}
 dict for {cluster members} $clusters {
   set points [lmap inst $members {centre $inst}]
-  dict set centres $cluster [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
-    [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  dict set centres $cluster [list $x $y]
+  foreach inst $members point $points {
+    if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) > $spread} {
+      lappend strays [$inst getName]
+    }
+  }
 }
+verdict [expr {![llength $strays]}] together \
+  [format "%d spare cells more than %.0f um from their cluster's centre%s" [llength $strays] $spread [examples $strays]]
+
+# reach
 set far {}
 set farthest 0.0
 foreach inst $registers {

@@ -41,12 +41,13 @@ foreach master $cluster_masters {
 }
 
 # obstacles
-# Macros, partitions and the pll with their halos, and every placement blockage, soft or hard.
-# The partial blockages of global placement are gone by now.
+# Macros, partitions and the pll with their halos, cells already held in place (the top's clock
+# multiplexers), and every placement blockage, soft or hard. The partial blockages of global
+# placement are gone by now.
 set obstacles {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] && ![$master isPad]} continue
+  if {![$master isBlock] && ![$master isPad] && [$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
   set box [$inst getBBox]
   set halo [$inst getHalo]
   if {$halo eq "NULL"} {
@@ -188,8 +189,10 @@ foreach band $bands {
 }
 
 # clusters
-# Cells stand side by side in one row, centred on the site. The flop's clock pin is tied low
-# like its data, so that it is no clock sink.
+# Cells stand side by side on the sites of one row, centred on the cluster's site, and are held
+# FIRM. Left PLACED, the legalization after the tree had scattered a cluster of the top over
+# 150 um, among the delay chains beside the pll. The flop's clock pin is tied low like its data,
+# so that it is no clock sink.
 proc spare_name {cluster master taken} {
   set short [regsub {^sg13g2_} [$master getName] {}]
   set name spare_${cluster}_$short
@@ -216,7 +219,7 @@ foreach site $sites {
     set inst [odb::dbInst_create $block $master $name]
     $inst setOrient [$row getOrient]
     $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus FIRM
     incr x [$master getWidth]
     set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
     lappend created $inst

@@ -13,7 +13,7 @@ openroad -no_init -exit -db "$odb" scripts/check_spares.tcl > "$out/intact.check
 }
 
 status=0
-for entry in missing_cluster:reach untied_input:tied loaded_output:open free_gate:dont_touch; do
+for entry in missing_cluster:reach scattered:together untied_input:tied loaded_output:open free_gate:dont_touch; do
   fault=${entry%%:*}
   item=${entry#*:}
   FAULT=$fault FAULT_ODB=$out/$fault.odb openroad -no_init -exit -db "$odb" tests/cases/spares_fault.tcl \

@@ -64,6 +64,15 @@ if {$fault eq "missing_cluster"} {
     [[$block findInst spare_0_inv_1] findITerm Y] connect $net
     [[$block findInst spare_1_inv_1] findITerm A] connect $net
   }
+} elseif {$fault eq "scattered"} {
+  edit spare_0_xor2_1 {
+    set inst [$block findInst spare_0_xor2_1]
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + [ord::microns_to_dbu 80.0]}] $y
+    $inst setPlacementStatus $status
+  }
 } elseif {$fault eq "free_gate"} {
   [$block findInst spare_0_mux2_1] setDoNotTouch 0
 } else {
