@@ -1005,21 +1005,19 @@ move to the rows above or beside its keep-out.
      - 1.9%
    * - cell area after placement, without and with spares
      - 265,004 um2 and 271,418 um2
-     - 497,563 um2 and 509,291 um2
+     - 504,962 um2 and 516,690 um2
    * - partition utilization, without and with spares
      - 46.43% and 47.55%
      - no limit
    * - farthest register from a cluster's centre
-     - 86.2 um
-     - 76.3 um
+     - 85.7 um
+     - 75.4 um
 
-The top's cell area is that of the global placement, before the resizer. Every register must have
-a cluster's centre within 100 um, and ``scripts/check_spares.tcl`` checks that with the rest
-(``make checks-spares``): every cluster complete and every cell of it within 50 um of its centre,
-every input tied by its own cluster's tie cell at the right level, every output open, dont_touch
-set, and no spare over a macro or blockage. It
-reads the placed partition, where the spare flops may still be free, and the final database of
-each level.
+Every register must have a cluster's centre within 100 um. ``scripts/check_spares.tcl`` (``make
+checks-spares``) checks that and the rest: every cluster complete and every cell of it within 50 um
+of its centre, every input tied by its own cluster's tie cell at the right level, every output
+open, dont_touch set, and no spare over a macro or blockage. It reads the placed partition, where
+the spare flops may still be free, and the final database of each level.
 
 Using a spare flop
 ^^^^^^^^^^^^^^^^^^
