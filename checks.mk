@@ -147,3 +147,23 @@ checks-antenna-fault:
 .PHONY: checks-antenna-lef-fault
 checks-antenna-lef-fault:
 	sh tests/cases/check_antenna_lef_fault.sh $(CHECKS_OUT)/fault/antenna_lef
+
+# output loads of the partition's view, from the top's routed load at every placement
+# The generated file is committed and read by the flow, so the top's folders are needed only to
+# write it again.
+LOADS_TOP ?= build/event_builder
+LOADS_RUN ?= $(LOADS_TOP)
+LOADS_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib views/clock_pll_slow.lib \
+  $(LOADS_TOP)/partition/results/ihp-sg13g2/stub_finder/base/stub_finder_slow.lib
+partition_loads = LOADS_SPEF=$(LOADS_TOP)/$(2)/parasitics/slow_1p08V_125C.spef LOADS_LIBS="$(LOADS_LIBS)" \
+  LOADS_TABLE=$(CHECKS_OUT)/loads/$(1).tsv openroad -no_init -exit -threads 1 \
+  -db $(LOADS_TOP)/results/ihp-sg13g2/event_builder/$(1)/6_final.odb scripts/partition_loads.tcl \
+  > $(CHECKS_OUT)/loads/$(1).log 2>&1 || { tail -n 3 $(CHECKS_OUT)/loads/$(1).log; exit 1; }
+.PHONY: partition-loads
+partition-loads:
+	mkdir -p $(CHECKS_OUT)/loads
+	$(call partition_loads,$(TOP_SIGNED),so_$(TOP_SIGNED))
+	$(call partition_loads,base,so)
+	tclsh scripts/partition_loads_sdc.tcl constraints/stub_finder_loads.sdc \
+	  "$(LOADS_RUN), event_builder $(TOP_SIGNED) and base on sign-off's slow extraction" \
+	  $(CHECKS_OUT)/loads/$(TOP_SIGNED).tsv $(CHECKS_OUT)/loads/base.tsv

@@ -9,7 +9,8 @@ set_timing_derate -late 1.05 -net_delay
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_inputs]
-set_load 0.020 [all_outputs]
+# the routed load of each output in the top, written by make partition-loads
+source [file join [file dirname [info script]] stub_finder_loads.sdc]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock]

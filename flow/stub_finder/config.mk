@@ -61,6 +61,7 @@ export FINDER_SCAN_CHAINS = 2
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(FINDER_DIR)/bands.tcl
 export POST_GLOBAL_PLACE_TCL = $(FINDER_DIR)/placed.tcl
+export PRE_RESIZE_TCL = $(FINDER_DIR)/outputs.tcl
 export FINDER_BAND_INSET = 10
 export FINDER_SCAN_STRIPE = 30
 export PLACE_DENSITY ?= 0.62
