@@ -99,7 +99,7 @@ checks-pll: $(CHECKS_TOP_ODB) $(CHECKS_FLAT_LOGS)
 
 # fault cases: each passes only if its check fails on the planted fault
 checks-faults: checks-flat-timing-fault checks-insertion-fault checks-utilization-fault checks-channels-fault \
-  checks-pll-fault checks-antenna-fault
+  checks-pll-fault checks-antenna-fault checks-sram-diodes-fault
 
 checks-flat-timing-fault: $(CHECKS_FLAT_INPUTS)
 	$(call checks_env,slow) sh tests/cases/check_flat_timing_fault.sh $(CHECKS_OUT)/fault/flat_timing
@@ -142,6 +142,17 @@ checks-antenna-event_builder: $(CHECKS_TOP_GDS) $(CHECKS_TOP_ODB) $(CHECKS_FINDE
 # the judge on planted reports: it fails each fault and passes the clean and the tolerated report
 checks-antenna-fault:
 	sh tests/cases/check_antenna_strict_fault.sh $(CHECKS_OUT)/fault/antenna
+
+# a diode on the net at every far-driven sram input of the signed partition
+.PHONY: checks-sram-diodes checks-sram-diodes-fault
+checks-sram-diodes: $(CHECKS_FINDER_ODB)
+	mkdir -p $(CHECKS_OUT)
+	openroad -no_init -exit -db $< scripts/check_sram_diodes.tcl > $(CHECKS_OUT)/sram_diodes.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|      )' $(CHECKS_OUT)/sram_diodes.log; \
+	  grep -q '^PASS  sram diodes' $(CHECKS_OUT)/sram_diodes.log || status=1; exit $$status
+
+checks-sram-diodes-fault: $(CHECKS_FINDER_ODB)
+	sh tests/cases/check_sram_diodes_fault.sh $< $(CHECKS_OUT)/fault/sram_diodes
 
 # the LEF's antenna values on a small block with planted faults
 .PHONY: checks-antenna-lef-fault

@@ -6,8 +6,8 @@
 # lane, and the run exits non-zero if any failed.
 #   simulation         four-state, its fault, the merger's testbench, wrap (no layout)
 #   partition          the partition from the RTL to its signed-off layout
-#   partition checks   its sign-off run, scan shift and the stricter antenna deck, once the
-#                      partition is built
+#   partition checks   its sign-off run, scan shift, the stricter antenna deck and the SRAM input
+#                      diodes, once the partition is built
 #   top                the partition's views, the top from the RTL through its repair rounds
 #   top checks         the own checks and the scan shift of the top, on the last round's extraction
 #                      and the partition's sign-off parasitics, the stricter antenna deck on the
@@ -28,7 +28,7 @@ lane() {
 lane simulation four-state four-state-fault merger-wait wrap &
 simulation=$!
 lane partition stub_finder-signed
-lane partition_checks signoff-stub_finder scan-shift-stub_finder checks-antenna-stub_finder &
+lane partition_checks signoff-stub_finder scan-shift-stub_finder checks-antenna-stub_finder checks-sram-diodes &
 partition_checks=$!
 lane top event_builder-abstract event_builder-signed
 wait "${partition_checks}"
