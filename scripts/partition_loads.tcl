@@ -18,6 +18,10 @@ set scene [sta::cmd_scene]
 set table [open $::env(LOADS_TABLE) w]
 set count 0
 set partitions [lsort [lmap cell [get_cells -filter "ref_name == stub_finder"] {get_full_name $cell}]]
+if {$partitions ne {u_finder0 u_finder1 u_finder2 u_finder3}} {
+  puts "FAIL  partitions found: $partitions"
+  exit 1
+}
 foreach partition $partitions {
   foreach pin [get_pins -of_objects [get_cells $partition] -filter "direction == output"] {
     set port [get_property $pin lib_pin_name]
