@@ -355,7 +355,7 @@ clock arrival at the partition's registers. For an input it is the latest arriva
 for an output the part of the period that the outside keeps before the next capture edge. The
 inside share is the rest of the period after 0.25 ns of setup uncertainty. Inputs may change from
 the mean clock arrival on, and outputs must hold until it. Every input is driven by
-``sg13g2_buf_4`` and every pin is loaded with 20 fF.
+``sg13g2_buf_4`` and loaded with 20 fF. Every output is loaded as given under Output loads.
 
 .. list-table::
    :header-rows: 1
@@ -475,12 +475,72 @@ net to it. The sixth repair round (``eco6``) routes those nets that are longer t
 the spacing (26 nets): ``u_finder0``'s ``event_corrected[1]``, whose 211 um net loads the pin with
 189 fF, 121 fF of it coupling, against the 20 fF that the budget assumes, went from 0.131 ns over
 its budget to 0.221 ns within it (*Levelled strip, gated branches and repair at global route*,
-sign-off of that round).
+sign-off of that round). Those buffers and spacings were made for outputs driven by
+``sg13g2_buf_1`` at 20 fF. With the loads under Output loads, the top's first repair round
+buffers a partition output only where its net, on sign-off's extraction of the routed top, loads
+the pin with more than the partition's view assumes, and the sixth round then respaces only the
+nets of those buffers. On rel-3's routed top no output is over its load.
 
 ``fc_resync`` reaches the four partitions from one pin of the block, across the die, so it has the
 larger outside share. The partition takes it into one register placed right below its pin.
 Scan runs at 40 ns, and half of the period on each side covers the block's 10 ns pin budgets in
 scan and its wires to the four partitions.
+
+Output loads
+~~~~~~~~~~~~
+
+The partition's view assumes at each output the load that the top puts on it, and its output
+buffer is sized for that load. The loads are set one port at a time in
+``constraints/stub_finder_loads.sdc``, which ``make partition-loads`` writes from a routed top. The
+load of a port is the worst over ``u_finder0`` to ``u_finder3`` of the capacitance that the pin
+drives (wire and load pins, on sign-off's slow extraction), taken from the top's last repair round
+and from its routed base, times 1.25 and at least 20 fF. Where the last round has put a buffer
+beside the partition's pin (``partition_output_N``), that round's figure is only the buffer's
+input, so only the base counts for that pin. The 25% is for a new layout of the top. Between
+rel-3's base and ``eco7``, 638 of the 651 unbuffered nets over 1 fF changed their load by less
+than 20%, and the largest change was 45% (``u_finder0``'s ``stub_address[48]``, 58 fF to 85 fF).
+Each output buffer is the smallest of ``sg13g2_buf_1`` to ``sg13g2_buf_16`` that drives its load
+at a quarter of its capacitance limit at the slow corner (``flow/stub_finder/outputs.tcl``).
+
+The committed file is written from run rel-3 and gives these loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - count
+     - load (pF)
+     - largest at
+   * - neighbour outputs
+     - ``west_out_*``, ``east_out_*``
+     - 54
+     - 0.020 to 0.035
+     - ``east_out_valid[2]``
+   * - configuration applied
+     - ``cfg_applied``
+     - 1
+     - 0.457
+     - ``cfg_applied``
+   * - results
+     - ``stub_*``
+     - 116
+     - 0.020 to 0.284
+     - ``stub_address[34]``
+   * - results
+     - ``event_*``
+     - 21
+     - 0.175 to 0.517
+     - ``event_late[1]``
+   * - scan outputs
+     - ``scan_out``
+     - 2
+     - 0.054 to 0.083
+     - ``scan_out[1]``
+
+A top in which a partition output drives more than the load in this file must buffer that output
+beside the pin, or the partition's budget does not hold for it. A net within its load needs no
+buffer for the partition's sake.
 
 Reset sequencing
 ----------------

@@ -6,23 +6,35 @@ set full_round [expr {![info exists ::env(ECO_HOLD_ONLY)] && "slow" in $::env(CO
 set new_cells [expr {$full_round && ![info exists ::env(ECO_MEND)]}]
 
 # partition outputs
-# A partition's output budget holds its driver to a short load, and the nets from the eastern
-# partition to the event counters run up to 1.6 mm, which took two of its outputs over budget
-# (run ev-r6). Every partition output whose net spans more than 400 um gets a buffer beside its
-# pin, in the strip.
+# A partition's view assumes at each output the load of constraints/stub_finder_loads.sdc, and its
+# output buffer is sized for it. Only an output whose net loads the pin with more gets a buffer
+# beside its pin, in the strip. The load is taken as the partition loads were, from sign-off's
+# extraction without the partition's own pin capacitance.
 if {$new_cells} {
+  set assumed [dict create]
+  set file [open [file join [file dirname [info script]] .. .. constraints stub_finder_loads.sdc]]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^set_load (\S+) \[get_ports \{(.+)\}\]} $line -> load port]} {
+      dict set assumed $port $load
+    }
+  }
+  close $file
+
+  set scene [sta::cmd_scene]
   set buffered 0
   foreach partition [get_cells -filter "ref_name == stub_finder"] {
     foreach pin [get_pins -of_objects $partition -filter "direction == output"] {
       set iterm [sta::sta_to_db_pin $pin]
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      set span [$net getTermBBox]
-      if {[ord::dbu_to_microns [expr {[$span dx] + [$span dy]}]] < 400.0} continue
+      set port [get_property $pin lib_pin_name]
+      set load [expr {([[$pin net] capacitance $scene max] - [[$pin liberty_port] capacitance $scene max]) * 1e12}]
+      if {$load <= [dict get $assumed $port]} continue
       lassign [$iterm getAvgXY] found x y
       insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
         -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 8.0}]] \
         -buffer_name partition_output_$buffered -net_name partition_output_$buffered
+      utl::info FLW 979 [format "%s drives %.3f pF, over the %.3f pF of its view" [get_full_name $pin] $load [dict get $assumed $port]]
       incr buffered
     }
   }
@@ -95,7 +107,7 @@ if {$full_round && !$new_cells} {
 
 # spaced partition outputs
 # A partition output whose buffer legalization could not place beside its pin drives the net to it
-# from the partition's own output buffer, which the partition's budget loads with 20 fF. On eco5 of
+# from the partition's own output buffer, sized for no more than the load in its view. On eco5 of
 # run ev-r6, u_finder0's event_corrected[1] drives 189 fF over 211 um, 121 fF of it coupling, and
 # leaves 0.131 ns less than its budget outside the partition. With ECO_SPACED_OUTPUTS set, a round
 # routes each such net longer than 100 um again at twice the spacing on every layer.
