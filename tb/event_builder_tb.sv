@@ -212,6 +212,7 @@ module event_builder_tb;
   bit resync_request;
   int resync_length;
   bit lost_resync;
+  bit held_resync;
   int resync_slot;
   int resync_phase;
   int resync_min_crossing;
@@ -319,8 +320,8 @@ module event_builder_tb;
   endfunction
 
   function automatic void drive_links();
-    // a pulse that a core reset in the same cycle must override
-    fc_resync = lost_resync;
+    // a pulse that a core reset in the same cycle must override, or a level held into its release
+    fc_resync = lost_resync || held_resync;
     lost_resync = 1'b0;
     if (!in_epoch) begin
       for (int chip = 0; chip < CHIPS; chip++)
@@ -1099,6 +1100,7 @@ module event_builder_tb;
     unresolved = 0;
     resync_request = 1'b0;
     lost_resync = 1'b0;
+    held_resync = 1'b0;
     resync_frame = -1;
     capturing = 1'b0;
     blocks_seen = 0;

@@ -267,6 +267,16 @@
       commit(p, with_control(workload_settings(), random_between(0, 4), 15, 3 - p, p), block);
     run_frames(400);
 
+    // single errors on chip A and double errors on chip B of every partition, then the reverse,
+    // with dense traffic that fills both banks at both slot pairs
+    traffic.cluster_percent = 90;
+    for (int swap = 0; swap < 2; swap++) begin
+      for (int p = 0; p < PARTITIONS; p++)
+        commit(p, with_control(workload_settings(), 0, 15, swap ? 2 : 1, swap ? 1 : 2), block);
+      run_frames(150);
+    end
+    traffic.cluster_percent = 60;
+
     // R5: six clusters, then one cluster 64 crossings later at the same ring address
     commit_all(with_control(RESET_SETTINGS, 0, 15, 0, 0));
     first = block_ahead(2) + 2;
@@ -555,6 +565,52 @@
       fail($sformatf("bench: fc_resync at cycle %0d, rst_n rose in cycle %0d", current.start_cycle - 1, rst_rise_cycle));
     mark_case(0, "reset wins over fc_resync; fc_resync taken at the fifth edge after rst_n rises");
     run_frames(60);
+
+    // commits applied in mid-stream on every partition, then new ones left pending with no stream
+    for (int p = 0; p < PARTITIONS; p++) begin
+      commit(p, random_settings(1'b1, 1'b1, 1'b0), block);
+      if (applied_block[p] == 0)
+        fail($sformatf("bench setup of cancelled commits: partition %0d applied from block 0", p));
+    end
+    garbage = 1'b1;
+    core_reset_assert();
+    wait_cycles(4);
+    core_reset_release();
+    wait_cycles(12);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      stage(p, random_settings(1'b1, 1'b1, 1'b0));
+      commit_write(p);
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      axi_read(partition_address(ADDRESS_COMMIT, p), data, response);
+      expect_equal($sformatf("COMMIT_%0d pending with no stream", p), data, {1'b1, 10'h0, 21'(applied_block[p])});
+    end
+
+    // a core reset cancels all four, and fc_resync held from it up to the fourth edge after rst_n
+    // rises is never taken, because the core takes its inputs from the fifth edge
+    case_errors = errors;
+    held_resync = 1'b1;
+    core_reset_assert();
+    unresolved -= PARTITIONS;
+    wait_cycles(6);
+    core_reset_release();
+    wait_cycles(3);
+    held_resync = 1'b0;
+    wait_cycles(120);
+    expect_status(1'b1, 1'b1, 1'b0);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      axi_read(partition_address(ADDRESS_COMMIT, p), data, response);
+      expect_equal($sformatf("COMMIT_%0d after a core reset cancelled its commit", p), data, applied_block[p]);
+    end
+    check_counters("fc_resync held into the core reset release");
+    garbage = 1'b0;
+    resync_now();
+    mark_case(0, "first block after fc_resync held into a core reset release");
+    run_frames(3 * BLOCK_CROSSINGS);
+    check_commits("cancelled commits after block 2");
+    $display("CASE reset_core: commits cancelled on all partitions, fc_resync up to the fourth edge after rst_n ignored, %s",
+             verdict(errors - case_errors));
+    run_frames(30);
 
     // core reset at each word of a frame while crossings close
     traffic.cluster_percent = 90;
@@ -1020,6 +1076,102 @@
     $display("CASE bypass: functional traffic on scan_clk in test_mode, clk_axi_out follows scan_clk");
   endtask
 
+  // forwarding pairs: crossings c and c+1 each hold `stored` clusters in the ring and forward the
+  // next slot, so that the two forwards of a pair are written to the buffers of both parities
+  // before c closes. Seeds and outer clusters alternate by slot, each seed with one candidate.
+  localparam int FORWARD_PAIRS = 24;
+  localparam int FORWARD_SPACING = 22;
+
+  function automatic int forward_address(int crossing, int chip, int slot);
+    return 10 + (37 * crossing + 11 * chip) % 140 + (slot >= 2 ? 40 : 0) + slot % 2;
+  endfunction
+
+  function automatic void add_forward_pair(int first, int stored, int order);
+    int offsets[2];
+    int forwarded;
+    int crossing;
+    int slot;
+    // with no stored cluster each crossing forwards two, which leaves no room for both in one frame
+    forwarded = stored == 0 ? 2 : 1;
+    case (order)
+      0: offsets = '{14, 14};
+      1: offsets = stored == 0 ? '{14, 15} : '{15, 14};
+      default: offsets = stored == 0 ? '{15, 15} : '{15, 14};
+    endcase
+    for (int chip = 0; chip < CHIPS; chip++) begin
+      for (int x = 0; x < 2; x++)
+        for (int k = 0; k < stored; k++)
+          directed.add(chip, first + x, 0, forward_address(first + x, chip, k), 0, k % 2);
+
+      // order 2 writes the forward of c+1 first in frame c+15
+      for (int n = 0; n < 2; n++) begin
+        crossing = order == 2 ? first + 1 - n : first + n;
+        for (int k = 0; k < forwarded; k++) begin
+          slot = stored + k;
+          directed.add(chip, crossing, offsets[crossing - first], forward_address(crossing, chip, slot), 0, slot % 2);
+        end
+      end
+    end
+  endfunction
+
+  // seeds at and next to the window limits, one per chip in the same slot, all at the low or all
+  // at the high chip edge. Each chip sends two outer clusters to the far edge for its neighbour,
+  // and one of its own at a bend outside the window, at 5 inside it, or at the negated bend of
+  // the neighbour's nearest candidate.
+  localparam int LIMIT_SETS = 384;
+
+  function automatic void add_limit_set(int target, int index, settings_t settings);
+    bit high;
+    int distance;
+    int seed_slot;
+    int variant;
+    int near;
+    int half_width;
+    int position;
+    int neighbour_bend;
+    int own_bend;
+    int own;
+    int outers[$];
+    int outer;
+    high = index % 2;
+    distance = (index / 2) % 8;
+    seed_slot = (index / 16) % CLUSTERS;
+    variant = (index / 64) % 3;
+    near = (index / 192) % 2;
+    for (int chip = 0; chip < CHIPS; chip++) begin
+      half_width = half_width_of(settings, chip % 2, high);
+      position = (high ? LAST_ADDRESS - distance : distance) + offset_of(settings, chip % 2, high);
+      neighbour_bend = high ? near + CHIP_SPAN - position : LAST_ADDRESS - near - CHIP_SPAN - position;
+      case (variant)
+        0: own_bend = high ? -half_width - 1 : half_width + 1;
+        1: own_bend = high ? -5 : 5;
+        default: own_bend = -neighbour_bend;
+      endcase
+      own = position + own_bend;
+      if (own < 0)
+        own = 0;
+      if (own > LAST_ADDRESS)
+        own = LAST_ADDRESS;
+      outers = '{own, high ? near : LAST_ADDRESS - near, high ? near + 2 : LAST_ADDRESS - near - 2};
+      outer = 0;
+      for (int k = 0; k < CLUSTERS; k++)
+        if (k == seed_slot)
+          directed.add(chip, target, k / 3, high ? LAST_ADDRESS - distance : distance, 0, 0);
+        else
+          directed.add(chip, target, k / 3, outers[outer++], 0, 1);
+    end
+  endfunction
+
+  function automatic settings_t limit_settings(int pass);
+    settings_t settings;
+    settings = RESET_SETTINGS;
+    for (int local_chip = 0; local_chip < 2; local_chip++) begin
+      settings = with_window(settings, local_chip, 0, pass == 0 ? 7 : 6, pass == 0 ? 0 : 2);
+      settings = with_window(settings, local_chip, 1, pass == 0 ? 7 : 6, pass == 0 ? 0 : -3);
+    end
+    return settings;
+  endfunction
+
   // ring hazards, stub limits and neighbour matches
   task automatic test_ring();
     int block;
@@ -1053,6 +1205,14 @@
       expect_crossing("R1", first, mode == 2 ? 0 : 2, -1, 0);
     end
     commit_all(RESET_SETTINGS);
+
+    // forwards to every slot of both buffers, with the other parity's forward between write and close
+    first = block_ahead(1);
+    directed.hold(first, first + FORWARD_SPACING * FORWARD_PAIRS + 16);
+    for (int j = 0; j < FORWARD_PAIRS; j++)
+      add_forward_pair(first + FORWARD_SPACING * j + j / (FORWARD_PAIRS / 2), j % CLUSTERS, (j / CLUSTERS) % 3);
+    mark_case(first, "forwarded clusters in slots 0 to 3, both parities, forwards of two crossings interleaved");
+    wait_checked(first + FORWARD_SPACING * FORWARD_PAIRS + 1);
 
     // R2: six seeds on chip 2 reaching both neighbours, bends +6 +7 -2 +2 -1 +3
     settings = with_window(RESET_SETTINGS, 0, 0, 7, -8);
@@ -1189,6 +1349,19 @@
         line = {line, $sformatf(" %0d", seen[p][n])};
       $display("CASE ring: partition %0d crossings by stub count 0 to 8:%s", p, line);
     end
+
+    // seeds at the window limits and at the edge-distance limits, in every slot of every chip
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int p = 0; p < PARTITIONS; p++)
+        commit(p, limit_settings(pass), block);
+      first = block_ahead(1);
+      directed.hold(first, first + 2 * LIMIT_SETS + 15);
+      for (int i = 0; i < LIMIT_SETS; i++)
+        add_limit_set(first + 2 * i, i, limit_settings(pass));
+      mark_case(first, $sformatf("seeds at the window limits, pass %0d", pass));
+      wait_checked(first + 2 * LIMIT_SETS);
+    end
+    commit_all(RESET_SETTINGS);
 
     run_frames(300);
     drain();
