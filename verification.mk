@@ -3,7 +3,8 @@ VERIF_JOBS ?= 2
 SCAN_FINDER_NETLIST ?= build/stub_finder/results/ihp-sg13g2/stub_finder/eco2/6_final.v
 SCAN_TOP_NETLIST ?= build/event_builder/results/ihp-sg13g2/event_builder/$(TOP_SIGNED)/6_final.v
 
-.PHONY: coverage four-state four-state-fault scan-shift-stub_finder scan-shift-event_builder scan-shift-fault wrap merger-wait
+.PHONY: coverage four-state four-state-fault scan-shift-stub_finder scan-shift-event_builder scan-shift-fault wrap merger-wait \
+  bench-fault
 
 coverage: tools
 	$(SIGNOFF) run signoff/event_builder.toml --only coverage -j $(VERIF_JOBS) --out $(VERIF_OUT)/cov_top
@@ -32,3 +33,8 @@ wrap: tools
 # the merger's queue-full wait, driven through the merger's own ports, with its planted mutants
 merger-wait: tools
 	scripts/sim/merger_wait.sh $(VERIF_OUT)/merger_wait
+
+# the bench on RTL copies with planted faults in the reset of two partition registers, the forward
+# buffers and the correlator's window match, each of which must fail its run
+bench-fault: tools
+	tests/cases/bench_fault.sh $(VERIF_OUT)/bench_fault
