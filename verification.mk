@@ -4,7 +4,7 @@ SCAN_FINDER_NETLIST ?= build/stub_finder/results/ihp-sg13g2/stub_finder/eco2/6_f
 SCAN_TOP_NETLIST ?= build/event_builder/results/ihp-sg13g2/event_builder/$(TOP_SIGNED)/6_final.v
 
 .PHONY: coverage four-state four-state-fault scan-shift-stub_finder scan-shift-event_builder scan-shift-fault wrap merger-wait \
-  bench-fault
+  bench-fault secded
 
 coverage: tools
 	$(SIGNOFF) run signoff/event_builder.toml --only coverage -j $(VERIF_JOBS) --out $(VERIF_OUT)/cov_top
@@ -38,3 +38,7 @@ merger-wait: tools
 # buffers and the correlator's window match, each of which must fail its run
 bench-fault: tools
 	tests/cases/bench_fault.sh $(VERIF_OUT)/bench_fault
+
+# every single and double error through the ring's code, with mutant 10 of the partition's draw
+secded: tools
+	scripts/sim/secded.sh $(VERIF_OUT)/secded

@@ -4,7 +4,8 @@
 # partition's and the top's flows and the top's seven repair rounds). Each lane runs its steps in turn
 # through scripts/ci.sh, which keeps going after a failure; the last line counts every step of every
 # lane, and the run exits non-zero if any failed.
-#   simulation         four-state, its fault, the merger's testbench, wrap (no layout)
+#   simulation         four-state, its fault, the merger's testbench, the bench's planted faults, the
+#                      ring code's testbench, wrap (no layout)
 #   partition          the partition from the RTL to its signed-off layout
 #   partition checks   its sign-off run, scan shift, the stricter antenna deck and the SRAM input
 #                      diodes, once the partition is built
@@ -25,7 +26,7 @@ lane() {
   echo "lane ${name}: $(tail -n 1 "${logs}/lane_${name}.log")"
 }
 
-lane simulation four-state four-state-fault merger-wait wrap &
+lane simulation four-state four-state-fault merger-wait bench-fault secded wrap &
 simulation=$!
 lane partition stub_finder-signed
 lane partition_checks signoff-stub_finder scan-shift-stub_finder checks-antenna-stub_finder checks-sram-diodes &
