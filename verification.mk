@@ -3,7 +3,8 @@ VERIF_JOBS ?= 2
 SCAN_FINDER_NETLIST ?= build/stub_finder/results/ihp-sg13g2/stub_finder/eco2/6_final.v
 SCAN_TOP_NETLIST ?= build/event_builder/results/ihp-sg13g2/event_builder/$(TOP_SIGNED)/6_final.v
 
-.PHONY: coverage four-state four-state-fault scan-shift-stub_finder scan-shift-event_builder scan-shift-fault wrap merger-wait
+.PHONY: coverage four-state four-state-fault scan-shift-stub_finder scan-shift-event_builder scan-shift-fault wrap merger-wait \
+  mutant-proofs mutant-proofs-fault
 
 coverage: tools
 	$(SIGNOFF) run signoff/event_builder.toml --only coverage -j $(VERIF_JOBS) --out $(VERIF_OUT)/cov_top
@@ -32,3 +33,13 @@ wrap: tools
 # the merger's queue-full wait, driven through the merger's own ports, with its planted mutants
 merger-wait: tools
 	scripts/sim/merger_wait.sh $(VERIF_OUT)/merger_wait
+
+# equivalence of the surviving mutants of a sign-off run with the RTL, one proof file each
+SIGNOFF_MUTANTS ?= build/signoff/event_builder/mutants
+mutant-proofs: tools
+	@failed=0; for proof in scripts/formal/proofs/*.cfg; do \
+	  scripts/formal/mutant_equiv.sh $$proof $(SIGNOFF_MUTANTS) $(VERIF_OUT)/mutant_proofs || failed=1; \
+	done; exit $$failed
+
+mutant-proofs-fault: tools
+	tests/cases/mutant_equiv_fault.sh $(VERIF_OUT)/mutant_proofs_fault $(SIGNOFF_MUTANTS)
