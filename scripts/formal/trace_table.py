@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Inputs of a miter counterexample, one row per core cycle, and the compared signals that differ."""
 import sys
 
 INPUTS = ["rst_n", "fc_resync", "fea_data", "feb_data", "cfg_commit", "cfg_window", "cfg_control",
