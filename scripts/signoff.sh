@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The release run behind make signoff, in lanes: the simulations and the partition's sign-off run
-# beside the top's layout, which sets the run's length (three to five hours on 15 cores, most of it the
+# beside the top's layout, which sets the run's length (about three hours on 15 cores, most of it the
 # partition's and the top's flows and the top's seven repair rounds). Each lane runs its steps in turn
 # through scripts/ci.sh, which keeps going after a failure; the last line counts every step of every
 # lane, and the run exits non-zero if any failed.
@@ -14,6 +14,7 @@
 #                      and the partition's sign-off parasitics, the stricter antenna deck on the
 #                      top's GDS, then the hand-off views
 #   top sign-off       the top's whole sign-off run, whose LVS and DRC read the partition's
+#                      layout, then the proofs of the mutants that its draw leaves
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -35,7 +36,7 @@ lane top event_builder-abstract event_builder-signed
 wait "${partition_checks}"
 lane top_checks checks checks-faults scan-shift-event_builder scan-shift-fault checks-antenna-event_builder handoff &
 top_checks=$!
-lane top_signoff signoff-event_builder
+lane top_signoff signoff-event_builder mutant-proofs
 wait "${top_checks}" "${simulation}"
 
 passed=0
