@@ -205,24 +205,30 @@ is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make signoff` | both levels from the RTL to GDS, the whole sign-off run of each, the own checks, the scan shift, four-state, wrap and merger simulations, and the hand-off views, in lanes that run side by side (`scripts/signoff.sh`, about three hours on 15 cores; step logs in `build/signoff/steps`); `make signoff SIGNOFF_FLAGS=--release` applies sign-off's release bars, under which an open item fails |
 | `make handoff` | every hand-off view of both levels into `build/handoff`: GDS, LEF abstract, Liberty at three corners, netlists, SPEF, SDC, the PLL stand-in views and the top's model against flat timing |
 | `make merger-wait` | the merger's testbench, which reaches the queue-full wait through the merger's own ports, with three planted mutants (about a minute) |
+| `make bench-fault` | the top's bench on copies of `finder_control`, `cluster_ring` and `correlator` with five planted faults, each of which must fail its run (about two minutes) |
+| `make secded` | the ring's SEC-DED encoder and decoder with no error, every single error and double errors, and a decoder copy with mutant 10 of the partition's draw, on which it must fail |
+| `make mutant-proofs`, `make mutant-proofs-fault` | a formal equivalence proof for each mutant in `scripts/formal/proofs` against the mutants folder of a sign-off run (part of `make signoff`), and the check failing on a caught mutant and on a proof cut short |
 | `make wrap` | the bench run that deposits the block and crossing counters just short of their wrap, with its planted fault (about 40 minutes, most of it the Verilator build) |
 | `make function` | lock, design and bench checks of both levels |
 | `make coverage`, `make mutants` | the coverage check of both levels, the mutation check of the top's bench |
 | `make four-state`, `make four-state-fault` | the Icarus run from an all-unknown start, and its planted fault |
 | `make scan-shift-stub_finder`, `make scan-shift-event_builder`, `make scan-shift-fault` | a pattern shifted through every chain of the routed netlists, and the planted fault |
 | `make checks-antenna`, `make checks-antenna-fault`, `make checks-antenna-lef-fault` | the stricter form of the kit's antenna deck that `signoff help closing` gives, on each level's final GDS, with the net behind each gate over the bar (part of `make signoff`); its judge on planted reports; and the LEF antenna values' own failures on a small planted block |
-| `make checks`, `make checks-faults` | flat timing, insertion delay, utilization, channels and the PLL checks on the final layouts, and their planted faults |
+| `make checks`, `make checks-faults` | flat timing, insertion delay, utilization, channels, the PLL and spare cell checks on the final layouts, and their planted faults |
+| `make checks-sram-diodes`, `make checks-sram-diodes-fault` | a diode on the net at every far-driven SRAM input of the signed partition (part of `make signoff`), and the check failing on a removed diode |
+| `make partition-loads` | the load of each partition output over the four placements of a routed top, written to `constraints/stub_finder_loads.sdc` |
 | `make stub_finder-signed` | the partition from synthesis to its signed-off variant eco2: the flow, sign-off's extraction, a repair round, and a round that mends the pins left over their limits (stages: `stub_finder-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-final`, `-eco`) |
 | `make event_builder-abstract` | the partition's LEF and Liberty views, one corner a session, with each LEF pin's antenna values written from the partition's database and read back |
 | `make event_builder-final` | the top from synthesis to GDS at 8 threads, detailed routing at 12, with fast-corner hold in a step of its own after the tree (stages: `event_builder-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-gds`) |
 | `make event_builder-eco` | a post-route repair round of the top on sign-off's parasitics of one mode (`TOP_ECO_MODE`) and corner (`TOP_ECO_CORNER`); a round in bypass or scan repairs hold alone |
-| `make event_builder-signed` | `event_builder-final`, then seven post-route repair rounds from one table of rounds, each on sign-off's extraction of the round before: func at the slow corner with the partition outputs buffered (variant eco), hold in func at the fast corner (eco2), hold in scan at the slow corner (eco3), three mending rounds in func at the slow corner (eco4 to eco6: sizing, pin swaps and buffers at the ports that meet logic; eco6 also routes the long partition output nets again at twice the spacing), and a last mending round (eco7) that also mends nets that only scan times and register clock pins over 0.17 ns of slew, then the extraction of eco7 that the own checks read; each round is a target of its own (`event_builder-signed-eco4`) |
+| `make event_builder-signed` | `event_builder-final`, then seven post-route repair rounds from one table of rounds, each on sign-off's extraction of the round before: func at the slow corner with the partition outputs buffered where their nets load them with more than the partition's view assumes (variant eco), hold in func at the fast corner (eco2), hold in scan at the slow corner (eco3), three mending rounds in func at the slow corner (eco4 to eco6: sizing, pin swaps and buffers at the ports that meet logic; eco6 also routes the long nets of those buffers again at twice the spacing), and a last mending round (eco7) that also mends nets that only scan times and register clock pins over 0.17 ns of slew, then the extraction of eco7 that the own checks read; each round is a target of its own (`event_builder-signed-eco4`) |
 | `make stub_finder-check-floorplan` | holds the placed partition to the floorplan and scan targets |
 | `make stub_finder-check-floorplan-fault`, `make stub_finder-check-logs-fault` | show the floorplan check and the flow log check failing on planted faults |
 | `make stub_finder-early`, `make event_builder-early` | `signoff run --early` on each level |
 
 `make ci` runs, in turn, the function checks of both levels, the coverage check of both levels,
-the four-state simulation and its fault case, the merger's testbench, the mutation check, the partition's flow through
+the four-state simulation and its fault case, the merger's testbench, the bench's planted faults,
+the ring code's testbench, the mutation check, the partition's flow through
 global placement with its log check (an unconstrained endpoint, a constraint that matches nothing,
 an illegal macro or an unconnected supply fails it), detailed placement with the floorplan and
 scan check, the two fault cases, `signoff run --early` on the placed partition, the top's
