@@ -20,6 +20,7 @@ if {[info exists ::env(ECO_FREE_CASE)]} {
 }
 
 set file [open $::env(ECO_VIOLATORS) w]
+set listed [dict create]
 foreach check {max_capacitance max_slew} {
   sta::redirect_string_begin
   report_check_types -$check -violators
@@ -27,9 +28,27 @@ foreach check {max_capacitance max_slew} {
   foreach line [split $text \n] {
     if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
       puts $file "$check $pin"
+      dict set listed $pin 1
     }
   }
 }
+# A net within 5% of its capacitance limit is mended too, because the round's own routing can
+# push it over: a partition net at 295 fF on one extraction read 308 fF against its 300 fF after
+# the next round rerouted it (run cand-1).
+sta::redirect_string_begin
+report_check_types -max_capacitance -max_count 200
+set text [sta::redirect_string_end]
+set scene [sta::cmd_scene]
+foreach line [split $text \n] {
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+} $line -> name limit]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [dict exists $listed $name] || $limit <= 0.0} continue
+  set load [expr {[[$pin net] capacitance $scene max] * 1e12}]
+  if {$load >= 0.95 * $limit} {
+    puts $file "max_capacitance $name"
+  }
+}
+
 if {[info exists ::env(ECO_CLOCK_SLEW)]} {
   foreach pin [sta::all_registers -clock_pins] {
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue

@@ -8,17 +8,25 @@ set port [$block findBTerm clk_axi_out]
 set port_box [$port getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+# A leaf of the register file comes first. Where the tree has filled each of those to the
+# fanout limit of 8, any other leaf of the axi clock serves.
 set leaf ""
-set nearest ""
-foreach pin [get_pins -of_objects [get_cells u_axi_registers.*] -filter "is_clock == 1"] {
-  set iterm [sta::sta_to_db_pin $pin]
-  lassign [$iterm getAvgXY] found x y
-  set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
-  set loads [llength [lsearch -all -inline -not [lmap term [[$iterm getNet] getITerms] {$term isInputSignal}] 0]]
-  if {$loads < 8 && ($nearest eq "" || $distance < $nearest)} {
-    set nearest $distance
-    set leaf [[$iterm getNet] getName]
+foreach registers [list [get_cells u_axi_registers.*] [all_registers -clock clk_axi]] {
+  set nearest ""
+  foreach pin [get_pins -of_objects $registers -filter "is_clock == 1"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    set loads [llength [lsearch -all -inline -not [lmap term [[$iterm getNet] getITerms] {$term isInputSignal}] 0]]
+    if {$loads < 8 && ($nearest eq "" || $distance < $nearest)} {
+      set nearest $distance
+      set leaf [[$iterm getNet] getName]
+    }
   }
+  if {$leaf ne ""} break
+}
+if {$leaf eq ""} {
+  utl::error FLW 933 "no leaf of the axi clock has room for the clk_axi_out driver"
 }
 set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clk_axi_out_driver]
 set forward [odb::dbNet_create $block clk_axi_out_forward]
