@@ -434,6 +434,8 @@
     int order[$];
     int slot;
     int phase;
+    int block;
+    int first;
     start_up(MODE_FUNC);
     resync_now();
     traffic.late_percent = 15;
@@ -456,6 +458,26 @@
         fail($sformatf("bench: no fc_resync fell on block word %0d", w));
     run_frames(40);
 
+    // single errors on chip 6 in crossings first and first + 1, and fc_resync in word 1 of frame
+    // first + 15, so that neither crossing closes and neither error may be counted
+    case_errors = errors;
+    commit(3, with_control(RESET_SETTINGS, 0, 15, 1, 0), block);
+    first = block_ahead(1) + 3;
+    directed.hold(first - 15, first + 15);
+    directed.add(6, first, 0, 70, 0, 0);
+    directed.add(6, first + 1, 0, 90, 0, 0);
+    resync(-1, 1, first + 15);
+    directed.clear();
+    commit(3, RESET_SETTINGS, block);
+    drain();
+    check_counters("single errors in crossings cut by fc_resync");
+    $display("CASE resync: single errors on chip 6 in the last two crossings before fc_resync in word 1, none counted, %s",
+             verdict(errors - case_errors));
+    traffic = new();
+    traffic.late_percent = 15;
+    traffic.tag_error_percent = 2;
+    traffic.max_offset = 5;
+
     // R6 with a following resync, held for three cycles
     garbage = 1'b1;
     core_reset_assert();
@@ -468,6 +490,44 @@
     run_frames(80);
     drain();
     check_counters("resync");
+  endtask
+
+  // Chip 6 reads a clean word from crossing clean and then a word with a double error from crossing
+  // injected. The core reset falls in one of the six link words of frames injected + 14 and
+  // injected + 15, while injected closes. In the next stream crossing 0 holds one cluster of chip 6,
+  // and fc_resync in word 1 of frame 14 keeps crossing 0 from closing, so nothing may be counted
+  // for it.
+  task automatic cut_close_after_reset(int delay);
+    int block;
+    int clean;
+    int injected;
+    traffic.quiet();
+    directed.clear();
+    commit(3, RESET_SETTINGS, block);
+    clean = frame_crossing + 2;
+    directed.add(6, clean, 0, 100, 0, 0);
+    wait_crossing(clean + 1);
+    commit(3, with_control(RESET_SETTINGS, 0, 15, 2, 0), block);
+    injected = BLOCK_CROSSINGS * block;
+    if (injected < frame_crossing + 2)
+      injected = frame_crossing + 2;
+    directed.add(6, injected, 0, 120, 0, 0);
+    wait_crossing(injected + 14);
+    wait_cycles(delay);
+    garbage = 1'b1;
+    core_reset_assert();
+    wait_cycles(3);
+    core_reset_release();
+    wait_cycles(3);
+    garbage = 1'b0;
+    directed.clear();
+    directed.add(6, 0, 0, 140, 0, 0);
+    resync_now();
+    resync(-1, 1, 14);
+    directed.clear();
+    run_frames(20);
+    drain();
+    check_counters($sformatf("close cut by fc_resync after a core reset %0d cycles into frame %0d", delay, injected + 14));
   endtask
 
   // core reset alone in mid-traffic
@@ -629,6 +689,13 @@
     traffic = new();
     drain();
     check_counters("reset_core");
+
+    // close reads in flight at the core reset, then a close cut by fc_resync
+    case_errors = errors;
+    for (int delay = 1; delay <= 6; delay++)
+      cut_close_after_reset(delay);
+    $display("CASE reset_core: core reset at each word of the last two frames of a close on chip 6, then a close cut by fc_resync, %s",
+             verdict(errors - case_errors));
     if (lock_drops == 0 && lock_state == 2)
       $display("CASE R7: pll_lock and the core clock held through every core reset of the run");
   endtask
@@ -1045,6 +1112,9 @@
   // PLL bypass, then functional traffic on the scan clock
   task automatic test_bypass();
     int block;
+    logic [31:0] window;
+    logic [31:0] data;
+    logic [1:0] response;
     start_up(MODE_BYPASS);
     resync_now();
     for (int p = 0; p < PARTITIONS; p++)
@@ -1053,6 +1123,64 @@
     drain();
     check_counters("bypass");
     $display("CASE bypass: core on clk_ref with the PLL off, blocks match the model");
+
+    // core reset alone in mid-block. A write offered in the reset waits for the release, and a read
+    // offered at the release is taken. fc_resync held up to the second edge after rst_n rises is
+    // ignored, because in bypass the core takes its inputs from the third edge.
+    traffic = new();
+    run_frames(40);
+    case_errors = errors;
+    garbage = 1'b1;
+    while (!(capturing && capture_word == 12))
+      wait_cycles(1);
+    held_resync = 1'b1;
+    core_reset_assert();
+    wait_cycles(2);
+    window = $urandom & 32'hf7f7_f7f7;
+    fork
+      write_expect(partition_address(ADDRESS_WINDOW, 2), window, 4'hf, OKAY);
+      begin
+        wait_cycles(12);
+        if (write_phase != 1)
+          fail("bypass: WINDOW write accepted while the core is in reset");
+        axi_step();
+        core_reset_release();
+        fork
+          begin
+            wait_cycles(1);
+            held_resync = 1'b0;
+          end
+        join_none
+        axi_araddr = ADDRESS_STATUS;
+        axi_arvalid = 1'b1;
+        axi_read_started(data, response);
+        expect_equal("STATUS after core reset in bypass", data, 32'h2);
+        if (accepted_after < 3 || accepted_after > 9)
+          fail($sformatf("acceptance after core reset: read held over the reset accepted at clk_axi edge %0d after rst_n rose", accepted_after));
+      end
+    join
+    staged[2].window = window;
+    wait_cycles(120);
+    expect_status(1'b0, 1'b1, 1'b0);
+    read_expect(partition_address(ADDRESS_WINDOW, 2), window, OKAY);
+    check_counters("bypass, fc_resync held into the core reset release");
+
+    // fc_resync in the third edge after rst_n rises, the first that the core takes
+    core_reset_assert();
+    wait_cycles(3);
+    core_reset_release();
+    wait_cycles(1);
+    garbage = 1'b0;
+    resync_now();
+    if (current.start_cycle - 1 != rst_rise_cycle + 2)
+      fail($sformatf("bench: fc_resync at cycle %0d, rst_n rose in cycle %0d", current.start_cycle - 1, rst_rise_cycle));
+    mark_case(0, "bypass: first block after fc_resync at the third edge after rst_n rises");
+    commit(0, random_settings(1'b1, 1'b1, 1'b1), block);
+    run_frames(60);
+    drain();
+    check_counters("bypass core reset");
+    $display("CASE bypass: core reset alone in mid-block, AXI held off, fc_resync ignored up to the second edge and taken at the third, %s",
+             verdict(errors - case_errors));
 
     core_reset_assert();
     axi_aresetn = 1'b0;
