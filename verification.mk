@@ -43,12 +43,19 @@ bench-fault: tools
 secded: tools
 	scripts/sim/secded.sh $(VERIF_OUT)/secded
 
-# equivalence of the surviving mutants of a sign-off run with the RTL, one proof file each
+# equivalence of the surviving mutants of a sign-off run with the RTL, one proof file each, against
+# the mutants folder of the level that drew it
 SIGNOFF_MUTANTS ?= build/signoff/event_builder/mutants
+SIGNOFF_FINDER_MUTANTS ?= build/signoff/stub_finder/mutants
 mutant-proofs: tools
 	@failed=0; for proof in scripts/formal/proofs/*.cfg; do \
-	  scripts/formal/mutant_equiv.sh $$proof $(SIGNOFF_MUTANTS) $(VERIF_OUT)/mutant_proofs || failed=1; \
+	  case $$(sed -n 's/^LEVEL=//p' $$proof) in \
+	    event_builder) mutants=$(SIGNOFF_MUTANTS) ;; \
+	    stub_finder)   mutants=$(SIGNOFF_FINDER_MUTANTS) ;; \
+	    *)             echo "$$proof: no LEVEL"; failed=1; continue ;; \
+	  esac; \
+	  scripts/formal/mutant_equiv.sh $$proof $$mutants $(VERIF_OUT)/mutant_proofs || failed=1; \
 	done; exit $$failed
 
 mutant-proofs-fault: tools
-	tests/cases/mutant_equiv_fault.sh $(VERIF_OUT)/mutant_proofs_fault $(SIGNOFF_MUTANTS)
+	tests/cases/mutant_equiv_fault.sh $(VERIF_OUT)/mutant_proofs_fault $(SIGNOFF_MUTANTS) $(SIGNOFF_FINDER_MUTANTS)

@@ -15,16 +15,24 @@ for file in "$mutants/mutants.csv" "$mutants/mutated.v"; do
   [ -f "$file" ] || { echo "missing file: $file"; exit 1; }
 done
 
-MUTANT= CHANGE= PARTITION= SITE= MUTATION= CUT= TIMEOUT= ENGINE="abc scorr; pdr"
+MUTANT= CHANGE= LEVEL= PARTITION= SITE= MUTATION= CUT= OUTPUTS=ports PROBES= PROPERTIES=
+TIMEOUT= ENGINE="abc scorr; pdr" DEPTH=20 LEMMA_TIMEOUT=
+LEMMA_ENGINES=()
 source "$proof"
-name=mutant_$MUTANT
+name=${LEVEL}_mutant_$MUTANT
 mkdir -p "$out"
 out=$(realpath "$out")
-rm -rf "$out/$name" "$out/$name".*
+rm -rf "$out/$name" "$out/$name".* "$out/${name}"_lemma*
 
 # sign-off's mutated.v is the whole flat top with every mutant behind a selector, far too large to
 # prove, so the same one-bit change is made again with mutate on the cell and pin that sign-off names,
 # in the partition as read_slang reads it; the two checks below tie it to the draw of this run
+# a mutant number is only meaningful in the draw of its own level
+grep -q "^module $LEVEL(" "$mutants/mutated.v" || {
+  echo "$name: $mutants is not a draw of $LEVEL"
+  exit 1
+}
+
 drawn=$(python3 -c 'import csv, sys
 rows = [r for r in csv.DictReader(open(sys.argv[1])) if r["number"] == sys.argv[2]]
 print(rows[0]["change"] if rows else "")' "$mutants/mutants.csv" "$MUTANT")
@@ -39,18 +47,36 @@ case "$MUTATION" in
   *inv*)    operator='^' ;;
   *)        echo "$name: unknown mutation '$MUTATION'"; exit 1 ;;
 esac
-grep -qE "= _[0-9]+_ \\$operator _[0-9]+_\[$MUTANT\];" "$mutants/mutated.v" || {
+grep -qE "= _[0-9]+_(\[[0-9]+\])? \\$operator _[0-9]+_\[$MUTANT\];" "$mutants/mutated.v" || {
   echo "$name: no '$operator' on selector bit $MUTANT in $mutants/mutated.v"
   exit 1
 }
 
-# neighbour inputs of the end partitions are tied to empty at the top
-case "$PARTITION" in
-  u_finder0) tie="-set TIE_WEST 1" ;;
-  u_finder3) tie="-set TIE_EAST 1" ;;
-  u_finder1|u_finder2) tie="" ;;
-  *) echo "$name: unknown partition $PARTITION"; exit 1 ;;
+# neighbour inputs of the end partitions are tied to empty at the top, and all are free in the
+# partition's own draw
+case "$LEVEL/$PARTITION" in
+  event_builder/u_finder0) tie="-set TIE_WEST 1" ;;
+  event_builder/u_finder3) tie="-set TIE_EAST 1" ;;
+  event_builder/u_finder1|event_builder/u_finder2|stub_finder/stub_finder) tie="" ;;
+  *) echo "$name: unknown partition $PARTITION of $LEVEL"; exit 1 ;;
 esac
+
+# outputs compared: every port in every cycle, the ports as the top reads them, or the stub entries
+# only where valid; the two last compare no cut point
+case "$OUTPUTS" in
+  ports)   compare=0 ;;
+  top)     compare=1 ;;
+  entries) compare=2 ;;
+  *)       echo "$name: unknown outputs '$OUTPUTS'"; exit 1 ;;
+esac
+if [ $compare != 0 ] && [ -n "$CUT" ]; then
+  echo "$name: cut points are compared only with OUTPUTS=ports"
+  exit 1
+fi
+if [ $compare = 0 ] && [ -n "$PROBES" ]; then
+  echo "$name: probes would be compared as outputs with OUTPUTS=ports"
+  exit 1
+fi
 
 rtl=""
 for file in clock_gate sram_2p_256x32 secded_encoder secded_decoder finder_control frame_decoder \
@@ -82,12 +108,44 @@ cell=$(sed -n 's|^stub_finder/||p' $name.site.txt)
 # that the miter compares and an input that both copies share, which is sound because it is compared
 cut_points=""
 [ -z "$CUT" ] || cut_points="expose -dff -cut $CUT w:*.u_cell.enable %d"
+
+# probes are internal wires brought out of both copies for the properties of the proof file
+probe_ports=""
+probe_wires=""
+probe_connections=""
+probe_check=""
+for probe in $PROBES; do
+  IFS=: read -r probe_name probe_width probe_wire <<< "$probe"
+  probe_ports="$probe_ports
+expose w:$(tr '[]' '??' <<< "$probe_wire")
+rename $probe_wire probe_$probe_name"
+  probe_wires="$probe_wires wire [$((probe_width - 1)):0] gold_probe_$probe_name, gate_probe_$probe_name;"
+  probe_connections="$probe_connections .gold_probe_$probe_name (gold_probe_$probe_name), .gate_probe_$probe_name (gate_probe_$probe_name),"
+  probe_check="$probe_check, .gold_$probe_name (gold_probe_$probe_name), .gate_$probe_name (gate_probe_$probe_name)"
+done
+[ -z "$PROPERTIES" ] || [ -n "$PROBES" ] || { echo "$name: properties without probes"; exit 1; }
+mkdir -p $name.include
+{
+  echo "\`define PROBE_WIRES $probe_wires"
+  echo "\`define PROBE_PORTS $probe_connections"
+  if [ -n "$PROPERTIES" ]; then
+    echo "\`define PROBE_CHECK mutant_properties #(.LEMMA(LEMMA)) u_properties (.clk (clk), .started (started)$probe_check);"
+  else
+    echo "\`define PROBE_CHECK"
+  fi
+} > $name.include/probes.vh
+properties=""
+[ -z "$PROPERTIES" ] || properties=$(realpath "$formal/$PROPERTIES")
+
 cut_design="delete t:RM_IHPSG13_2P_256x32_c2_bm_bist
 expose -input w:g_chip*.u_ring.g_bank*.u_bank.macro_data
-$cut_points"
+$cut_points
+$probe_ports"
 
-# the mutant is read first, so that yosys numbers its cells as in the search above
-cat > $name.ys <<YS
+# build_miter LEMMA IL_FILE: the mutant is read first, so that yosys numbers its cells as in the
+# search above
+build_miter() {
+  cat > $name.ys <<YS
 $read_design
 cd stub_finder
 select -read $name.site.txt
@@ -111,9 +169,9 @@ design -stash gold
 
 design -copy-from gold -as gold gold
 design -copy-from gate -as gate gate
-miter -equiv -flatten gold gate miter
-read_verilog -formal $formal/partition_equiv.sv
-chparam $tie partition_equiv
+miter -equiv -make_outputs -flatten gold gate miter
+read_verilog -formal -DPROBES -I$out/$name.include $formal/partition_equiv.sv $properties
+chparam $tie -set OUTPUTS $compare -set LEMMA $1 partition_equiv
 hierarchy -top partition_equiv
 proc
 flatten
@@ -121,33 +179,57 @@ setundef -undriven -anyseq
 setundef -init -zero
 opt -full
 stat
-write_rtlil $name.il
+write_rtlil $2
 YS
-yosys -q -l $name.miter.log -s $name.ys >/dev/null 2>&1 || {
-  echo "$name: miter not built ($out/$name.miter.log)"
-  exit 1
+  yosys -q -l $name.miter.log -s $name.ys >/dev/null 2>&1 || {
+    echo "$name: miter not built ($out/$name.miter.log)"
+    exit 1
+  }
 }
 
-cat > $name.sby <<SBY
+# run_proof TASK ENGINE TIMEOUT: sets status to the SymbiYosys result of TASK.sby
+run_proof() {
+  cat > $1.sby <<SBY
 [options]
 mode prove
 multiclock on
-timeout $TIMEOUT
+depth $DEPTH
+timeout $3
 
 [engines]
-$ENGINE
+$2
 
 [script]
-read_rtlil $name.il
+read_rtlil $1.il
 prep -top partition_equiv
 
 [files]
-$name.il
+$1.il
 SBY
-set +e
-sby -f $name.sby > $name.sby.log 2>&1
-set -e
-status=$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $name.sby.log | tail -1)
+  set +e
+  sby -f $1.sby > $1.sby.log 2>&1
+  set -e
+  status=$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $1.sby.log | tail -1)
+}
+
+# the properties are proved step by step on the two copies, each assuming those of the earlier steps
+# and with no output compared, and then assumed in the equivalence proof, which is sound because they
+# hold in every state that the inputs can reach
+[ -z "$PROPERTIES" ] || [ ${#LEMMA_ENGINES[@]} -gt 0 ] || LEMMA_ENGINES=("$ENGINE")
+[ -n "$PROPERTIES" ] || LEMMA_ENGINES=()
+for step in "${!LEMMA_ENGINES[@]}"; do
+  task=${name}_lemma$((step + 1))
+  build_miter $((step + 1)) $task.il
+  run_proof $task "${LEMMA_ENGINES[$step]}" "${LEMMA_TIMEOUT:-$TIMEOUT}"
+  if [ "$status" != PASS ]; then
+    echo "$name: undecided, properties of step $((step + 1)) not proved (${status:-no result}) ($out/$task.sby.log)"
+    exit 1
+  fi
+  echo "$name: properties of step $((step + 1)) proved ($out/$task.sby.log)"
+done
+
+build_miter 0 $name.il
+run_proof $name "$ENGINE" "$TIMEOUT"
 
 # a difference only at a cut point leaves the question open, since the cut is stricter than the ports
 result="undecided (${status:-no result})"

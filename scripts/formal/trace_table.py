@@ -64,7 +64,7 @@ def main():
             continue
         gate = f"{head}.gate_{port}"
         if last[name] != last.get(gate):
-            kind = "cut point" if "." in port else "partition port"
+            kind = "cut point" if "." in port else "probe" if port.startswith("probe_") else "partition port"
             print(f"  {kind} {port}: original {number(last, name):x}, mutant {number(last, gate):x}")
 
 
