@@ -26,8 +26,8 @@ rm -rf "$out/$name" "$out/$name".* "$out/${name}"_lemma*
 
 # sign-off's mutated.v is the whole flat top with every mutant behind a selector, far too large to
 # prove, so the same one-bit change is made again with mutate on the cell and pin that sign-off names,
-# in the partition as read_slang reads it; the two checks below tie it to the draw of this run
-# a mutant number is only meaningful in the draw of its own level
+# in the partition as read_slang reads it; the checks below tie it to the draw of this run, and a
+# mutant number is only meaningful in the draw of its own level
 grep -q "^module $LEVEL(" "$mutants/mutated.v" || {
   echo "$name: $mutants is not a draw of $LEVEL"
   exit 1
