@@ -5,7 +5,8 @@
 # through scripts/ci.sh, which keeps going after a failure; the last line counts every step of every
 # lane, and the run exits non-zero if any failed.
 #   simulation         four-state, its fault, the merger's testbench, the bench's planted faults, the
-#                      ring code's testbench, wrap (no layout)
+#                      ring code's testbench, the run of a resynchronization that cuts a close, wrap
+#                      (no layout)
 #   partition          the partition from the RTL to its signed-off layout
 #   partition checks   its sign-off run, scan shift, the stricter antenna deck and the SRAM input
 #                      diodes, once the partition is built
@@ -14,7 +15,8 @@
 #                      and the partition's sign-off parasitics, the stricter antenna deck on the
 #                      top's GDS, then the hand-off views
 #   top sign-off       the top's whole sign-off run, whose LVS and DRC read the partition's
-#                      layout, then the proofs of the mutants that its draw leaves
+#                      layout, then the proofs of the mutants that the draws of both levels leave,
+#                      and the proof check's planted faults
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -27,7 +29,7 @@ lane() {
   echo "lane ${name}: $(tail -n 1 "${logs}/lane_${name}.log")"
 }
 
-lane simulation four-state four-state-fault merger-wait bench-fault secded wrap &
+lane simulation four-state four-state-fault merger-wait bench-fault secded resync-cut wrap &
 simulation=$!
 lane partition stub_finder-signed
 lane partition_checks signoff-stub_finder scan-shift-stub_finder checks-antenna-stub_finder checks-sram-diodes &
@@ -36,22 +38,30 @@ lane top event_builder-abstract event_builder-signed
 wait "${partition_checks}"
 lane top_checks checks checks-faults scan-shift-event_builder scan-shift-fault checks-antenna-event_builder handoff &
 top_checks=$!
-lane top_signoff signoff-event_builder mutant-proofs
+lane top_signoff signoff-event_builder mutant-proofs mutant-proofs-fault
 wait "${top_checks}" "${simulation}"
 
 passed=0
 failed=0
+opened=0
 for name in simulation partition partition_checks top top_checks top_signoff; do
   log="${logs}/lane_${name}.log"
-  grep '^=== .*: \(PASS\|FAIL\) in' "${log}"
+  grep '^=== .*: \(PASS\|FAIL\|OPEN\).* in' "${log}"
   summary=$(tail -n 1 "${log}")
   if [[ "${summary}" =~ ([0-9]+)\ passed,\ ([0-9]+)\ failed ]]; then
     passed=$((passed + BASH_REMATCH[1]))
     failed=$((failed + BASH_REMATCH[2]))
+    if [[ "${summary}" =~ ([0-9]+)\ open ]]; then
+      opened=$((opened + BASH_REMATCH[1]))
+    fi
   else
     echo "lane ${name} left no summary: ${summary}"
     failed=$((failed + 1))
   fi
 done
-echo "signoff: ${passed} passed, ${failed} failed"
+if [ "${opened}" -gt 0 ]; then
+  echo "signoff: ${passed} passed, ${failed} failed, ${opened} open"
+else
+  echo "signoff: ${passed} passed, ${failed} failed"
+fi
 [ "${failed}" -eq 0 ]

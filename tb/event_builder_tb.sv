@@ -1159,6 +1159,7 @@ module event_builder_tb;
       "errors": test_errors();
       "config": test_config();
       "resync": test_resync();
+      "resync_cut": test_resync_cut();
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
       "axi": test_axi();

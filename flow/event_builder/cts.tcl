@@ -8,25 +8,44 @@ set port [$block findBTerm clk_axi_out]
 set port_box [$port getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-# A leaf of the register file comes first. Where the tree has filled each of those to the
-# fanout limit of 8, any other leaf of the axi clock serves.
+# The tree may fill every leaf of the register file to the fanout limit of 8 (run cand-1). The
+# nearest leaf's buffer is then copied onto its parent net, so that the forwarded edge still passes
+# the same cells as the registers' edges.
 set leaf ""
-foreach registers [list [get_cells u_axi_registers.*] [all_registers -clock clk_axi]] {
-  set nearest ""
-  foreach pin [get_pins -of_objects $registers -filter "is_clock == 1"] {
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [$iterm getAvgXY] found x y
-    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
-    set loads [llength [lsearch -all -inline -not [lmap term [[$iterm getNet] getITerms] {$term isInputSignal}] 0]]
-    if {$loads < 8 && ($nearest eq "" || $distance < $nearest)} {
-      set nearest $distance
-      set leaf [[$iterm getNet] getName]
-    }
+set nearest ""
+set nearest_full ""
+set full_leaf ""
+foreach pin [get_pins -of_objects [get_cells u_axi_registers.*] -filter "is_clock == 1"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+  set loads [llength [lsearch -all -inline -not [lmap term [[$iterm getNet] getITerms] {$term isInputSignal}] 0]]
+  if {$loads < 8 && ($nearest eq "" || $distance < $nearest)} {
+    set nearest $distance
+    set leaf [[$iterm getNet] getName]
   }
-  if {$leaf ne ""} break
+  if {$nearest_full eq "" || $distance < $nearest_full} {
+    set nearest_full $distance
+    set full_leaf [$iterm getNet]
+  }
 }
 if {$leaf eq ""} {
-  utl::error FLW 933 "no leaf of the axi clock has room for the clk_axi_out driver"
+  set leaf_buffer [[$full_leaf getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set parent_loads [llength [lsearch -all -inline -not [lmap term [$parent getITerms] {$term isInputSignal}] 0]]
+  if {$parent_loads >= 8} {
+    utl::error FLW 933 "no leaf of the register file and not the parent of [$full_leaf getName] has room for the clk_axi_out driver"
+  }
+  set copy [odb::dbInst_create $block [$leaf_buffer getMaster] clk_axi_out_leaf]
+  set copy_net [odb::dbNet_create $block clk_axi_out_leaf_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $parent
+  [$copy findITerm X] connect $copy_net
+  lassign [$leaf_buffer getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  set leaf [$copy_net getName]
+  utl::info FLW 944 "[$leaf_buffer getName] copied onto [$parent getName] for clk_axi_out"
 }
 set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clk_axi_out_driver]
 set forward [odb::dbNet_create $block clk_axi_out_forward]

@@ -10,7 +10,6 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 export TMPDIR=/tmp
 
-srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 rm -rf "$out"
 mkdir -p "$out/rtl"
 
@@ -35,30 +34,7 @@ if [ "$changed" -ne 5 ]; then
 fi
 
 # build
-sources=()
-for file in $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); do
-  case $file in
-    rtl/finder_control.sv|rtl/cluster_ring.sv|rtl/correlator.sv) sources+=("$out/$file") ;;
-    *) sources+=("$file") ;;
-  esac
-done
-inputs=("$srams/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
-  "$srams/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  scripts/sim/clock_gate_cells.v scripts/sim/wrap_cells.v views/clock_pll_model.sv
-  "${sources[@]}" model/event_builder_model_pkg.sv tb/event_builder_tb_pkg.sv tb/event_builder_tb.sv)
-for file in "${inputs[@]}"; do
-  [[ -f $file ]] || { echo "FAIL  missing $file"; echo "BENCH FAULT FAIL"; exit 1; }
-done
-# the model is split and built without optimization, because the unsplit root file took over half
-# an hour at -O1 and the runs are short
-if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
-    --Mdir "$out/obj" --cc --main --exe --prefix Vbench --top-module event_builder_tb -o bench \
-    --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
-    -Itb -Imodel -Irtl "${inputs[@]}" > "$out/build.log" 2>&1 ||
-   ! make -s -C "$out/obj" -f Vbench.mk -j 2 OPT_FAST=-O0 OPT_GLOBAL=-O0 > "$out/make.log" 2>&1; then
-  tail -n 5 "$out/build.log" "$out/make.log" 2>/dev/null
-  echo "FAIL  the bench did not build"
+if ! scripts/sim/build_bench.sh "$out" "$out/rtl"; then
   echo "BENCH FAULT FAIL"
   exit 1
 fi
