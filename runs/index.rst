@@ -450,3 +450,85 @@ commit column. A dash means the stage did not produce the figure.
      - \-
      - 9d2941a; the look-up is an OpenROAD session outside the repository
      - :doc:`rel-3-release`
+   * - cand-1
+     - stub_finder
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, with spares, sized output
+       buffers and diodes after each round: signed variant eco2, sign-off FAIL on one capacitance
+       pin (308.2 fF against 300)
+     - +0.094 sign-off, slow
+     - 0.00
+     - +0.037 sign-off
+     - 0
+     - 0 (sign-off DRC); stricter antenna deck: no item over the bar
+     - 303,827 (final, sign-off)
+     - 30292a5
+     - :doc:`cand-1`
+   * - cand-1
+     - event_builder
+     - the same run: stopped in the clock tree step (ODB-0440, no leaf with room for the
+       ``clk_axi_out`` driver)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 30292a5
+     - :doc:`cand-1`
+   * - fixtop
+     - stub_finder
+     - cand-1's second round again with nets within 5% of their capacitance limit mended
+       (eco2b): SIGNOFF PASS, 30 checks, outside the release bars
+     - +0.093 sign-off, slow
+     - 0.00
+     - +0.037 sign-off
+     - 0
+     - 0 (sign-off DRC)
+     - 303,840 (final, sign-off)
+     - 7feca27 (eco2b); the round was run by hand in a scratch checkout
+     - :doc:`cand-1`
+   * - fixtop
+     - event_builder
+     - top on cand-1's partition with the clock tree fix: global routing failed (GRT-0116)
+     - \-
+     - \-
+     - \-
+     - 1,854, 33.20% usage, 3.17 m
+     - \-
+     - \-
+     - 7feca27 with the clock tree fix of 2cfdfbe
+     - :doc:`cand-1`
+   * - nospare
+     - event_builder
+     - probe: fixtop's tree with the two spare clusters beside the PLL removed, global routing
+     - \-
+     - \-
+     - \-
+     - 337, 32.55% usage, 3.11 m
+     - \-
+     - \-
+     - the same; the clusters were removed by an OpenROAD session outside the repository
+     - :doc:`cand-1`
+   * - nosp
+     - event_builder
+     - probe: the top placed without spares on cand-1's partition, global routing
+     - \-
+     - \-
+     - \-
+     - 809, 31.66% usage, 3.04 m
+     - \-
+     - \-
+     - 2cfdfbe with the spare placement line taken out of ``flow/event_builder/placed.tcl``
+     - :doc:`cand-1`
+   * - p1-grt
+     - event_builder
+     - probe: the top placed with spares on release 1.1's partition view, at 4 threads, global
+       routing
+     - \-
+     - \-
+     - \-
+     - 0, 28.75% usage, 2.81 m
+     - \-
+     - \-
+     - be86bee to 01d68ca (spare placement), flow stages run by hand
+     - :doc:`cand-1`

@@ -22,6 +22,34 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 [doc/design_review.rst](doc/design_review.rst) and the hand-off notes in
 [doc/integration.rst](doc/integration.rst). Runs are recorded in [runs/](runs/index.rst).
 
+## Toward release 1.2
+
+The layouts of release 1.1 remain the released ones. Since then the flow has gained:
+
+- spare cell clusters at both levels, placed after global placement on a grid that puts a cluster
+  within 100 um of every register (35 in the partition, 64 in the top, about 2% of the cell area;
+  plan, Spare cells), with `make checks-spares`;
+- a load on each partition output taken from release 1.1's routed top, with the output buffer
+  sized for it (`constraints/stub_finder_loads.sdc`, integration notes, Output loads), so that the
+  top buffers a partition output only where its net carries more than that load;
+- a diode on the net at every far-driven SRAM input after each post-route round of the partition,
+  with `make checks-sram-diodes`;
+- bench cases, a testbench of the ring's SEC-DED code and formal proofs that answer every survivor
+  of release 1.1's mutation draws ([runs/mutants.rst](runs/mutants.rst)).
+
+Run cand-1, a `make signoff SIGNOFF_FLAGS=--release` of these changes, is not a release
+([runs/cand-1.rst](runs/cand-1.rst)). After its two fixes the partition gives SIGNOFF PASS outside
+the release bars, with setup +0.093 ns but hold +0.037 ns, 44 ps below release 1.1's. The top's
+global routing overflows with the new partition view (1,854 overflows with spares, 809 without,
+none with spares on release 1.1's view), so the top has not been laid out with the new partition.
+
+One new test fails on the frozen RTL. When `fc_resync` falls in frame t+15, crossing t never
+closes and none of its words may be counted, but the ring counts a corrected word that its close
+read had already decoded (`COUNT_6_3` reads 12 where 11 is right, `make resync-cut`). The run stays
+in, listed in `signoff/pending`, and the fix waits for a functional ECO. It is kept out of
+sign-off's bench, because a failing run there stops sign-off's coverage, mutation and gate-level
+checks at both levels.
+
 ## Release 1.1
 
 Release 1.1 (tag `v1.1`, on commit 657d667, which adds the record to 9d2941a) is the layouts of run
@@ -146,7 +174,8 @@ diodes and two rounds of post-route repair add their cells.
 | latency, pins to block header | 90 cycles | 89 | bench run workload, f0a8477 |
 | bench runs (RTL) | all pass | 11 of 11 at both levels | signoff run, 864c88c |
 | coverage, lines and branches | 90% | 100% and 100% at both levels, one exclusion | build/verif cov_top_new and cov_finder_new, 864c88c |
-| mutants, top bench | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | runs/verification.rst, 864c88c |
+| mutants, both levels (draws of rel-3) | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 30 of 30 and 19 of 20; the three left are caught by `make secded` (partition 10) or proved equivalent by `make mutant-proofs` (partition 11, top 101) | CI and signoff run mutsf, 2cfdfbe |
+| count of a crossing cut by `fc_resync` | none of its words counted | one corrected word counted (`COUNT_6_3` 12 against 11), listed in `signoff/pending` | make resync-cut, 2cfdfbe |
 | partition cells, first synthesis | 15,000 planned | 15,235 without buffers at CLUSTERS = 4 (16,608 in sign-off's count of the final synthesis) | sf-s2, e386f26 |
 | top cells, first synthesis | 13,000 planned | 19,594 without buffers, partitions and PLL excluded | ev-p4, f0a8477 |
 | partition outline (die area) | at most 1,012,100 um2 | 1,012,069 um2 (790 x 1,281.10 um), goal passes | sign-off goals in rel-3, 9d2941a |
