@@ -112,12 +112,37 @@ Two more placements separate the causes:
      - 1,854
      - 33.20%, 3.17 m
 
-The congestion comes with the new partition view, and the spares add to it. The view differs from
-release 1.1's in its output drivers, which are sized for the loads of the top, and in the antenna
-values of its pins; the placement of the top is timing driven and reads the view. Which of these
-moves the top's logic into the corner of the PLL is not traced yet, and no fix was tried. Run p1-grt
-is the top's flow to the tree at 4 threads on release 1.1's floorplan and view, with spares, then
-its global routing.
+The congestion comes with the new partition view, and the spares add to it. Run p1-grt is the
+top's flow to the tree at 4 threads on release 1.1's floorplan and view, with spares, then its
+global routing. Two more probes, both with spares at 8 threads, take the view apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - LEF
+     - Liberty
+     - partition clock latency
+     - overflow
+     - usage, wire
+   * - libx
+     - release 1.1
+     - cand-1
+     - cand-1, 1.740 ns
+     - 1,854
+     - 33.20%, 3.17 m
+   * - latx
+     - release 1.1
+     - release 1.1
+     - cand-1, 1.740 ns
+     - 54
+     - 29.17%, 2.84 m
+
+Run libx gave fixtop's result exactly, so the antenna values of the LEF play no part. The
+partition's mean register latency fell from 1.838 ns to 1.740 ns, and the top's tree balances to
+it with more delay stages at its root beside the PLL (17 in latx against 13 in rel-3 for the axi
+scan input), which alone gave 54 overflows. The output drivers of the new Liberty give the rest,
+through the top's timing-driven placement and repair. No fix was tried.
 
 Verification
 ------------

@@ -532,3 +532,27 @@ commit column. A dash means the stage did not produce the figure.
      - \-
      - be86bee to 01d68ca (spare placement), flow stages run by hand
      - :doc:`cand-1`
+   * - libx
+     - event_builder
+     - probe: the top with spares on release 1.1's partition LEF and cand-1's Liberty and latency,
+       global routing (the same result as fixtop)
+     - \-
+     - \-
+     - \-
+     - 1,854, 33.20% usage, 3.17 m
+     - \-
+     - \-
+     - 68fd860, the partition views copied in by hand
+     - :doc:`cand-1`
+   * - latx
+     - event_builder
+     - probe: the top with spares on release 1.1's partition views but cand-1's latency, global
+       routing
+     - \-
+     - \-
+     - \-
+     - 54, 29.17% usage, 2.84 m
+     - \-
+     - \-
+     - 68fd860, the partition views copied in by hand
+     - :doc:`cand-1`
