@@ -141,8 +141,9 @@ global routing. Two more probes, both with spares at 8 threads, take the view ap
 Run libx gave fixtop's result exactly, so the antenna values of the LEF play no part. The
 partition's mean register latency fell from 1.838 ns to 1.740 ns, and the top's tree balances to
 it with more delay stages at its root beside the PLL (17 in latx against 13 in rel-3 for the axi
-scan input), which alone gave 54 overflows. The output drivers of the new Liberty give the rest,
-through the top's timing-driven placement and repair. No fix was tried.
+scan input), which alone gave 54 overflows. The new Liberty, whose output arcs now come from the
+sized drivers, gives the rest through the top's timing-driven placement and repair. No fix was
+tried.
 
 Verification
 ------------

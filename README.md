@@ -41,9 +41,9 @@ Run cand-1, a `make signoff SIGNOFF_FLAGS=--release` of these changes, is not a 
 ([runs/cand-1.rst](runs/cand-1.rst)). After its two fixes the partition gives SIGNOFF PASS outside
 the release bars, with setup +0.093 ns but hold +0.037 ns, 44 ps below release 1.1's. The top's
 global routing overflows with the new partition view (1,854 overflows with spares, 809 without,
-none with spares on release 1.1's view). Most of it comes with the new Liberty's output drivers and
-some with the partition's shorter clock latency, so the top has not been laid out with the new
-partition.
+none with spares on release 1.1's view). Most of it comes with the new Liberty, whose outputs have
+the sized drivers, and some with the partition's shorter clock latency, so the top has not been
+laid out with the new partition.
 
 One new test fails on the frozen RTL. When `fc_resync` falls in frame t+15, crossing t never
 closes and none of its words may be counted, but the ring counts a corrected word that its close
