@@ -264,8 +264,10 @@ global placement with its log check (an unconstrained endpoint, a constraint tha
 an illegal macro or an unconnected supply fails it), detailed placement with the floorplan and
 scan check, the two fault cases, `signoff run --early` on the placed partition, the top's
 synthesis with `signoff run --early` on its netlist, the antenna judge on its planted reports and
-the LEF antenna values on a planted block. It takes about 18 minutes and ends
-with one line of the form `ci: N passed, N failed`. `make signoff` ends the same way with
-`signoff: N passed, N failed`, and its step logs are in `build/signoff/steps`.
+the LEF antenna values on a planted block. It takes about 25 minutes and ends
+with one line of the form `ci: N passed, N failed`, or `ci: N passed, N failed, N open` when a step
+that `signoff/pending` lists under its own name fails as expected (`resync-cut` now). Such a step
+counts as failed if it passes. `make signoff` ends the same way with `signoff: N passed, N failed`,
+and its step logs are in `build/signoff/steps`.
 
 `build/` holds every result and is made anew by these targets.
