@@ -147,6 +147,32 @@ again", 6_final.odb and GDS written), and the seventh round on its extraction en
 pins and nets mended, one clock load of ``u_stub_merger.u_work_gate``'s clone 7 buffered beside it,
 3 cells changed). The top's sign-off of that layout was not run in this session.
 
+The top at sign-off
+-------------------
+
+In the session after, ``signoff run signoff/event_builder.toml -j 12 --record`` on cand-4's eco7
+layout (in the clone of b49de2d that ran eco6 and eco7, outside the project's folder, so that the
+lock was not compared) gave SIGNOFF PASS with 29 checks, DRC ending last
+(1,824 s)::
+
+    PASS  slack        63 of 63 items passed, 68 s
+    PASS  mutants      2 of 2 items passed, 665 s
+    PASS  drc          3 of 3 items passed, 1824 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: ... cell_area_um2=6.1337e+05 wire_length_um=2.1568e+06 power_mw=95.598 period_ns=24.95 setup_slack_ns=0.099065 hold_slack_ns=0.020828 timed_endpoints=56326 exceptions=20 excepted_endpoints=60 max_delays_ns=8
+    SIGNOFF PASS event_builder: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+Those figures are now the top's rows of ``runs/signoff.csv`` (commit 231eed6). Setup is +0.099 ns,
+30 ps above release 1.1's; hold is +0.021 ns, 11 ps below. The worst hold check is a removal
+check in scan at the fast corner: ``rst_n`` through its input buffer ``input331`` (sg13g2_buf_1)
+to ``u_clock_reset.u_lock_sync.stage1``, against an input delay whose reference register sits on a
+gated leaf of ``u_block_builder`` 1.755 ns down the tree. Cell area is 613,369 um2 (1.5% over
+release 1.1's 604,257 with the 896 spare cells in), wire 2.157 m and power 95.60 mW. The mutation
+draw leaves one control survivor, 101 (``cluster_ring.sv:246``, ``readback_load[2]`` inverted in
+``u_finder0``'s slot-2 close gate), which ``make mutant-proofs`` proves equivalent. ``make
+checks-antenna-event_builder`` on its GDS: ``0 items on 0 gates, 0 gates over the bar``. The own
+checks (``make checks``) and the scan shift were not run on this layout.
+
 Pictures
 --------
 

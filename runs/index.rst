@@ -687,3 +687,15 @@ commit column. A dash means the stage did not produce the figure.
      - \-
      - 449f264
      - :doc:`cand-3`
+   * - cand-4
+     - event_builder
+     - the sixth and seventh post-route rounds with b49de2d on cand-4's eco5, sign-off of eco7 with
+       ``--record``: SIGNOFF PASS, 29 checks
+     - +0.099
+     - \-
+     - +0.021
+     - \-
+     - 0
+     - 613,369
+     - b49de2d
+     - :doc:`cand-3`
