@@ -70,12 +70,15 @@ the workload, and the stricter antenna deck and the SRAM diode check (144 of 144
 figures are the partition's rows of `runs/signoff.csv`, written by `signoff run --record` on that
 layout. The routed partition with its 35 spare clusters marked is
 [runs/pictures/stub_finder_cand4_routed_spares.png](runs/pictures/stub_finder_cand4_routed_spares.png).
-The top has not yet been signed off on this partition, so its rows of `runs/signoff.csv` are still
-release 1.1's, and a release run cannot pass the record check at the top until `make record`
-renews them from a top of this code. On cand-4's partition views the top routed globally without
-overflow (27.65% usage, 2.706 m, 1,157 fast-corner delay cells) and went through five post-route
-rounds; the sixth changed nothing and stopped on a list that only a change had set, which commit
-b49de2d fixes ([runs/cand-3.rst](runs/cand-3.rst)).
+On cand-4's partition views the top routed globally without overflow (27.65% usage, 2.706 m,
+1,157 fast-corner delay cells) and went through five post-route rounds; the sixth changed nothing
+and stopped on a list that only a change had set, which commit b49de2d fixes. With that fix the
+sixth and seventh rounds ran on cand-4's eco5, and the top's eco7 layout gives SIGNOFF PASS with 29
+checks: setup +0.099 ns, hold +0.021 ns (a removal check of `rst_n` in scan at the fast corner),
+613,369 um2 of cells with 64 spare clusters, 2.157 m of wire and 95.60 mW. Its figures, written by
+`signoff run --record`, are the top's rows of `runs/signoff.csv` (commit 231eed6), so that a
+release run of this code is compared with them ([runs/cand-3.rst](runs/cand-3.rst)). The stricter
+antenna deck finds no item in its GDS; the own checks and the scan shift were not run on it.
 
 One new test fails on the frozen RTL. When `fc_resync` falls in frame t+15, crossing t never
 closes and none of its words may be counted, but the ring counts a corrected word that its close
