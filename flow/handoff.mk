@@ -43,7 +43,7 @@ handoff_keepout_event_builder := clock_pll
 handoff_keepout_stub_finder :=
 handoff_sdc_event_builder := event_builder_func.sdc event_builder_bypass.sdc event_builder_scan.sdc
 handoff_sdc_stub_finder := stub_finder_func.sdc stub_finder_bypass.sdc stub_finder_scan.sdc stub_finder_ports.sdc \
-  stub_finder_budgets.tcl
+  stub_finder_budgets.tcl stub_finder_loads.sdc
 # the files of each mode, in the order sign-off reads them
 HANDOFF_MODES := func bypass scan
 handoff_mode_event_builder = event_builder_$(1).sdc
