@@ -432,9 +432,10 @@ paths inside the partition instead of in the strip beside the PLL. Every input i
      - 5.0 / 19.70
      - 20.0 / 19.75
 
-The block's flat timing check on the released top (run rel-3, variant ``eco7``, with sign-off's
-extraction of each level) gives these least margins to the budgets, in ns, with the port that
-sets each:
+The block's flat timing check on the top of run rel-4 (variant ``eco7``, with sign-off's extraction
+of each level) gives these least margins to the budgets, in ns, with the port that sets each
+(budget less arrival from the mean clock arrival for inputs, time left outside less budget for
+outputs, read from each session's ``boundary.tsv``; release 1.1's least was +0.435 ns):
 
 .. list-table::
    :header-rows: 1
@@ -445,35 +446,35 @@ sets each:
      - ``u_finder2``
      - ``u_finder3`` (east)
    * - func, slow
-     - +0.435 (``event_corrected[0]``)
-     - +0.507 (``scan_in[0]``)
-     - +0.536 (``event_corrected[1]``)
-     - +0.596 (``event_corrected[1]``)
+     - +0.202 (``stub_chip[5]``)
+     - +0.212 (``stub_address[20]``)
+     - +0.195 (``event_late[2]``)
+     - +0.245 (``event_late[2]``)
    * - func, fast
-     - +1.373 (``scan_in[1]``)
-     - +1.232 (``scan_in[0]``)
-     - +1.325 (``scan_in[1]``)
-     - +1.306 (``scan_in[0]``)
+     - +1.417 (``scan_in[1]``)
+     - +1.226 (``scan_in[0]``)
+     - +1.320 (``scan_in[1]``)
+     - +1.134 (``scan_in[1]``)
    * - bypass, slow
-     - +0.748 (``scan_in[1]``)
-     - +0.476 (``scan_in[0]``)
-     - +0.798 (``scan_in[1]``)
-     - +0.775 (``scan_in[1]``)
+     - +0.852 (``scan_in[1]``)
+     - +0.472 (``scan_in[0]``)
+     - +0.508 (``rst_n``)
+     - +0.528 (``scan_in[1]``)
    * - bypass, fast
-     - +1.359 (``scan_in[1]``)
-     - +1.219 (``scan_in[0]``)
-     - +1.312 (``scan_in[1]``)
-     - +1.293 (``scan_in[0]``)
+     - +1.404 (``scan_in[1]``)
+     - +1.212 (``scan_in[0]``)
+     - +1.307 (``scan_in[1]``)
+     - +1.121 (``scan_in[1]``)
    * - scan, slow
-     - +5.531 (``scan_en``)
-     - +4.782 (``scan_en``)
-     - +5.700 (``scan_en``)
-     - +5.637 (``scan_en``)
+     - +6.371 (``rst_n``)
+     - +6.811 (``scan_en``)
+     - +5.687 (``scan_en``)
+     - +5.559 (``scan_en``)
    * - scan, fast
-     - +8.506 (``scan_en``)
-     - +8.093 (``scan_en``)
-     - +8.407 (``scan_en``)
-     - +8.390 (``scan_en``)
+     - +8.773 (``rst_n``)
+     - +8.699 (``scan_en``)
+     - +8.251 (``scan_en``)
+     - +8.218 (``scan_en``)
 
 Where legalization could not place a partition output's buffer beside the pin, the pin drives the
 net to it. The sixth repair round (``eco6``) routes those nets that are longer than 100 um at twice

@@ -699,3 +699,27 @@ commit column. A dash means the stage did not produce the figure.
      - 613,369
      - b49de2d
      - :doc:`cand-3`
+   * - rel-4
+     - stub_finder
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, ``build/`` empty: SIGNOFF PASS
+       under the release bars, 30 checks; layout equal to cand-4's
+     - +0.111
+     - \-
+     - +0.103
+     - \-
+     - 0
+     - 311,494
+     - 231eed6
+     - :doc:`rel-4`, runs/signoff_stub_finder_rel4.txt
+   * - rel-4
+     - event_builder
+     - the same run: SIGNOFF PASS under the release bars, 31 checks, layout equal to cand-4's eco7;
+       the run failed in its hand-off step (fixed in 9e3afe1), so it is not a release
+     - +0.099
+     - \-
+     - +0.021
+     - 0, 27.65% usage, 2.71 m
+     - 0
+     - 613,369
+     - 231eed6
+     - :doc:`rel-4`, runs/signoff_event_builder_rel4.txt

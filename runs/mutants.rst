@@ -7,6 +7,41 @@ the mutant in every ``stub_finder`` instance, the top's by the same bench with t
 place. The draws have not moved since the RTL freeze, so the survivors of release 1.1's run rel-3
 are the ones that the bench had to answer.
 
+Draws of run rel-4
+------------------
+
+Run rel-4 (``make signoff SIGNOFF_FLAGS=--release`` of commit 231eed6, record `rel-4.rst
+<rel-4.rst>`_) drew the same mutants with the bench of 2cfdfbe and later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, draw
+     - bar
+     - rel-4
+     - left, and how it is settled
+   * - ``stub_finder``, all modules
+     - 26 of 30
+     - 28 of 30; 27 proved equivalent by sign-off and redrawn
+     - 10, caught by ``make secded``; 11, proved equivalent by ``make mutant-proofs``
+   * - ``stub_finder``, control
+     - 14 of 20
+     - 20 of 20; 94 set aside by sign-off's rule and redrawn
+     - none
+   * - ``event_builder``, all modules
+     - 26 of 30
+     - 30 of 30; 15 and 22 proved equivalent by sign-off and redrawn
+     - none
+   * - ``event_builder``, control
+     - 14 of 20
+     - 19 of 20; 107 proved equivalent by sign-off and redrawn
+     - 101, proved equivalent by ``make mutant-proofs`` in the same run
+
+Of release 1.1's survivors, partition 24, 28, 92, 101 and 103 and top 98 are caught by the bench
+(the run that sign-off's ``mutants.csv`` names for each: ring, ring, ring, bypass, reset_core and
+reset_core), and partition 10 and 11 and top 101 are left as the table
+gives. No mutant of either draw is left without a test or a proof.
+
 Release 1.1 draws
 -----------------
 

@@ -24,7 +24,24 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Toward release 1.2
 
-The layouts of release 1.1 remain the released ones. Since then the flow has gained:
+The layouts of release 1.1 remain the released ones. Run rel-4, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 231eed6 with `build/` empty, rebuilt both
+levels from the RTL in 3 h 16 min on 15 cores and ended with `signoff: 24 passed, 1 failed, 1 open`
+(record [runs/rel-4.rst](runs/rel-4.rst)). Both levels give SIGNOFF PASS under sign-off's release
+bars with the lock compared (partition 30 checks, top 31), and every own check passes but two:
+
+- `handoff` failed: the partition's hand-off constraints lacked `stub_finder_loads.sdc`, which
+  `stub_finder_ports.sdc` sources. Commit 9e3afe1 copies it, and `make handoff` on rel-4's layouts
+  then passed (44 files and their manifest). rel-4 is therefore not a release; release 1.2 waits
+  for a release run of that commit.
+- `resync-cut`, a test of a close cut by a resynchronization, fails on the frozen RTL and is listed
+  in `signoff/pending` (last paragraph of this section).
+
+The RTL is unchanged from release 1.0. rel-4's layouts equal byte for byte those that runs cand-3
+and cand-4 built in parts, so the figures that cand-4 recorded in `runs/signoff.csv` are rel-4's,
+and the flow repeats at its pinned thread counts.
+
+Since release 1.1 the block can be mended after tape-out and its tests answer every mutant:
 
 - spare cell clusters at both levels, placed after global placement on a grid that puts a cluster
   within 100 um of every register (35 in the partition, 64 in the top, about 2% of the cell area;
@@ -33,14 +50,16 @@ The layouts of release 1.1 remain the released ones. Since then the flow has gai
   sized for it (`constraints/stub_finder_loads.sdc`, integration notes, Output loads), so that the
   top buffers a partition output only where its net carries more than that load;
 - a diode on the net at every far-driven SRAM input after each post-route round of the partition,
-  with `make checks-sram-diodes`;
+  with `make checks-sram-diodes` (144 of 144, against 122 of 142 in release 1.1);
 - bench cases, a testbench of the ring's SEC-DED code and formal proofs that answer every survivor
-  of release 1.1's mutation draws ([runs/mutants.rst](runs/mutants.rst)).
+  of release 1.1's mutation draws. In rel-4's draws the bench leaves three: the partition's 10,
+  which `make secded` catches, and the partition's 11 and the top's 101, which `make mutant-proofs`
+  proves equivalent ([runs/mutants.rst](runs/mutants.rst)).
 
-Run cand-1, a `make signoff SIGNOFF_FLAGS=--release` of these changes, was not a release
-([runs/cand-1.rst](runs/cand-1.rst)): the top's global routing overflowed with the new partition
-view, and the partition's hold fell to +0.037 ns. The causes were traced and fixed over runs cand-2
-to cand-4 ([runs/cand-2.rst](runs/cand-2.rst), [runs/cand-3.rst](runs/cand-3.rst)):
+Run cand-1, a release run of these changes, failed ([runs/cand-1.rst](runs/cand-1.rst)): the top's
+global routing overflowed with the new partition view, and the partition's hold fell to +0.037 ns.
+The causes were traced and fixed over runs cand-2 to cand-4 ([runs/cand-2.rst](runs/cand-2.rst),
+[runs/cand-3.rst](runs/cand-3.rst)):
 
 - The overflow came from delay cells beside the PLL, where the top's fast-corner hold repair served
   the merger's input registers behind the clock gate `u_stub_merger.u_input_gate`, which the tree
@@ -63,22 +82,29 @@ to cand-4 ([runs/cand-2.rst](runs/cand-2.rst), [runs/cand-3.rst](runs/cand-3.rst
   (`flow/stub_finder/eco.tcl`); cand-3 failed sign-off on one clock pin at 153.8 ps.
 - `make signoff` draws both levels' routed pictures with the spare clusters marked, and the
   picture's planted faults.
+- A post-route round that changes no cell ends normally (`flow/common/eco_route.tcl`); the top's
+  sixth round of cand-4 had stopped there.
 
-The partition of cand-4 (commit 449f264) gives SIGNOFF PASS with setup +0.111 ns and hold +0.103
-ns, above release 1.1's +0.085 and +0.081 ns, with 311,494 um2 of cells (spares in), 15.97 mW on
-the workload, and the stricter antenna deck and the SRAM diode check (144 of 144) passing; its
-figures are the partition's rows of `runs/signoff.csv`, written by `signoff run --record` on that
-layout. The routed partition with its 35 spare clusters marked is
-[runs/pictures/stub_finder_cand4_routed_spares.png](runs/pictures/stub_finder_cand4_routed_spares.png).
-On cand-4's partition views the top routed globally without overflow (27.65% usage, 2.706 m,
-1,157 fast-corner delay cells) and went through five post-route rounds; the sixth changed nothing
-and stopped on a list that only a change had set, which commit b49de2d fixes. With that fix the
-sixth and seventh rounds ran on cand-4's eco5, and the top's eco7 layout gives SIGNOFF PASS with 29
-checks: setup +0.099 ns, hold +0.021 ns (a removal check of `rst_n` in scan at the fast corner),
-613,369 um2 of cells with 64 spare clusters, 2.157 m of wire and 95.60 mW. Its figures, written by
-`signoff run --record`, are the top's rows of `runs/signoff.csv` (commit 231eed6), so that a
-release run of this code is compared with them ([runs/cand-3.rst](runs/cand-3.rst)). The stricter
-antenna deck finds no item in its GDS; the own checks and the scan shift were not run on it.
+| figure | release 1.1 (rel-3) | run rel-4 |
+|---|---|---|
+| partition setup, hold | +0.085 ns, +0.081 ns | +0.111 ns, +0.103 ns |
+| partition cells, power | 298,860 um2, 15.73 mW | 311,494 um2 with 490 spare cells, 15.97 mW |
+| top setup, hold | +0.069 ns, +0.032 ns | +0.099 ns, +0.021 ns |
+| top cells, wire, power | 604,257 um2, 2.100 m, 94.64 mW | 613,369 um2 with 896 spare cells, 2.157 m, 95.60 mW |
+| insertion delay, slow | 4.931 ns | 4.785 ns |
+| least partition budget margin | +0.435 ns | +0.195 ns |
+| stricter antenna deck | no gate over the bar | no item at either level |
+| far-driven SRAM inputs with a diode | 122 of 142 | 144 of 144 |
+| spare clusters, partition and top | none | 35 and 64 |
+
+Top hold is 11 ps below release 1.1's. Its worst check is a removal check of `rst_n` in scan at
+the fast corner, a mode and corner that no post-route round repairs. The least partition budget
+margin is on `u_finder2` `event_late[2]` (func, slow), and its fall was not traced; the table of
+margins in the integration notes gives rel-4's. The routed partition with its 35 spare
+clusters marked is [runs/pictures/stub_finder_cand4_routed_spares.png](runs/pictures/stub_finder_cand4_routed_spares.png)
+and the routed top with its 64
+[runs/pictures/event_builder_cand4_eco7_routed_spares.png](runs/pictures/event_builder_cand4_eco7_routed_spares.png),
+the same files that `make pictures` drew in rel-4.
 
 One new test fails on the frozen RTL. When `fc_resync` falls in frame t+15, crossing t never
 closes and none of its words may be counted, but the ring counts a corrected word that its close
@@ -211,41 +237,45 @@ diodes and two rounds of post-route repair add their cells.
 | latency, pins to block header | 90 cycles | 89 | bench run workload, f0a8477 |
 | bench runs (RTL) | all pass | 11 of 11 at both levels | signoff run, 864c88c |
 | coverage, lines and branches | 90% | 100% and 100% at both levels, one exclusion | build/verif cov_top_new and cov_finder_new, 864c88c |
-| mutants, both levels (draws of rel-3) | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 30 of 30 and 19 of 20; the three left are caught by `make secded` (partition 10) or proved equivalent by `make mutant-proofs` (partition 11, top 101) | CI and signoff run mutsf, 2cfdfbe |
+| mutants, both levels (draws of rel-4) | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 30 of 30 and 19 of 20; the three left are caught by `make secded` (partition 10) or proved equivalent by `make mutant-proofs` (partition 11, top 101) | sign-off and make mutant-proofs in rel-4, 231eed6 |
 | count of a crossing cut by `fc_resync` | none of its words counted | one corrected word counted (`COUNT_6_3` 12 against 11), listed in `signoff/pending` | make resync-cut, 2cfdfbe |
 | partition cells, first synthesis | 15,000 planned | 15,235 without buffers at CLUSTERS = 4 (16,608 in sign-off's count of the final synthesis) | sf-s2, e386f26 |
 | top cells, first synthesis | 13,000 planned | 19,594 without buffers, partitions and PLL excluded | ev-p4, f0a8477 |
-| partition outline (die area) | at most 1,012,100 um2 | 1,012,069 um2 (790 x 1,281.10 um), goal passes | sign-off goals in rel-3, 9d2941a |
-| partition utilization, after placement | 52% | 46.43% (265,004 um2 of 570,757 um2); 52.36% on the final layout, not judged | own check in rel-3, 9d2941a |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks, setup +0.085 ns, hold +0.081 ns, DRC and LVS clean | rel-3, 9d2941a |
-| partition power | none | 15.73 mW on the workload | rel-3, 9d2941a |
-| top power | none | 94.64 mW on the workload, the partitions at their own 15.73 mW each; the PLL counts only what its Liberty states | rel-3, 9d2941a |
-| partition scan shift | both chains | 956 and 955 flops, no bit wrong | make scan-shift-stub_finder in rel-3, 9d2941a |
-| crossing number and COMMIT_p wrap | checked on both sides | both wraps pass, the planted fault fails | make wrap in rel-3, 9d2941a |
-| top outline (die area) | at most 5,216,100 um2 | 5,216,052 um2 (3,320 x 1,571.10 um), goal passes | sign-off goals in rel-3, 9d2941a |
-| top setup, slow corner | met | +0.069 ns in func (rel-1: +0.083 ns; ev-r6 eco3: -0.592 ns; ev-r5: -24.9 ns) | rel-3, 9d2941a |
-| top hold, removal and recovery | met | met in every mode and corner, worst +0.032 ns | rel-3, 9d2941a |
-| top routing violations | 0 | 0 (router and sign-off's routing check), DRC and LVS clean, sign-off's antenna check passes with the partitions' inputs judged | rel-3, 9d2941a |
-| antenna, stricter deck of `signoff help closing` | ratio at most 200 (220 may stand) | PASS at both levels: the partition's worst gate at 200.6, the top with no item (release 1.0 failed on three tie-held inputs of `u_finder0` and one SRAM input net) | make checks-antenna in rel-3, 9d2941a |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks | rel-3, 9d2941a |
-| channels between partitions | 40 um at most | 39.92 um | own check in rel-3, 9d2941a |
-| insertion delay from the PLL output | 5.1 ns | 4.931 ns slow, 2.155 ns fast, on sign-off's extraction (rel-1: 4.919 ns; ev-r5: 5.195 ns) | own check in rel-3, 9d2941a |
-| flat timing with extracted parasitics | met | met in every mode and corner on sign-off's extraction: setup +0.069 ns (func, slow), hold +0.032 ns (fast) | own check in rel-3, 9d2941a |
-| partition port budgets, four placements | the table in doc/integration.rst, every mode | held in every mode and placement, least margin +0.435 ns (func, slow, `u_finder0` `event_corrected[0]`); `fc_resync` at most 5.177 ns against its 6.3 ns | own check in rel-3, 9d2941a |
-| PLL keep-out, supply isolation, interface timing | clean in every mode | all pass in func, bypass and scan at both corners (worst hold 0.050 ns, func and scan fast) | own check in rel-3, 9d2941a |
-| scan shift through every chain | all chains | partition 956 and 955 flops; top eight chains of 1,631 to 1,633 flops, no bit wrong | make scan-shift-stub_finder and scan-shift-event_builder in rel-3, 9d2941a |
-| no unknown control output after reset (R5) | none | none in func and bypass | make four-state in rel-3, 9d2941a |
-| static IR drop | 1% per level, 2% per rail | see the table below | sign-off ir in rel-3, 9d2941a |
+| partition outline (die area) | at most 1,012,100 um2 | 1,012,069 um2 (790 x 1,281.10 um), goal passes | sign-off goals in rel-4, 231eed6 |
+| partition utilization, after placement | 52% | 47.61% (271,757 um2 of 570,757 um2, 46.49% without the 35 spare clusters); 54.58% on the final layout, not judged | own check in rel-4, 231eed6 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks, setup +0.111 ns, hold +0.103 ns, DRC and LVS clean (release 1.1: +0.085 ns, +0.081 ns) | rel-4, 231eed6 |
+| partition power | none | 15.97 mW on the workload | rel-4, 231eed6 |
+| top power | none | 95.60 mW on the workload, the partitions at their own 15.97 mW each; the PLL counts only what its Liberty states | rel-4, 231eed6 |
+| partition scan shift | both chains | 956 and 955 flops, no bit wrong | make scan-shift-stub_finder in rel-4, 231eed6 |
+| crossing number and COMMIT_p wrap | checked on both sides | both wraps pass, the planted fault fails | make wrap in rel-4, 231eed6 |
+| top outline (die area) | at most 5,216,100 um2 | 5,216,052 um2 (3,320 x 1,571.10 um), goal passes | sign-off goals in rel-4, 231eed6 |
+| top setup, slow corner | met | +0.099 ns in func (rel-3: +0.069 ns; rel-1: +0.083 ns; ev-r6 eco3: -0.592 ns; ev-r5: -24.9 ns) | rel-4, 231eed6 |
+| top hold, removal and recovery | met | met in every mode and corner, worst +0.021 ns (removal of `rst_n`, scan, fast; rel-3: +0.032 ns) | rel-4, 231eed6 |
+| top routing violations | 0 | 0 (router and sign-off's routing check), DRC and LVS clean, sign-off's antenna check passes with the partitions' inputs judged | rel-4, 231eed6 |
+| antenna, stricter deck of `signoff help closing` | ratio at most 200 (220 may stand) | PASS at both levels with no item (release 1.1: the partition's worst gate at 200.6; release 1.0 failed on three tie-held inputs of `u_finder0` and one SRAM input net) | make checks-antenna in rel-4, 231eed6 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks | rel-4, 231eed6 |
+| channels between partitions | 40 um at most | 39.92 um | own check in rel-4, 231eed6 |
+| insertion delay from the PLL output | 5.1 ns | 4.785 ns slow, 2.182 ns fast, on sign-off's extraction, spare flops left out (rel-3: 4.931 ns; rel-1: 4.919 ns; ev-r5: 5.195 ns) | own check in rel-4, 231eed6 |
+| flat timing with extracted parasitics | met | met in every mode and corner on sign-off's extraction: setup +0.099 ns (func, slow), hold +0.021 ns (scan, fast) | own check in rel-4, 231eed6 |
+| partition port budgets, four placements | the table in doc/integration.rst, every mode | held in every mode and placement, least margin +0.195 ns (func, slow, `u_finder2` `event_late[2]`; rel-3: +0.435 ns) | own check in rel-4, 231eed6 |
+| PLL keep-out, supply isolation, interface timing | clean in every mode | all pass in func, bypass and scan at both corners (worst hold 0.052 ns, func and scan fast) | own check in rel-4, 231eed6 |
+| scan shift through every chain | all chains | partition 956 and 955 flops; top eight chains of 1,631 to 1,633 flops, no bit wrong | make scan-shift-stub_finder and scan-shift-event_builder in rel-4, 231eed6 |
+| no unknown control output after reset (R5) | none | none in func and bypass | make four-state in rel-4, 231eed6 |
+| static IR drop | 1% per level, 2% per rail | see the table below | sign-off ir in rel-4, 231eed6 |
+| spare cells within 100 um of every register | both levels | partition 35 clusters (6,414 um2), farthest register 87.5 um from one; top 64 clusters (11,728 um2), farthest 75.4 um | own check in rel-4, 231eed6 |
+| diode at every far-driven SRAM input | all | 144 of 144 (release 1.1: 122 of 142) | make checks-sram-diodes in rel-4, 231eed6 |
+| hand-off views | every view of both levels | rel-4's step failed on a missing constraints file; after the fix (9e3afe1), 44 files and their manifest from rel-4's layouts | make handoff on rel-4, 9e3afe1 |
 | merger queue-full wait | reached by a test or built only where reachable | reached by the merger's testbench (6 cycles in 3 of 6 cases), three mutants fail it | make merger-wait, d28870b |
 
 Static IR drop per rail, from sign-off's analysis with ideal supplies (the partition fed at its
 TopMetal1 pins, the top over every TopMetal2 strap, the PLL supply at its pin with the PLL's 4 mA
-budget). Both levels' figures come from run rel-3 (commit 9d2941a).
+budget). Both levels' figures come from run rel-4 (commit 231eed6); release 1.1's (rel-3) summed
+to 0.166% on VDD and 0.120% on VSS.
 
-| rail | partition (rel-3) | top (rel-3) | summed | limit |
+| rail | partition (rel-4) | top (rel-4) | summed | limit |
 |---|---|---|---|---|
-| VDD | 0.059% (0.71 mV) | 0.106% (1.28 mV) | 0.166% | 2% |
-| VSS | 0.064% (0.77 mV) | 0.055% (0.66 mV) | 0.120% | 2% |
+| VDD | 0.063% (0.75 mV) | 0.083% (0.99 mV) | 0.146% | 2% |
+| VSS | 0.080% (0.97 mV) | 0.060% (0.72 mV) | 0.140% | 2% |
 | VDD_PLL at 4 mA | none (the PLL is at the top) | 0.031% (0.37 mV) | 0.031% | 2% |
 | VSS_PLL at 4 mA | none | 0.031% (0.37 mV) | 0.031% | 2% |
 
