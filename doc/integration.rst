@@ -57,7 +57,8 @@ removes both folders.
    * - ``sdc/``
      - the mode constraints (``event_builder_func.sdc``, ``_bypass.sdc``, ``_scan.sdc``, or for the
        partition ``stub_finder_func.sdc``, ``_bypass.sdc``, ``_scan.sdc``, each read with
-       ``stub_finder_ports.sdc`` and its table ``stub_finder_budgets.tcl``), and sign-off's helper
+       ``stub_finder_ports.sdc``, its table ``stub_finder_budgets.tcl`` and its output loads
+       ``stub_finder_loads.sdc``), and sign-off's helper
        ``sdc.tcl``, which they source
    * - ``model_compare.txt``
      - top only, the slow model against flat timing of the routed top at nine ports
