@@ -104,6 +104,7 @@ handoff-$(1)-spef:
 # mode constraints, with the sign-off helper that they source copied beside them
 handoff-$(1)-sdc:
 	$$(call handoff_need,$$(addprefix constraints/,$$(handoff_sdc_$(1))) /opt/signoff/sdc.tcl)
+	$(HANDOFF_PYTHON) scripts/check_handoff_sources.py $(1) constraints $$(handoff_sdc_$(1))
 	rm -rf $(HANDOFF)/$(1)/sdc
 	mkdir -p $(HANDOFF)/$(1)/sdc $(HANDOFF_SCRATCH)
 	cp $$(addprefix constraints/,$$(handoff_sdc_$(1))) /opt/signoff/sdc.tcl $(HANDOFF)/$(1)/sdc/
@@ -203,3 +204,16 @@ handoff-compare:
 	$(HANDOFF_PYTHON) scripts/handoff/compare.py $(HANDOFF)/event_builder/event_builder_slow.lib \
 	  $(HANDOFF_SCRATCH)/compare_flat.tsv $(HANDOFF_SCRATCH)/event_builder_model_sdc/event_builder_func.sdc \
 	  $(HANDOFF)/event_builder/model_compare.txt
+
+# the files that each level's hand-off constraints source from their own folder are all copied
+# (no layout needed), and the check fails on the partition's list without its output loads
+.PHONY: handoff-sources handoff-sources-fault
+handoff-sources:
+	$(HANDOFF_PYTHON) scripts/check_handoff_sources.py stub_finder constraints $(handoff_sdc_stub_finder)
+	$(HANDOFF_PYTHON) scripts/check_handoff_sources.py event_builder constraints $(handoff_sdc_event_builder)
+
+handoff-sources-fault:
+	@if $(HANDOFF_PYTHON) scripts/check_handoff_sources.py stub_finder constraints \
+	    $(filter-out stub_finder_loads.sdc,$(handoff_sdc_stub_finder)); then \
+	  echo "FAIL  handoff sources fault: a list without stub_finder_loads.sdc passed"; exit 1; \
+	else echo "PASS  handoff sources fault: a list without stub_finder_loads.sdc fails"; fi

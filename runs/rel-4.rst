@@ -9,7 +9,10 @@ SRAM input diodes after each post-route round and the fixes of runs cand-2 to ca
 release bars, with the lock compared. The failed step is ``handoff``: the partition's hand-off
 constraints lacked ``stub_finder_loads.sdc``, which ``stub_finder_ports.sdc`` sources, and the
 hand-off's own reading of them stopped. Commit 9e3afe1 copies the file; ``make handoff`` on rel-4's
-layouts with that commit then passed (44 files and their manifest, 4 min 15 s). The open step is
+layouts with that commit then passed (44 files and their manifest, 4 min 15 s). Since then ``make
+handoff-sources`` (part of ``make ci`` and of the hand-off's constraint step) checks without a
+layout that every file the constraints source from their folder is copied, and its fault case
+shows it failing on the partition's list without ``stub_finder_loads.sdc``. The open step is
 ``resync-cut``, the test of a close cut by a resynchronization that fails on the frozen RTL and is
 listed in ``signoff/pending``. Because one step failed, rel-4 is not a release; a release run of
 9e3afe1 is expected to give these layouts again (see Repeatability).
@@ -263,4 +266,5 @@ Not done, and weaknesses
 - ``--record`` is refused beside ``--release``; the record figures come from run cand-4, whose
   layouts this run equals byte for byte.
 - The hand-off step failed in this run and passed only when run again on its layouts after the
-  fix; no release run has yet passed every step on this code.
+  fix; no release run has yet passed every step on this code. Until ``make handoff-sources`` the
+  hand-off's constraints were exercised only by ``make signoff``.

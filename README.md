@@ -301,6 +301,7 @@ is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make signoff` | both levels from the RTL to GDS, the whole sign-off run of each, the own checks, the scan shift, four-state, wrap and merger simulations, and the hand-off views, in lanes that run side by side (`scripts/signoff.sh`, about three hours on 15 cores; step logs in `build/signoff/steps`); `make signoff SIGNOFF_FLAGS=--release` applies sign-off's release bars, under which an open item fails |
 | `make record` | sign-off of both levels with `--record` on the layouts in `build/`, one after the other, which writes their figures to `runs/signoff.csv` (`--record` cannot be combined with `--release`) |
 | `make handoff` | every hand-off view of both levels into `build/handoff`: GDS, LEF abstract, Liberty at three corners, netlists, SPEF, SDC, the PLL stand-in views and the top's model against flat timing |
+| `make handoff-sources`, `make handoff-sources-fault` | every file that a level's hand-off constraints source from their folder is in the list that the hand-off copies (`scripts/check_handoff_sources.py`, also run by `make handoff`), and the check failing on the partition's list without its output loads; no layout needed |
 | `make merger-wait` | the merger's testbench, which reaches the queue-full wait through the merger's own ports, with three planted mutants (about a minute) |
 | `make bench-fault` | the top's bench on copies of `finder_control`, `cluster_ring` and `correlator` with five planted faults, each of which must fail its run (about two minutes) |
 | `make secded` | the ring's SEC-DED encoder and decoder with no error, every single error and double errors, and a decoder copy with mutant 10 of the partition's draw, on which it must fail |
@@ -330,8 +331,9 @@ the ring code's testbench, the mutation check, the partition's flow through
 global placement with its log check (an unconstrained endpoint, a constraint that matches nothing,
 an illegal macro or an unconnected supply fails it), detailed placement with the floorplan and
 scan check, the two fault cases, `signoff run --early` on the placed partition, the top's
-synthesis with `signoff run --early` on its netlist, the antenna judge on its planted reports and
-the LEF antenna values on a planted block. It takes about 25 minutes and ends
+synthesis with `signoff run --early` on its netlist, the antenna judge on its planted reports,
+the LEF antenna values on a planted block, and the hand-off constraints' sourced files with their
+planted fault. It takes about 25 minutes and ends
 with one line of the form `ci: N passed, N failed`, or `ci: N passed, N failed, N open` when a step
 that `signoff/pending` lists under its own name fails as expected (`resync-cut` now). Such a step
 counts as failed if it passes. `make signoff` ends the same way with `signoff: N passed, N failed`,
