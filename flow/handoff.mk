@@ -78,7 +78,8 @@ handoff-clean:
 # one level
 # LEVEL is event_builder or stub_finder
 define handoff_level
-.PHONY: handoff-$(1)-gds handoff-$(1)-spef handoff-$(1)-sdc handoff-$(1)-lef handoff-$(1)-netlist handoff-$(1)-lib
+.PHONY: handoff-$(1)-gds handoff-$(1)-spef handoff-$(1)-sdc handoff-$(1)-lef handoff-$(1)-netlist handoff-$(1)-lib \
+  handoff-$(1)-sources
 handoff-$(1): handoff-$(1)-gds handoff-$(1)-spef handoff-$(1)-sdc handoff-$(1)-lef handoff-$(1)-netlist handoff-$(1)-lib
 
 handoff-$(1)-gds:
@@ -101,10 +102,13 @@ handoff-$(1)-spef:
 	  cp $(HANDOFF_SCRATCH)/$(1)_parasitics/parasitics/$$$$pvt.spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef; \
 	done
 
-# mode constraints, with the sign-off helper that they source copied beside them
-handoff-$(1)-sdc:
-	$$(call handoff_need,$$(addprefix constraints/,$$(handoff_sdc_$(1))) /opt/signoff/sdc.tcl)
+# every file that the mode constraints source from their folder is in the list that is copied
+handoff-$(1)-sources:
 	$(HANDOFF_PYTHON) scripts/check_handoff_sources.py $(1) constraints $$(handoff_sdc_$(1))
+
+# mode constraints, with the sign-off helper that they source copied beside them
+handoff-$(1)-sdc: handoff-$(1)-sources
+	$$(call handoff_need,$$(addprefix constraints/,$$(handoff_sdc_$(1))) /opt/signoff/sdc.tcl)
 	rm -rf $(HANDOFF)/$(1)/sdc
 	mkdir -p $(HANDOFF)/$(1)/sdc $(HANDOFF_SCRATCH)
 	cp $$(addprefix constraints/,$$(handoff_sdc_$(1))) /opt/signoff/sdc.tcl $(HANDOFF)/$(1)/sdc/
@@ -205,12 +209,10 @@ handoff-compare:
 	  $(HANDOFF_SCRATCH)/compare_flat.tsv $(HANDOFF_SCRATCH)/event_builder_model_sdc/event_builder_func.sdc \
 	  $(HANDOFF)/event_builder/model_compare.txt
 
-# the files that each level's hand-off constraints source from their own folder are all copied
-# (no layout needed), and the check fails on the partition's list without its output loads
+# the sourced-files check of both levels (no layout needed), and the check failing on the
+# partition's list without its output loads
 .PHONY: handoff-sources handoff-sources-fault
-handoff-sources:
-	$(HANDOFF_PYTHON) scripts/check_handoff_sources.py stub_finder constraints $(handoff_sdc_stub_finder)
-	$(HANDOFF_PYTHON) scripts/check_handoff_sources.py event_builder constraints $(handoff_sdc_event_builder)
+handoff-sources: handoff-stub_finder-sources handoff-event_builder-sources
 
 handoff-sources-fault:
 	@if $(HANDOFF_PYTHON) scripts/check_handoff_sources.py stub_finder constraints \
