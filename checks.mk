@@ -32,9 +32,9 @@ checks_env = CHECK_TOP_NETLIST=$(CHECKS_TOP_NETLIST) CHECK_TOP_SPEF=$(CHECKS_TOP
 
 .PHONY: checks checks-flat-timing checks-insertion checks-utilization checks-channels checks-pll checks-spares \
   checks-faults checks-flat-timing-fault checks-insertion-fault checks-utilization-fault checks-channels-fault \
-  checks-pll-fault checks-spares-fault
+  checks-pll-fault checks-spares-fault checks-budget-margins checks-budget-margins-fault
 
-checks: checks-flat-timing checks-insertion checks-utilization checks-channels checks-pll checks-spares
+checks: checks-flat-timing checks-budget-margins checks-insertion checks-utilization checks-channels checks-pll checks-spares
 
 # netlists for flat timing
 $(CHECKS_OUT)/netlist/event_builder.v: $(CHECKS_TOP_ODB) scripts/check_flat_netlist.tcl
@@ -59,6 +59,13 @@ $(CHECKS_OUT)/flat/%/session.log: $(CHECKS_FLAT_INPUTS) scripts/check_flat_timin
 checks-flat-timing: $(CHECKS_FLAT_LOGS)
 	sh scripts/check_flat_timing.sh $^ > $(CHECKS_OUT)/flat/summary.txt; \
 	  status=$$?; cat $(CHECKS_OUT)/flat/summary.txt; exit $$status
+
+# least margin to the partition port budgets, per session and placement, from the boundary.tsv of
+# each flat timing session, as the RST table of the integration notes (Partition budgets)
+CHECKS_RUN_NAME ?= the layouts in $(CHECKS_TOP) and $(CHECKS_FINDER)
+checks-budget-margins: $(CHECKS_FLAT_LOGS) scripts/budget_margins.py
+	$(or $(PYTHON_EXE),python3) scripts/budget_margins.py $(CHECKS_OUT)/budget_margins.rst "$(CHECKS_RUN_NAME)" \
+	  $(foreach session,$(CHECKS_SESSIONS),$(CHECKS_OUT)/flat/$(session)/boundary.tsv)
 
 # insertion delay from the pll output, in func
 $(CHECKS_OUT)/insertion/%/session.log: $(CHECKS_FLAT_INPUTS) scripts/check_insertion.tcl
@@ -113,8 +120,12 @@ checks-pll: $(CHECKS_TOP_ODB) $(CHECKS_FLAT_LOGS)
 	  > $(CHECKS_OUT)/pll.txt; status=$$?; cat $(CHECKS_OUT)/pll.txt; exit $$status
 
 # fault cases: each passes only if its check fails on the planted fault
-checks-faults: checks-flat-timing-fault checks-insertion-fault checks-utilization-fault checks-channels-fault \
-  checks-pll-fault checks-spares-fault checks-antenna-fault checks-sram-diodes-fault
+checks-faults: checks-flat-timing-fault checks-budget-margins-fault checks-insertion-fault checks-utilization-fault \
+  checks-channels-fault checks-pll-fault checks-spares-fault checks-antenna-fault checks-sram-diodes-fault
+
+# planted boundary tables, no layout needed
+checks-budget-margins-fault:
+	sh tests/cases/budget_margins_fault.sh $(CHECKS_OUT)/fault/budget_margins
 
 checks-flat-timing-fault: $(CHECKS_FLAT_INPUTS)
 	$(call checks_env,slow) sh tests/cases/check_flat_timing_fault.sh $(CHECKS_OUT)/fault/flat_timing

@@ -312,7 +312,8 @@ is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make four-state`, `make four-state-fault` | the Icarus run from an all-unknown start, and its planted fault |
 | `make scan-shift-stub_finder`, `make scan-shift-event_builder`, `make scan-shift-fault` | a pattern shifted through every chain of the routed netlists, and the planted fault |
 | `make checks-antenna`, `make checks-antenna-fault`, `make checks-antenna-lef-fault` | the stricter form of the kit's antenna deck that `signoff help closing` gives, on each level's final GDS, with the net behind each gate over the bar (part of `make signoff`); its judge on planted reports; and the LEF antenna values' own failures on a small planted block |
-| `make checks`, `make checks-faults` | flat timing, insertion delay, utilization, channels, the PLL and spare cell checks on the final layouts, and their planted faults |
+| `make checks`, `make checks-faults` | flat timing, the least margin to each partition port budget, insertion delay, utilization, channels, the PLL and spare cell checks on the final layouts, and their planted faults |
+| `make checks-budget-margins`, `make checks-budget-margins-fault` | (part of `make checks`) the least margin to the partition port budgets for each mode, corner and placement, read from the flat timing sessions' `boundary.tsv` and written as the table of the integration notes to `build/checks/budget_margins.rst` (`scripts/budget_margins.py`); it fails on a missing session, an unparsed line, a port over budget or a row whose result disagrees with its figures, and the fault target shows each of six planted faults failing it |
 | `make checks-sram-diodes`, `make checks-sram-diodes-fault` | a diode on the net at every far-driven SRAM input of the signed partition (part of `make signoff`), and the check failing on a removed diode |
 | `make pictures`, `make pictures-fault` | (part of `make signoff`) each level's routed layout from the final GDS of the sign-off variant, 1600 pixels wide, with a cyan marker over every spare cluster of its final database, into `build/pictures` (`PICTURES_FINDER` and `PICTURES_TOP` name other results folders); it fails when a database or GDS is missing or a database has no spare cell, and the fault target shows it refusing a partition without spares, without its GDS and under the wrong level |
 | `make partition-loads` | the load of each partition output over the four placements of a routed top, written to `constraints/stub_finder_loads.sdc` |
@@ -332,8 +333,8 @@ global placement with its log check (an unconstrained endpoint, a constraint tha
 an illegal macro or an unconnected supply fails it), detailed placement with the floorplan and
 scan check, the two fault cases, `signoff run --early` on the placed partition, the top's
 synthesis with `signoff run --early` on its netlist, the antenna judge on its planted reports,
-the LEF antenna values on a planted block, and the hand-off constraints' sourced files with their
-planted fault. It takes about 25 minutes and ends
+the LEF antenna values on a planted block, the hand-off constraints' sourced files with their
+planted fault, and the budget-margin table on planted files. It takes about 25 minutes and ends
 with one line of the form `ci: N passed, N failed`, or `ci: N passed, N failed, N open` when a step
 that `signoff/pending` lists under its own name fails as expected (`resync-cut` now). Such a step
 counts as failed if it passes. `make signoff` ends the same way with `signoff: N passed, N failed`,
