@@ -228,3 +228,15 @@ pictures-event_builder:
 
 pictures-fault:
 	sh tests/cases/spare_picture_fault.sh $(PICTURES_FINDER) $(PICTURES_OUT)/fault
+
+# one path of the flat top with its clock paths expanded, for tracing a slack to its parts
+# make trace-path TRACE_MODE=scan TRACE_CORNER=fast TRACE_NAME=reset TRACE_ARGS="-path_delay min -to PIN"
+TRACE_MODE ?= func
+TRACE_CORNER ?= slow
+TRACE_NAME ?= path
+.PHONY: trace-path
+trace-path: $(CHECKS_FLAT_INPUTS) scripts/trace_path.tcl
+	$(call checks_env,$(TRACE_CORNER)) CHECK_MODE=$(TRACE_MODE) CHECK_CORNER=$(TRACE_CORNER) \
+	  CHECK_SDC=$(CHECKS_SDC_DIR)/event_builder_$(TRACE_MODE).sdc TRACE_ARGS="$(TRACE_ARGS)" \
+	  TRACE_REPORT=$(CHECKS_OUT)/trace/$(TRACE_NAME)_$(TRACE_MODE)_$(TRACE_CORNER).rpt \
+	  timeout $(CHECKS_TIMEOUT) sta -no_init -exit -threads 1 scripts/trace_path.tcl
