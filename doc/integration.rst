@@ -433,10 +433,16 @@ paths inside the partition instead of in the strip beside the PLL. Every input i
      - 5.0 / 19.70
      - 20.0 / 19.75
 
-The block's flat timing check on the top of run rel-4 (variant ``eco7``, with sign-off's extraction
-of each level) gives these least margins to the budgets, in ns, with the port that sets each
-(budget less arrival from the mean clock arrival for inputs, time left outside less budget for
-outputs, read from each session's ``boundary.tsv``; release 1.1's least was +0.435 ns):
+The block's flat timing check on the top of run rel-5 (release 1.2, variant ``eco7``, with
+sign-off's extraction of each level) gives these least margins to the budgets, in ns, with the port
+that sets each (budget less arrival from the mean clock arrival for inputs, time left outside less
+budget for outputs, read from each session's ``boundary.tsv`` by ``make checks-budget-margins``,
+which writes this table; release 1.1's least was +0.435 ns). The least, ``u_finder2``
+``event_late[2]`` in func at the slow corner, passes two delay cells of the 0.6 ns hold share on
+its way to the pin, the first of which drives 164 fF and takes 1.34 ns; on release 1.1's layout
+the same output had +1.545 ns (record of run rel-5, probe rel-3x):
+
+.. table written by scripts/budget_margins.py from the flat timing sessions of run rel-5 (commit 8e5c70b), top variant eco7 with sign-off's extraction of each level
 
 .. list-table::
    :header-rows: 1

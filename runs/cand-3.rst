@@ -166,7 +166,10 @@ Those figures are now the top's rows of ``runs/signoff.csv`` (commit 231eed6). S
 30 ps above release 1.1's; hold is +0.021 ns, 11 ps below. The worst hold check is a removal
 check in scan at the fast corner: ``rst_n`` through its input buffer ``input331`` (sg13g2_buf_1)
 to ``u_clock_reset.u_lock_sync.stage1``, against an input delay whose reference register sits on a
-gated leaf of ``u_block_builder`` 1.755 ns down the tree. Cell area is 613,369 um2 (1.5% over
+gated leaf of ``u_block_builder`` 1.755 ns down the tree. (Correction, run rel-5: this removal check is the first path of sign-off's hold report, at
++0.070 ns, not the worst. The worst, +0.021 ns, is a hold check in scan at the fast corner from
+``u_register_bridge.applied_second[0]`` to ``u_axi_registers.commit_block[17]``, traced in
+`rel-5-release.rst <rel-5-release.rst>`_.) Cell area is 613,369 um2 (1.5% over
 release 1.1's 604,257 with the 896 spare cells in), wire 2.157 m and power 95.60 mW. The mutation
 draw leaves one control survivor, 101 (``cluster_ring.sv:246``, ``readback_load[2]`` inverted in
 ``u_finder0``'s slot-2 close gate), which ``make mutant-proofs`` proves equivalent. ``make

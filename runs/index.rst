@@ -723,3 +723,41 @@ commit column. A dash means the stage did not produce the figure.
      - 613,369
      - 231eed6
      - :doc:`rel-4`, runs/signoff_event_builder_rel4.txt
+   * - rel-5
+     - stub_finder
+     - release 1.2: ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, ``build/``
+       empty, ``signoff: 25 passed, 0 failed, 1 open``: SIGNOFF PASS under the release bars, 30
+       checks; routed picture and every sign-off figure equal to rel-4's
+     - +0.111
+     - \-
+     - +0.103
+     - \-
+     - 0
+     - 311,494
+     - 8e5c70b
+     - :doc:`rel-5-release`, runs/signoff_stub_finder_rel5.txt
+   * - rel-5
+     - event_builder
+     - the same run: SIGNOFF PASS under the release bars, 31 checks; hand-off 44 files; routed
+       picture and every sign-off figure equal to rel-4's
+     - +0.099
+     - \-
+     - +0.021
+     - \-
+     - 0
+     - 613,369
+     - 8e5c70b
+     - :doc:`rel-5-release`, runs/signoff_event_builder_rel5.txt
+   * - rel-3x
+     - both
+     - probe: release 1.1 (tag ``v1.1``) built again from a clean checkout beside rel-5, its flat
+       timing, and the paths of rel-5's worst hold and least budget margin traced on both layouts
+       (``make trace-path``)
+     - +0.069 flat timing
+     - \-
+     - +0.032 flat timing
+     - \-
+     - \-
+     - \-
+     - 657d667; the trace script from the later commit
+     - :doc:`rel-5-release`

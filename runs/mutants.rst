@@ -7,18 +7,22 @@ the mutant in every ``stub_finder`` instance, the top's by the same bench with t
 place. The draws have not moved since the RTL freeze, so the survivors of release 1.1's run rel-3
 are the ones that the bench had to answer.
 
-Draws of run rel-4
-------------------
+Draws of runs rel-4 and rel-5 (release 1.2)
+-------------------------------------------
 
 Run rel-4 (``make signoff SIGNOFF_FLAGS=--release`` of commit 231eed6, record `rel-4.rst
-<rel-4.rst>`_) drew the same mutants with the bench of 2cfdfbe and later:
+<rel-4.rst>`_) drew the same mutants with the bench of 2cfdfbe and later. Run rel-5, the release
+run of 1.2 (commit 8e5c70b, record `rel-5-release.rst <rel-5-release.rst>`_), gave the same
+verdicts to every mutant of both draws in its ``mutants.csv``, left the same three, caught
+partition 10 with ``make secded`` and proved partition 11 and top 101 with ``make mutant-proofs``,
+each in the same run:
 
 .. list-table::
    :header-rows: 1
 
    * - level, draw
      - bar
-     - rel-4
+     - rel-4 and rel-5
      - left, and how it is settled
    * - ``stub_finder``, all modules
      - 26 of 30

@@ -133,7 +133,10 @@ Sign-off under the release bars::
 The worst hold check (+0.021 ns) is a removal check in scan at the fast corner, from ``rst_n``
 through its input buffer to ``u_clock_reset.u_lock_sync.stage1``, against an input delay whose
 reference register sits on a gated leaf of ``u_block_builder`` 1.755 ns down the tree (record
-cand-3). The stricter deck finds nothing, the partitions in place included::
+cand-3). (Correction, run rel-5: this removal check is the first path of sign-off's hold report, at
++0.070 ns, not the worst. The worst, +0.021 ns, is a hold check in scan at the fast corner from
+``u_register_bridge.applied_second[0]`` to ``u_axi_registers.commit_block[17]``, traced in
+`rel-5-release.rst <rel-5-release.rst>`_.) The stricter deck finds nothing, the partitions in place included::
 
     antenna (stricter deck) on event_builder: 0 items on 0 gates, 0 gates over the bar, 0 of rule Ant.b at most 220
 
@@ -250,7 +253,7 @@ Not done, and weaknesses
 ------------------------
 
 - Top hold is 11 ps below release 1.1's, on a removal check of ``rst_n`` in scan at the fast
-  corner. The third round repairs hold in scan at the slow corner only, and no round repairs scan
+  corner (corrected in run rel-5: on a scan-only hold path from the core to the AXI register tree). The third round repairs hold in scan at the slow corner only, and no round repairs scan
   at the fast corner.
 - The least partition budget margin fell from +0.435 to +0.195 ns, on ``u_finder2``
   ``event_late[2]`` (func, slow); the cause was not traced.

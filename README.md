@@ -15,31 +15,31 @@ The picture shows the top of run ev-r6 on its 3,320 um by 1,571.10 um die: the f
 partitions (blue) in a row along the north, each with its four SRAMs (yellow, the middle two
 abutting), the PLL (red) at the south-west corner, and the standard cells of the top (grey) in the
 south strip. It is drawn by `scripts/floorplan_picture.tcl` and `scripts/floorplan_picture.py`
-from the database after global routing. The released top (run rel-3, variant eco7) is [runs/pictures/event_builder_rel3_routed.png](runs/pictures/event_builder_rel3_routed.png), drawn by `scripts/layout_picture.py` from its GDS; the other routed layouts are in [runs/pictures/](runs/pictures).
+from the database after global routing. The released top (release 1.2, run rel-5, variant eco7) is [runs/pictures/event_builder_cand4_eco7_routed_spares.png](runs/pictures/event_builder_cand4_eco7_routed_spares.png), drawn by `make pictures` (`scripts/spare_picture.sh`) from its GDS with the spare clusters marked; the other routed layouts are in [runs/pictures/](runs/pictures).
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and the hand-off notes in
 [doc/integration.rst](doc/integration.rst). Runs are recorded in [runs/](runs/index.rst).
 
-## Toward release 1.2
+## Release 1.2
 
-The layouts of release 1.1 remain the released ones. Run rel-4, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of commit 231eed6 with `build/` empty, rebuilt both
-levels from the RTL in 3 h 16 min on 15 cores and ended with `signoff: 24 passed, 1 failed, 1 open`
-(record [runs/rel-4.rst](runs/rel-4.rst)). Both levels give SIGNOFF PASS under sign-off's release
-bars with the lock compared (partition 30 checks, top 31), and every own check passes but two:
+Release 1.2 (tag `v1.2`, on the commit that records run rel-5 in `runs/`) is the layouts of run
+rel-5: one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 8e5c70b with
+`build/` empty, which rebuilt both levels from the RTL in 3 h 29 min on 15 cores and ended with
+`signoff: 25 passed, 0 failed, 1 open` (record [runs/rel-5-release.rst](runs/rel-5-release.rst)).
+Both levels give SIGNOFF PASS under sign-off's release bars with the lock compared and the record
+check passed (partition 30 checks, top 31), every own check that `make signoff` runs passes, the
+hand-off among them (44 files and their manifest), and `signoff/pending` holds the one open step,
+`resync-cut` (last paragraph of this section). `make record` (`--record`,
+which sign-off refuses beside `--release`) on the same layouts afterwards wrote figures equal to
+those in `runs/signoff.csv`, which is unchanged. The RTL is unchanged from release 1.0.
 
-- `handoff` failed: the partition's hand-off constraints lacked `stub_finder_loads.sdc`, which
-  `stub_finder_ports.sdc` sources. Commit 9e3afe1 copies it, and `make handoff` on rel-4's layouts
-  then passed (44 files and their manifest). rel-4 is therefore not a release; release 1.2 waits
-  for a release run of that commit.
-- `resync-cut`, a test of a close cut by a resynchronization, fails on the frozen RTL and is listed
-  in `signoff/pending` (last paragraph of this section).
-
-The RTL is unchanged from release 1.0. rel-4's layouts equal byte for byte those that runs cand-3
-and cand-4 built in parts, so the figures that cand-4 recorded in `runs/signoff.csv` are rel-4's,
-and the flow repeats at its pinned thread counts.
+rel-5's layouts are those of run rel-4 (record [runs/rel-4.rst](runs/rel-4.rst)), which failed only
+in its hand-off step (the partition's hand-off constraints lacked `stub_finder_loads.sdc`, fixed in
+9e3afe1, with `make handoff-sources` in `make ci` since): its routed pictures equal rel-4's byte for
+byte and every sign-off figure is rel-4's. The MD5 sums of the final DEFs and netlists are in the
+record, so that a later run can be compared by content.
 
 Since release 1.1 the block can be mended after tape-out and its tests answer every mutant:
 
@@ -52,14 +52,14 @@ Since release 1.1 the block can be mended after tape-out and its tests answer ev
 - a diode on the net at every far-driven SRAM input after each post-route round of the partition,
   with `make checks-sram-diodes` (144 of 144, against 122 of 142 in release 1.1);
 - bench cases, a testbench of the ring's SEC-DED code and formal proofs that answer every survivor
-  of release 1.1's mutation draws. In rel-4's draws the bench leaves three: the partition's 10,
+  of release 1.1's mutation draws. In rel-5's draws the bench leaves three: the partition's 10,
   which `make secded` catches, and the partition's 11 and the top's 101, which `make mutant-proofs`
   proves equivalent ([runs/mutants.rst](runs/mutants.rst)).
 
-Run cand-1, a release run of these changes, failed ([runs/cand-1.rst](runs/cand-1.rst)): the top's
-global routing overflowed with the new partition view, and the partition's hold fell to +0.037 ns.
-The causes were traced and fixed over runs cand-2 to cand-4 ([runs/cand-2.rst](runs/cand-2.rst),
-[runs/cand-3.rst](runs/cand-3.rst)):
+Run cand-1, the first release run of these changes, failed ([runs/cand-1.rst](runs/cand-1.rst)):
+the top's global routing overflowed with the new partition view, and the partition's hold fell to
++0.037 ns. The causes were traced and fixed over runs cand-2 to cand-4
+([runs/cand-2.rst](runs/cand-2.rst), [runs/cand-3.rst](runs/cand-3.rst)):
 
 - The overflow came from delay cells beside the PLL, where the top's fast-corner hold repair served
   the merger's input registers behind the clock gate `u_stub_merger.u_input_gate`, which the tree
@@ -85,7 +85,7 @@ The causes were traced and fixed over runs cand-2 to cand-4 ([runs/cand-2.rst](r
 - A post-route round that changes no cell ends normally (`flow/common/eco_route.tcl`); the top's
   sixth round of cand-4 had stopped there.
 
-| figure | release 1.1 (rel-3) | run rel-4 |
+| figure | release 1.1 (rel-3) | release 1.2 (rel-5) |
 |---|---|---|
 | partition setup, hold | +0.085 ns, +0.081 ns | +0.111 ns, +0.103 ns |
 | partition cells, power | 298,860 um2, 15.73 mW | 311,494 um2 with 490 spare cells, 15.97 mW |
@@ -97,21 +97,32 @@ The causes were traced and fixed over runs cand-2 to cand-4 ([runs/cand-2.rst](r
 | far-driven SRAM inputs with a diode | 122 of 142 | 144 of 144 |
 | spare clusters, partition and top | none | 35 and 64 |
 
-Top hold is 11 ps below release 1.1's. Its worst check is a removal check of `rst_n` in scan at
-the fast corner, a mode and corner that no post-route round repairs. The least partition budget
-margin is on `u_finder2` `event_late[2]` (func, slow), and its fall was not traced; the table of
-margins in the integration notes gives rel-4's. The routed partition with its 35 spare
-clusters marked is [runs/pictures/stub_finder_cand4_routed_spares.png](runs/pictures/stub_finder_cand4_routed_spares.png)
-and the routed top with its 64
-[runs/pictures/event_builder_cand4_eco7_routed_spares.png](runs/pictures/event_builder_cand4_eco7_routed_spares.png),
-the same files that `make pictures` drew in rel-4.
+Two margins fell, and both were traced to their paths on release 1.1's top built again beside
+rel-5 (probe rel-3x, [runs/rel-5-release.rst](runs/rel-5-release.rst)):
 
-One new test fails on the frozen RTL. When `fc_resync` falls in frame t+15, crossing t never
-closes and none of its words may be counted, but the ring counts a corrected word that its close
-read had already decoded (`COUNT_6_3` reads 12 where 11 is right, `make resync-cut`). The run stays
-in, listed in `signoff/pending`, and the fix waits for a functional ECO. It is kept out of
-sign-off's bench, because a failing run there stops sign-off's coverage, mutation and gate-level
-checks at both levels.
+- Top hold is 11 ps below release 1.1's. The worst check is a hold in scan at the fast corner from
+  `u_register_bridge.applied_second[0]` on the core register tree to
+  `u_axi_registers.commit_block[17]` on the AXI tree, clocks that only scan makes one. It has
+  +0.067 ns on release 1.1's layout and +0.021 ns on rel-5's, 55 ps of it in the data path, whose
+  nor2 drives four loads in place of six since the placement's repair split its net differently.
+  No post-route round repairs scan at the fast corner. (The records of cand-3 and rel-4 had named
+  a removal check of `rst_n` as the worst; it is +0.070 ns, and they now say so.)
+- The least partition budget margin, on `u_finder2` `event_late[2]` (func, slow), fell because the
+  output now passes two delay cells of the 0.6 ns hold share, the first of which drives 164 fF and
+  takes 1.34 ns; the budget holds with +0.195 ns.
+
+The routed partition with its 35 spare clusters marked is
+[runs/pictures/stub_finder_cand4_routed_spares.png](runs/pictures/stub_finder_cand4_routed_spares.png)
+and the routed top with its 64
+[runs/pictures/event_builder_cand4_eco7_routed_spares.png](runs/pictures/event_builder_cand4_eco7_routed_spares.png);
+`make pictures` drew the same files in rel-5.
+
+One test fails on the frozen RTL. When `fc_resync` falls in frame t+15, crossing t never closes
+and none of its words may be counted, but the ring counts a corrected word that its close read had
+already decoded (`COUNT_6_3` reads 12 where 11 is right, `make resync-cut`). The run stays in,
+listed in `signoff/pending`, and the fix waits for a functional ECO. It is kept out of sign-off's
+bench, because a failing run there stops sign-off's coverage, mutation and gate-level checks at
+both levels.
 
 ## Release 1.1
 
@@ -226,8 +237,9 @@ as a goal on the die area.
 Partition utilization is measured after placement, as its budget is defined, and reads 46.43%
 (265,004 um2 of the 570,757 um2 left by the SRAMs and their halos, run sf-r4). The outline was
 derived from the previous final partition's 296,068 um2 of cells. The final layout of
-release 1.1 holds 298,864 um2, or 52.36% (run rel-3), because the tree, the repairs, the antenna
-diodes and two rounds of post-route repair add their cells.
+release 1.2 holds 311,494 um2, or 54.58% (run rel-5; release 1.1: 298,864 um2, 52.36%), because the
+tree, the repairs, the antenna diodes, the delay cells of the hold share, the spare clusters and two
+rounds of post-route repair add their cells.
 
 ## Targets and results
 
@@ -237,42 +249,42 @@ diodes and two rounds of post-route repair add their cells.
 | latency, pins to block header | 90 cycles | 89 | bench run workload, f0a8477 |
 | bench runs (RTL) | all pass | 11 of 11 at both levels | signoff run, 864c88c |
 | coverage, lines and branches | 90% | 100% and 100% at both levels, one exclusion | build/verif cov_top_new and cov_finder_new, 864c88c |
-| mutants, both levels (draws of rel-4) | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 30 of 30 and 19 of 20; the three left are caught by `make secded` (partition 10) or proved equivalent by `make mutant-proofs` (partition 11, top 101) | sign-off and make mutant-proofs in rel-4, 231eed6 |
+| mutants, both levels (draws of rel-5) | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 30 of 30 and 19 of 20; the three left are caught by `make secded` (partition 10) or proved equivalent by `make mutant-proofs` (partition 11, top 101) | sign-off and make mutant-proofs in rel-5, 8e5c70b |
 | count of a crossing cut by `fc_resync` | none of its words counted | one corrected word counted (`COUNT_6_3` 12 against 11), listed in `signoff/pending` | make resync-cut, 2cfdfbe |
 | partition cells, first synthesis | 15,000 planned | 15,235 without buffers at CLUSTERS = 4 (16,608 in sign-off's count of the final synthesis) | sf-s2, e386f26 |
 | top cells, first synthesis | 13,000 planned | 19,594 without buffers, partitions and PLL excluded | ev-p4, f0a8477 |
-| partition outline (die area) | at most 1,012,100 um2 | 1,012,069 um2 (790 x 1,281.10 um), goal passes | sign-off goals in rel-4, 231eed6 |
-| partition utilization, after placement | 52% | 47.61% (271,757 um2 of 570,757 um2, 46.49% without the 35 spare clusters); 54.58% on the final layout, not judged | own check in rel-4, 231eed6 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks, setup +0.111 ns, hold +0.103 ns, DRC and LVS clean (release 1.1: +0.085 ns, +0.081 ns) | rel-4, 231eed6 |
-| partition power | none | 15.97 mW on the workload | rel-4, 231eed6 |
-| top power | none | 95.60 mW on the workload, the partitions at their own 15.97 mW each; the PLL counts only what its Liberty states | rel-4, 231eed6 |
-| partition scan shift | both chains | 956 and 955 flops, no bit wrong | make scan-shift-stub_finder in rel-4, 231eed6 |
-| crossing number and COMMIT_p wrap | checked on both sides | both wraps pass, the planted fault fails | make wrap in rel-4, 231eed6 |
-| top outline (die area) | at most 5,216,100 um2 | 5,216,052 um2 (3,320 x 1,571.10 um), goal passes | sign-off goals in rel-4, 231eed6 |
-| top setup, slow corner | met | +0.099 ns in func (rel-3: +0.069 ns; rel-1: +0.083 ns; ev-r6 eco3: -0.592 ns; ev-r5: -24.9 ns) | rel-4, 231eed6 |
-| top hold, removal and recovery | met | met in every mode and corner, worst +0.021 ns (removal of `rst_n`, scan, fast; rel-3: +0.032 ns) | rel-4, 231eed6 |
-| top routing violations | 0 | 0 (router and sign-off's routing check), DRC and LVS clean, sign-off's antenna check passes with the partitions' inputs judged | rel-4, 231eed6 |
-| antenna, stricter deck of `signoff help closing` | ratio at most 200 (220 may stand) | PASS at both levels with no item (release 1.1: the partition's worst gate at 200.6; release 1.0 failed on three tie-held inputs of `u_finder0` and one SRAM input net) | make checks-antenna in rel-4, 231eed6 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks | rel-4, 231eed6 |
-| channels between partitions | 40 um at most | 39.92 um | own check in rel-4, 231eed6 |
-| insertion delay from the PLL output | 5.1 ns | 4.785 ns slow, 2.182 ns fast, on sign-off's extraction, spare flops left out (rel-3: 4.931 ns; rel-1: 4.919 ns; ev-r5: 5.195 ns) | own check in rel-4, 231eed6 |
-| flat timing with extracted parasitics | met | met in every mode and corner on sign-off's extraction: setup +0.099 ns (func, slow), hold +0.021 ns (scan, fast) | own check in rel-4, 231eed6 |
-| partition port budgets, four placements | the table in doc/integration.rst, every mode | held in every mode and placement, least margin +0.195 ns (func, slow, `u_finder2` `event_late[2]`; rel-3: +0.435 ns) | own check in rel-4, 231eed6 |
-| PLL keep-out, supply isolation, interface timing | clean in every mode | all pass in func, bypass and scan at both corners (worst hold 0.052 ns, func and scan fast) | own check in rel-4, 231eed6 |
-| scan shift through every chain | all chains | partition 956 and 955 flops; top eight chains of 1,631 to 1,633 flops, no bit wrong | make scan-shift-stub_finder and scan-shift-event_builder in rel-4, 231eed6 |
-| no unknown control output after reset (R5) | none | none in func and bypass | make four-state in rel-4, 231eed6 |
-| static IR drop | 1% per level, 2% per rail | see the table below | sign-off ir in rel-4, 231eed6 |
-| spare cells within 100 um of every register | both levels | partition 35 clusters (6,414 um2), farthest register 87.5 um from one; top 64 clusters (11,728 um2), farthest 75.4 um | own check in rel-4, 231eed6 |
-| diode at every far-driven SRAM input | all | 144 of 144 (release 1.1: 122 of 142) | make checks-sram-diodes in rel-4, 231eed6 |
-| hand-off views | every view of both levels | rel-4's step failed on a missing constraints file; after the fix (9e3afe1), 44 files and their manifest from rel-4's layouts | make handoff on rel-4, 9e3afe1 |
+| partition outline (die area) | at most 1,012,100 um2 | 1,012,069 um2 (790 x 1,281.10 um), goal passes | sign-off goals in rel-5, 8e5c70b |
+| partition utilization, after placement | 52% | 47.61% (271,757 um2 of 570,757 um2, 46.49% without the 35 spare clusters); 54.58% on the final layout, not judged | own check in rel-5, 8e5c70b |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks, setup +0.111 ns, hold +0.103 ns, DRC and LVS clean (release 1.1: +0.085 ns, +0.081 ns) | rel-5, 8e5c70b |
+| partition power | none | 15.97 mW on the workload | rel-5, 8e5c70b |
+| top power | none | 95.60 mW on the workload, the partitions at their own 15.97 mW each; the PLL counts only what its Liberty states | rel-5, 8e5c70b |
+| partition scan shift | both chains | 956 and 955 flops, no bit wrong | make scan-shift-stub_finder in rel-5, 8e5c70b |
+| crossing number and COMMIT_p wrap | checked on both sides | both wraps pass, the planted fault fails | make wrap in rel-5, 8e5c70b |
+| top outline (die area) | at most 5,216,100 um2 | 5,216,052 um2 (3,320 x 1,571.10 um), goal passes | sign-off goals in rel-5, 8e5c70b |
+| top setup, slow corner | met | +0.099 ns in func (rel-3: +0.069 ns; rel-1: +0.083 ns; ev-r6 eco3: -0.592 ns; ev-r5: -24.9 ns) | rel-5, 8e5c70b |
+| top hold, removal and recovery | met | met in every mode and corner, worst +0.021 ns (hold from `u_register_bridge.applied_second[0]` to `u_axi_registers.commit_block[17]`, scan, fast; rel-3: +0.032 ns; traced in probe rel-3x) | rel-5, 8e5c70b |
+| top routing violations | 0 | 0 (router and sign-off's routing check), DRC and LVS clean, sign-off's antenna check passes with the partitions' inputs judged | rel-5, 8e5c70b |
+| antenna, stricter deck of `signoff help closing` | ratio at most 200 (220 may stand) | PASS at both levels with no item (release 1.1: the partition's worst gate at 200.6; release 1.0 failed on three tie-held inputs of `u_finder0` and one SRAM input net) | make checks-antenna in rel-5, 8e5c70b |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks | rel-5, 8e5c70b |
+| channels between partitions | 40 um at most | 39.92 um | own check in rel-5, 8e5c70b |
+| insertion delay from the PLL output | 5.1 ns | 4.785 ns slow, 2.182 ns fast, on sign-off's extraction, spare flops left out (rel-3: 4.931 ns; rel-1: 4.919 ns; ev-r5: 5.195 ns) | own check in rel-5, 8e5c70b |
+| flat timing with extracted parasitics | met | met in every mode and corner on sign-off's extraction: setup +0.099 ns (func, slow), hold +0.021 ns (scan, fast) | own check in rel-5, 8e5c70b |
+| partition port budgets, four placements | the table in doc/integration.rst, every mode | held in every mode and placement, least margin +0.195 ns (func, slow, `u_finder2` `event_late[2]`, on two delay cells of the hold share; rel-3: +0.435 ns) | own check in rel-5, 8e5c70b |
+| PLL keep-out, supply isolation, interface timing | clean in every mode | all pass in func, bypass and scan at both corners (worst hold 0.052 ns, func and scan fast) | own check in rel-5, 8e5c70b |
+| scan shift through every chain | all chains | partition 956 and 955 flops; top eight chains of 1,631 to 1,633 flops, no bit wrong | make scan-shift-stub_finder and scan-shift-event_builder in rel-5, 8e5c70b |
+| no unknown control output after reset (R5) | none | none in func and bypass | make four-state in rel-5, 8e5c70b |
+| static IR drop | 1% per level, 2% per rail | see the table below | sign-off ir in rel-5, 8e5c70b |
+| spare cells within 100 um of every register | both levels | partition 35 clusters (6,414 um2), farthest register 87.5 um from one; top 64 clusters (11,728 um2), farthest 75.4 um | own check in rel-5, 8e5c70b |
+| diode at every far-driven SRAM input | all | 144 of 144 (release 1.1: 122 of 142) | make checks-sram-diodes in rel-5, 8e5c70b |
+| hand-off views | every view of both levels | 44 files and their manifest (rel-4's step had failed on a missing constraints file, fixed in 9e3afe1) | make handoff in rel-5, 8e5c70b |
 | merger queue-full wait | reached by a test or built only where reachable | reached by the merger's testbench (6 cycles in 3 of 6 cases), three mutants fail it | make merger-wait, d28870b |
 
 Static IR drop per rail, from sign-off's analysis with ideal supplies (the partition fed at its
 TopMetal1 pins, the top over every TopMetal2 strap, the PLL supply at its pin with the PLL's 4 mA
-budget). Both levels' figures come from run rel-4 (commit 231eed6); release 1.1's (rel-3) summed
+budget). Both levels' figures come from run rel-5 (commit 8e5c70b), and equal rel-4's; release 1.1's (rel-3) summed
 to 0.166% on VDD and 0.120% on VSS.
 
-| rail | partition (rel-4) | top (rel-4) | summed | limit |
+| rail | partition (rel-5) | top (rel-5) | summed | limit |
 |---|---|---|---|---|
 | VDD | 0.063% (0.75 mV) | 0.083% (0.99 mV) | 0.146% | 2% |
 | VSS | 0.080% (0.97 mV) | 0.060% (0.72 mV) | 0.140% | 2% |
@@ -314,6 +326,7 @@ is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make checks-antenna`, `make checks-antenna-fault`, `make checks-antenna-lef-fault` | the stricter form of the kit's antenna deck that `signoff help closing` gives, on each level's final GDS, with the net behind each gate over the bar (part of `make signoff`); its judge on planted reports; and the LEF antenna values' own failures on a small planted block |
 | `make checks`, `make checks-faults` | flat timing, the least margin to each partition port budget, insertion delay, utilization, channels, the PLL and spare cell checks on the final layouts, and their planted faults |
 | `make checks-budget-margins`, `make checks-budget-margins-fault` | (part of `make checks`) the least margin to the partition port budgets for each mode, corner and placement, read from the flat timing sessions' `boundary.tsv` and written as the table of the integration notes to `build/checks/budget_margins.rst` (`scripts/budget_margins.py`); it fails on a missing session, an unparsed line, a port over budget or a row whose result disagrees with its figures, and the fault target shows each of six planted faults failing it |
+| `make trace-path` | one path of the flat top (both levels' netlists on sign-off's extraction, loaded as flat timing loads them) with its clock paths expanded, into `build/checks/trace/NAME_MODE_CORNER.rpt`: `TRACE_MODE`, `TRACE_CORNER`, `TRACE_NAME` and `TRACE_ARGS`, the arguments of `report_checks` (`-path_delay min -to PIN`; use `-to` or `-through`: a report `-from rst_n` in scan at the fast corner had not ended after 30 minutes); it fails when no path matches |
 | `make checks-sram-diodes`, `make checks-sram-diodes-fault` | a diode on the net at every far-driven SRAM input of the signed partition (part of `make signoff`), and the check failing on a removed diode |
 | `make pictures`, `make pictures-fault` | (part of `make signoff`) each level's routed layout from the final GDS of the sign-off variant, 1600 pixels wide, with a cyan marker over every spare cluster of its final database, into `build/pictures` (`PICTURES_FINDER` and `PICTURES_TOP` name other results folders); it fails when a database or GDS is missing or a database has no spare cell, and the fault target shows it refusing a partition without spares, without its GDS and under the wrong level |
 | `make partition-loads` | the load of each partition output over the four placements of a routed top, written to `constraints/stub_finder_loads.sdc` |
