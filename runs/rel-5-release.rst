@@ -281,12 +281,15 @@ Top hold. The worst hold path of rel-5 (above) has +0.067 ns on release 1.1's la
 
 The data path is 55 ps faster because the nor2 ``_30739_`` drives a lighter net. On release 1.1's
 layout its net reaches five mux2 select pins and the buffer ``place8251``; on rel-5's, two mux2
-select pins (``_31255_`` among them), a nand2 and the buffer ``place8210``, the placement's repair
-having moved the other loads behind its buffer on a placement that changed with the spare
-clusters and the new partition view. The path runs from the
-core register tree to the AXI register tree, which in func are different clocks; only scan times
-it, and only scan's fast corner brings it near zero, a mode and corner that no post-route round
-repairs (the rounds repair hold in func at the fast corner and in scan at the slow one). On
+select pins (``_31255_`` among them), a nand2 and the buffer ``place8210``, which now drives the other
+three of those selects (``_30742_``, ``_31253_``, ``_31257_``) among its eight loads: the
+placement's repair split the net differently on a placement that differs from release 1.1's
+(spare clusters, new partition view). The path runs from the core register tree to the AXI
+register tree, which in func are different clocks: there the worst hold into
+``commit_block[17]`` is +0.267 ns (from itself, ``clk_axi``, fast corner). Only scan, where both
+trees are ``scan_clk``, brings the path near zero, at the fast corner, a mode and corner that no
+post-route round repairs (the rounds repair hold in func at the fast corner and in scan at the
+slow one). On
 release 1.1's layout the worst hold, +0.032 ns at the fast corner in all three modes, was
 ``u_stub_merger.work_sign[19]``, with ``u_axi_registers.commit_block[43]`` beside it in scan (+0.03
 ns in the flat check's listing).
