@@ -752,7 +752,8 @@ commit column. A dash means the stage did not produce the figure.
      - both
      - probe: release 1.1 (tag ``v1.1``) built again from a clean checkout beside rel-5, its flat
        timing, and the paths of rel-5's worst hold and least budget margin traced on both layouts
-       (``make trace-path``)
+       (``make trace-path``); its top's picture equals rel-3's
+       (``pictures/event_builder_rel3_routed.png``)
      - +0.069 flat timing
      - \-
      - +0.032 flat timing

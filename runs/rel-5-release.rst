@@ -240,6 +240,12 @@ partition (``signoff run signoff/stub_finder.toml --only parasitics``), and rele
 ``make checks-flat-timing``. Its flat timing gives release 1.1's sign-off figures, setup +0.069 ns
 (func, slow) and hold +0.032 ns (fast), and ``scripts/budget_margins.py`` on its sessions gives the
 least margin +0.435 ns (func, slow, ``u_finder0`` ``event_corrected[0]``), as release 1.1 recorded.
+Its top, drawn from the GDS of ``eco7`` by release 1.1's ``scripts/layout_picture.py`` at 1600
+pixels, is byte for byte ``pictures/event_builder_rel3_routed.png``, release 1.1's picture
+(``cmp``), so the probe traced release 1.1's layout itself:
+
+.. image:: pictures/event_builder_rel3_routed.png
+
 The same paths were then reported on both layouts by ``scripts/trace_path.tcl`` (``make
 trace-path``, commit c4eceb9, added after rel-5's commit; on both builds its script was run from
 that commit against the build folders, and it fails when no path matches, as a run on a register
