@@ -11,6 +11,7 @@ module clock_reset (
   output logic clk_axi,
   output logic core_rst_n,
   output logic axi_rst_n,
+  output logic request_rst_n,
   output logic core_ready_axi,
   output logic lock_core
 );
@@ -87,13 +88,27 @@ module clock_reset (
     .sync_rst_n  (axi_rst_n)
   );
 
-  // core reset as seen by the axi slave
-  reset_synchronizer u_core_reset_axi (
+  // registers that hold a request across the axi reset alone, cleared only while both resets are low
+  reset_synchronizer u_request_reset (
     .clk         (clk_axi),
-    .async_rst_n (core_rst_n),
+    .async_rst_n (rst_n | axi_aresetn),
     .release_ok  (1'b1),
     .test_mode   (test_mode),
-    .sync_rst_n  (core_ready_axi)
+    .sync_rst_n  (request_rst_n)
   );
+
+  // core reset as seen by the axi slave. it is sampled, not taken as a reset, so that the
+  // slave's readies and registers change only at clk_axi edges whatever rst_n does.
+  logic [1:0] core_ready_stage;
+
+  always_ff @(posedge clk_axi or negedge request_rst_n) begin
+    if (!request_rst_n) begin
+      core_ready_stage <= '0;
+    end else begin
+      core_ready_stage <= {core_ready_stage[0], core_rst_n};
+    end
+  end
+
+  assign core_ready_axi = test_mode ? core_rst_n : core_ready_stage[1];
 
 endmodule

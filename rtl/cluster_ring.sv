@@ -5,6 +5,7 @@ module cluster_ring #(
   input  logic                       rst_n,
   input  logic                       scan_en,
   input  logic [2:0]                 phase,
+  input  logic                       resync,
   input  logic                       count_clear,
   input  logic [5:0]                 cluster_frame,
   input  logic                       cluster_valid,
@@ -154,10 +155,11 @@ module cluster_ring #(
     end
   end
 
-  // close of crossing f - 14 starts in word 1 of frame f, before cluster 0 of frame f can add a forwarded slot
+  // close of crossing f - 14 starts in word 1 of frame f, before cluster 0 of frame f can add a forwarded slot.
+  // resync restarts the word phase, so it ends the close read in progress rather than let it run on.
   clock_gate u_phase1_gate (
     .clk         (clk),
-    .enable      (phase[1]),
+    .enable      (phase[1] || resync),
     .test_enable (scan_en),
     .gated_clk   (phase1_clk)
   );
@@ -167,6 +169,9 @@ module cluster_ring #(
       read_count <= '0;
       merge_count <= '0;
       close_crossing <= '0;
+    end else if (resync) begin
+      read_count <= '0;
+      merge_count <= '0;
     end else begin
       read_count <= slot_count[14];
       merge_count <= read_count;
@@ -189,8 +194,8 @@ module cluster_ring #(
     if (!rst_n) begin
       read_enable <= '0;
     end else begin
-      read_enable[0] <= {pair, 1'b0} < read_count;
-      read_enable[1] <= {pair, 1'b1} < read_count;
+      read_enable[0] <= !resync && ({pair, 1'b0} < read_count);
+      read_enable[1] <= !resync && ({pair, 1'b1} < read_count);
     end
   end
 

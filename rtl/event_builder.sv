@@ -47,6 +47,7 @@ module event_builder (
   logic       clk_axi;
   logic       core_rst_n;
   logic       axi_rst_n;
+  logic       request_rst_n;
   logic       core_ready_axi;
   logic       lock_core;
   logic       pll_clk;
@@ -85,6 +86,7 @@ module event_builder (
     .clk_axi        (clk_axi),
     .core_rst_n     (core_rst_n),
     .axi_rst_n      (axi_rst_n),
+    .request_rst_n  (request_rst_n),
     .core_ready_axi (core_ready_axi),
     .lock_core      (lock_core)
   );
@@ -278,11 +280,14 @@ module event_builder (
 
   // register interface, core side
   logic        resync;
-  logic        resync_seen;
-  logic [3:0]  commit_request;
-  logic        clear_request;
-  logic        counter_clear;
-  logic [3:0]  applied;
+  logic            resync_seen;
+  logic            lock_status;
+  logic [3:0]      commit_request;
+  logic [3:0][1:0] commit_tag;
+  logic            clear_request;
+  logic            counter_clear;
+  logic [3:0]      applied;
+  logic [3:0][1:0] applied_tag;
   logic [20:0] arrival_block;
   logic [6:0]  counter_select;
   logic [15:0] counter_value;
@@ -291,14 +296,18 @@ module event_builder (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
     .fc_resync      (fc_resync),
+    .lock           (lock_core),
     .commit_request (commit_request),
+    .commit_tag     (commit_tag),
     .clear_request  (clear_request),
     .cfg_applied    (cfg_applied),
     .resync         (resync),
     .resync_seen    (resync_seen),
+    .lock_status    (lock_status),
     .cfg_commit     (cfg_commit),
     .counter_clear  (counter_clear),
     .applied        (applied),
+    .applied_tag    (applied_tag),
     .arrival_block  (arrival_block)
   );
 
@@ -366,6 +375,7 @@ module event_builder (
   axi_registers u_axi_registers (
     .clk            (clk_axi),
     .rst_n          (axi_rst_n),
+    .request_rst_n  (request_rst_n),
     .core_ready     (core_ready_axi),
     .axi_awvalid    (axi_awvalid),
     .axi_awready    (axi_awready),
@@ -387,10 +397,12 @@ module event_builder (
     .cfg_window     (cfg_window),
     .cfg_control    (cfg_control),
     .commit_request (commit_request),
+    .commit_tag     (commit_tag),
     .clear_request  (clear_request),
     .applied        (applied),
+    .applied_tag    (applied_tag),
     .arrival_block  (arrival_block),
-    .lock           (lock_core),
+    .lock           (lock_status),
     .resync_seen    (resync_seen),
     .counter_select (counter_select),
     .counter_value  (counter_value)

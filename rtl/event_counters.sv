@@ -94,11 +94,10 @@ module event_counters (
   end
 
   // read port for the axi slave: the select comes from clk_axi and the value is
-  // sampled on clk_axi one core cycle after this register loads.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_value <= '0;
-    end else if (!read_select[6]) begin
+  // sampled on clk_axi one core cycle after this register loads. it has no reset, so
+  // that a core reset changes it only at a clock edge.
+  always_ff @(posedge clk) begin
+    if (!read_select[6]) begin
       read_value <= (read_select[2:0] < 3'(EVENTS)) ? chip_count[read_select[5:3]][read_select[2:0]] : 16'd0;
     end else begin
       case (read_select[2:0])

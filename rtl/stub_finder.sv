@@ -129,6 +129,7 @@ module stub_finder #(
       .rst_n               (rst_n),
       .scan_en             (scan_en),
       .phase               (phase),
+      .resync              (resync),
       .count_clear         (count_clear),
       .cluster_frame       (cluster_frame[chip]),
       .cluster_valid       (cluster_valid[chip]),
