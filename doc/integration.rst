@@ -275,19 +275,19 @@ Modes
      - 0
      - PLL, 120.24 MHz
      - 60.12 MHz
-     - both low while ``rst_n`` is low, core reset released after lock
+     - both low while ``rst_n`` and ``axi_aresetn`` are low, core reset released after lock
    * - bypass
      - 1
      - 0
      - ``clk_ref``
      - 20.04 MHz
-     - ``pll_bypass`` set while ``rst_n`` is low
+     - ``pll_bypass`` set while ``rst_n`` and ``axi_aresetn`` are both low
    * - scan
      - any
      - 1
      - ``scan_clk``
      - ``scan_clk``
-     - ``test_mode`` set while ``rst_n`` is low
+     - ``test_mode`` set while ``rst_n`` and ``axi_aresetn`` are both low
 
 In scan ``scan_en`` high shifts the eight chains and low captures. Outside scan ``scan_en`` and
 ``scan_clk`` are held low. The sequences that enter each mode are given under Reset sequencing.
@@ -574,14 +574,15 @@ A loss of lock in func leaves the core clock undefined. ``rst_n`` must then be a
 sequence repeated from step 2, with ``pll_enable`` low while ``pll_config`` changes. A core reset
 alone leaves the PLL pins unchanged, but the configuration must be committed again after it.
 
-In bypass ``pll_bypass`` is set while ``rst_n`` is low, the core runs on ``clk_ref``, the release does
-not wait for the lock and the PLL may stay disabled. Links and serializer then run at 40.08 MHz.
+In bypass ``pll_bypass`` is set while ``rst_n`` and ``axi_aresetn`` are both low, the core runs on
+``clk_ref``, the release does not wait for the lock and the PLL may stay disabled. Links and
+serializer then run at 40.08 MHz.
 
-In scan ``test_mode`` is set while ``rst_n`` is low. All scanned registers and ``clk_axi_out`` run on
-``scan_clk``, and ``rst_n`` drives the resets directly. With ``scan_en`` high, ``scan_in[i]`` shifts
-to ``scan_out[i]`` through eight chains. The PLL control registers stay on ``clk_ref`` off the
-chains, so the PLL pins keep their values through scan. To leave scan, ``rst_n`` is asserted,
-``test_mode`` is lowered, and the func sequence follows.
+In scan ``test_mode`` is set while ``rst_n`` and ``axi_aresetn`` are both low. All scanned registers
+and ``clk_axi_out`` run on ``scan_clk``, and ``rst_n`` drives the resets directly. With ``scan_en``
+high, ``scan_in[i]`` shifts to ``scan_out[i]`` through eight chains. The PLL control registers stay
+on ``clk_ref`` off the chains, so the PLL pins keep their values through scan. To leave scan,
+``rst_n`` and ``axi_aresetn`` are asserted, ``test_mode`` is lowered, and the func sequence follows.
 
 Static pins
 -----------
@@ -593,7 +594,7 @@ Static pins
    * - pin
      - rule
    * - ``pll_bypass``, ``test_mode``
-     - changed only while ``rst_n`` is low
+     - changed only while ``rst_n`` and ``axi_aresetn`` are both low
    * - ``pll_config``
      - changed only while ``pll_enable`` is low
    * - ``pll_enable``

@@ -115,7 +115,7 @@ Top ports
      - 1
      - south
      - ``clk_axi_out``
-     - asserted asynchronously, timed as the other AXI inputs for its release
+     - asynchronous, synchronized to ``clk_axi`` for its release
    * - ``clk_ref``
      - in
      - 1
@@ -145,7 +145,7 @@ Top ports
      - 1
      - south
      -
-     - static, changed only while ``rst_n`` is low
+     - static, changed only while ``rst_n`` and ``axi_aresetn`` are both low
    * - ``pll_lock``
      - out
      - 1
@@ -157,7 +157,7 @@ Top ports
      - 1
      - south
      -
-     - static, changed only while ``rst_n`` is low
+     - static, changed only while ``rst_n`` and ``axi_aresetn`` are both low
    * - ``scan_en``
      - in
      - 1
@@ -261,7 +261,8 @@ Partition ports
      - in
      - 1
      - south
-     - one cycle, captures ``cfg_window`` and ``cfg_control`` as the active set
+     - one cycle, captures ``cfg_window`` and ``cfg_control`` as the active set at the end of that
+       cycle, so a block whose word 0 is at the pins in that cycle or later uses them
    * - ``cfg_applied``
      - out
      - 1
@@ -345,10 +346,12 @@ outside and a minimum of 0, the same in all four placements. The link pins sit a
 margins, ``fea_data`` and ``fc_resync`` at the west and ``feb_data`` at the east.
 
 The four partitions run in lockstep, so the edge outputs and edge inputs of crossing c are at the
-ports in the same cycle and are registered in the next. The top connects the ``east_out`` ports of
-``u_finder`` p to the ``west_in`` ports of ``u_finder`` p+1 and the ``west_out`` ports of p+1 to the
-``east_in`` ports of p. The ``west_in`` ports of ``u_finder0`` and the ``east_in`` ports of ``u_finder3``
-are tied to zero. The three entries of an edge port are a set, and their order is free.
+ports in the same cycle and are registered in the next. The edge outputs of crossing c are at the
+ports for three cycles from 52 cycles after word 0 of frame c is at the pins. The top connects the
+``east_out`` ports of ``u_finder`` p to the ``west_in`` ports of ``u_finder`` p+1 and the
+``west_out`` ports of p+1 to the ``east_in`` ports of p. The ``west_in`` ports of ``u_finder0`` and
+the ``east_in`` ports of ``u_finder3`` are tied to zero. The three entries of an edge port are a
+set, and their order is free.
 
 ``stub_strobe`` appears once for each crossing from the first crossing after an ``fc_resync``,
 also for a crossing without stubs, in cycle w+15 where w is the cycle in which word 0 of frame c+15
@@ -474,7 +477,7 @@ the table p is the partition (0 to 3), c the chip (0 to 7) and e the event (0 la
      - ``COUNTER_CLEAR``
      - WO
      -
-     - any write clears all event counters
+     - any write clears every counter: ``COUNT_c_e``, ``STUB_DROP_p``, ``BLOCK_DROP`` and ``BLOCKS``
    * - 0x100 + 0x20 × p
      - ``WINDOW_p``
      - RW
@@ -527,9 +530,9 @@ AXI4-Lite behaviour
 -------------------
 
 The slave has one outstanding write and one outstanding read, and the two are independent. AW and
-W may arrive in either order or together. The write takes place at the ``clk_axi`` edge at which
-both are held, where ``axi_awready`` and ``axi_wready`` are high together, and ``axi_bvalid`` rises
-at most two cycles later. No further write is accepted before the B handshake. A read is accepted
+W may arrive in either order or together. AW and W are each accepted when offered, and the write
+takes place at the ``clk_axi`` edge of the later of the two handshakes. ``axi_bvalid`` rises at most
+two cycles later. No further write is accepted before the B handshake. A read is accepted
 while no read is outstanding, and ``axi_rvalid`` rises at most two cycles after the AR handshake.
 Valid outputs and their data stay unchanged until their handshake.
 
@@ -541,8 +544,8 @@ OKAY.
 
 The slave holds ``axi_awready``, ``axi_wready`` and ``axi_arready`` low while the AXI reset is active
 and while the core reset, synchronized to ``clk_axi``, is active. After ``axi_aresetn`` rises, or
-after the core leaves reset, a transfer held valid is accepted no earlier than the third
-``clk_axi`` edge and no later than the fifth.
+after ``rst_n`` rises (in func with the PLL locked), a transfer held valid is accepted no earlier
+than the third ``clk_axi`` edge and no later than the fifth.
 
 Where requests meet
 -------------------
@@ -564,7 +567,9 @@ Where requests meet
    * - a commit and a block start
      - The order is free for a block whose word 0 is at the pins within seven core cycles after the
        commit write (*Event builder specification*, Configuration), and ``COMMIT_p[20:0]`` gives the
-       block that took the commit.
+       block that took the commit. If ``fc_resync`` comes within two cycles after word 0 of the block
+       that takes a commit, block 0 of the new count uses the commit, and ``COMMIT_p[20:0]`` gives
+       either block.
    * - commits in successive blocks
      - Each block keeps its own set, one of four selected by the block number mod 4, so a commit
        for block b+1 never changes a crossing of block b, although that crossing may close during
@@ -587,12 +592,15 @@ Where requests meet
      - All are counted. Three late clusters in one frame add 3, and events of chips A and B, and of
        different kinds, add to their counters in the same cycle.
    * - ``COUNTER_CLEAR`` and an increment in the same cycle
-     - The clear wins and the counter reads 0. A counter read against a clear is order free.
+     - The clear wins and the counter reads 0. A counter read accepted before the B handshake of a
+       ``COUNTER_CLEAR`` write may return the value from before the clear, and one accepted at or
+       after that handshake returns the value after it.
    * - ``fc_resync`` at any word of a frame or block
      - The frame in progress is discarded, and the cycle after ``fc_resync`` carries word 0 of
-       crossing 0. A block whose ``ser_start`` was at the pins at or before the cycle after
-       ``fc_resync`` completes, all later ones of the old count are discarded, and block 0 of the
-       new count starts L cycles after its word 0. The counts that are order free are listed under
+       crossing 0. A frame whose word 2 is at the pins in the ``fc_resync`` cycle is complete. A
+       block whose ``ser_start`` was at the pins at or before the cycle after ``fc_resync``
+       completes, all later ones of the old count are discarded, and block 0 of the new count
+       starts L cycles after its word 0. The counts that are order free are listed under
        Resynchronization in *Event builder specification*.
    * - ``rst_n`` alone
      - ``ser_data`` and ``ser_start`` go low at once, the AXI readies go low, ``clk_axi_out`` and the

@@ -220,12 +220,12 @@ oldest open block, the two after it and the one being loaded. No crossing is eve
 mix of settings, and a setting written over several AXI writes changes at one crossing.
 
 A commit therefore applies from the first block that has not started to arrive at the partition.
-At the pins, with the commit write taking place at a ``clk_axi`` edge in core cycle k, each block
-whose word 0 is at the pins in cycle k+8 or later uses the commit (or a later one). A block whose
-word 0 is at the pins in cycles k+1 to k+7 may use it or not, and ``COMMIT_p`` reports the block
-number at which it was applied. A second commit before the first is applied replaces it, and only
-the second is applied and reported. A commit written before the first ``fc_resync`` applies from
-block 0.
+At the pins, with the commit write taking place in core cycle k, at the ``clk_axi`` edge of the
+later of its AW and W handshakes, each block whose word 0 is at the pins in cycle k+8 or later uses
+the commit (or a later one). A block whose word 0 is at the pins in cycles k+1 to k+7 may use it or
+not, and ``COMMIT_p`` reports the block number at which it was applied. A second commit before the
+first is applied replaces it, and only the second is applied and reported. A commit written before
+the first ``fc_resync`` applies from block 0.
 
 At reset each half window has W = 3 and O = 0, the cut is off, ``max_late`` is 15 and injection is
 off.
@@ -256,16 +256,18 @@ because its header waits for the block's last crossing N+7, which closes after f
      - 70
    * - stored clusters of N+7 registered at the SRAMs, corrected, joined by the forwarded clusters of
        frames N+21 and N+22
-     - 73
+     - 72
    * - width cut and edge export register
-     - 74
+     - 73
    * - neighbour import register
-     - 75
+     - 74
    * - window match and bend select
-     - 77
-   * - selection of the eight stiffest and the bitonic network, three stages
+     - 76
+   * - selection of the eight stiffest
+     - 78
+   * - bitonic network, first two of its three stages
      - 80
-   * - partition output register (``stub_strobe``)
+   * - partition output register, the network's third stage (``stub_strobe``)
      - 81
    * - top input register
      - 82
@@ -281,9 +283,9 @@ because its header waits for the block's last crossing N+7, which closes after f
      - 89
 
 The bound is 90 cycles, so the pipeline has one cycle in hand. A stage added anywhere must be paid
-for elsewhere. By unit, the decoder takes cycles 69 and 70, the ring 68 to 73, the correlator 74 to
-77, the selection of eight and the sorter 78 to 80, the merger 82 to 84 and the block builder 85 to
-89. In the partition, ``stub_strobe`` of crossing c is at the output in cycle w+15, where
+for elsewhere. By unit, the decoder takes cycles 69 and 70, the ring 68 to 72, the correlator 73 to
+76, the selection of eight 77 and 78, the sorter 79 to 81, the merger 82 to 84 and the block builder
+85 to 89. In the partition, ``stub_strobe`` of crossing c is at the output in cycle w+15, where
 w is the cycle in which word 0 of frame c+15 is at the pins.
 
 The header does not wait for the slots, because its stub count comes from the valid bits. Stubs of
@@ -437,7 +439,8 @@ clock name as the top in each mode.
 
 The divider is cleared only while ``rst_n`` and ``axi_aresetn`` are both low, so a reset of one
 domain alone never stops ``clk_axi_out``. Its release is synchronized to the core clock, so
-``clk_axi_out`` shows no pulse shorter than one core period.
+``clk_axi_out`` shows no pulse shorter than one core period, provided that ``pll_bypass`` and
+``test_mode`` change only while ``rst_n`` and ``axi_aresetn`` are both low.
 
 Registers that update once per crossing are clock-gated by the crossing phase through
 ``clock_gate``, whose test enable is driven by ``scan_en``.
@@ -709,10 +712,11 @@ Resynchronization
 Each cycle in which ``fc_resync`` is high while the core is out of reset is a resynchronization,
 so a longer pulse acts as its last cycle. The cycle after it carries word 0 of crossing 0, and the
 slot counts are cleared. A block whose ``ser_start`` was at the pins in cycle r or r+1 (or earlier),
-with ``fc_resync`` in cycle r, completes its 24 words. All other crossings, partial frames, stub sets
-and partial blocks from before are discarded in all pipeline stages, and ``ser_data`` stays zero
-until block 0 of the new count. The configuration sets, the active set and a pending commit are
-kept.
+with ``fc_resync`` in cycle r, completes its 24 words. Each cycle of a longer pulse discards as a
+single pulse does, so only a block whose ``ser_start`` was at the pins by the cycle after the first
+cycle of the pulse completes. All other crossings, partial frames, stub sets and partial blocks
+from before are discarded in all pipeline stages, and ``ser_data`` stays zero until block 0 of the
+new count. The configuration sets, the active set and a pending commit are kept.
 
 Events already counted stay counted. The order is free for these counts: late, overflow and tag
 errors of the last frame completed before the ``fc_resync``, corrected, uncorrectable and stub drop
