@@ -522,9 +522,11 @@ bit 3 of each byte is reserved. ``cut`` and the injection modes are defined in *
 specification*, Processing rules. The registers of the AXI domain (``WINDOW_p``, ``CONTROL_p``,
 ``COMMIT_p``) take their reset values on the AXI reset, and reads of ``WINDOW_p`` and ``CONTROL_p``
 return the staging values. The counters are cleared by the core reset and by ``COUNTER_CLEAR``, and
-they saturate at 0xFFFF. ``COMMIT_p[31]`` is set by a write to
-``COMMIT_p`` and cleared when ``cfg_applied`` returns or when the core enters reset. ``STATUS[1]``
-reads 1 for each read accepted, unless the core reset asserts before the read data is taken.
+they saturate at 0xFFFF. ``COMMIT_p[31]`` is set by a write to ``COMMIT_p`` and stays set until the
+partition applies that commit, the core enters reset or the AXI reset clears it. A ``cfg_applied``
+that belongs to a commit that a later write has replaced changes neither field, and ``[20:0]`` then
+names the block that took the last commit written. ``STATUS[1]`` reads 1 for each read accepted,
+unless the core reset asserts before the read data is taken.
 
 AXI4-Lite behaviour
 -------------------
@@ -543,9 +545,13 @@ SLVERR with data 0. A read of ``COUNTER_CLEAR`` returns OKAY with data 0. All ot
 OKAY.
 
 The slave holds ``axi_awready``, ``axi_wready`` and ``axi_arready`` low while the AXI reset is active
-and while the core reset, synchronized to ``clk_axi``, is active. After ``axi_aresetn`` rises, or
-after ``rst_n`` rises (in func with the PLL locked), a transfer held valid is accepted no earlier
-than the third ``clk_axi`` edge and no later than the fifth.
+and while the core reset, synchronized to ``clk_axi``, is active. The AXI domain sees the assertion
+of the core reset only through registers on ``clk_axi``, so the readies and the other AXI outputs
+change only at ``clk_axi`` edges whatever ``rst_n`` does. A transfer accepted in the cycles before
+the synchronized core reset reaches the slave has the outcome of a transfer accepted just before a
+core reset (Where requests meet). After ``axi_aresetn`` rises, or after ``rst_n`` rises (in func
+with the PLL locked), a transfer held valid is accepted no earlier than the third ``clk_axi`` edge
+and no later than the fifth.
 
 Where requests meet
 -------------------
@@ -575,8 +581,10 @@ Where requests meet
        for block b+1 never changes a crossing of block b, although that crossing may close during
        block b+2.
    * - two commits before one block start
-     - The second replaces the first. One ``cfg_applied`` follows, and ``COMMIT_p`` reports the
-       second.
+     - The second replaces the first, and ``COMMIT_p`` reports the block that takes the second.
+       When the second is written within seven cycles before the block's word 0 is at the pins, the
+       block may take the first and the next block the second, and only that next block is
+       reported.
    * - read and write of one register in the same ``clk_axi`` cycle
      - The read returns the value before the write.
    * - a read of ``COMMIT_p`` as ``cfg_applied`` arrives
@@ -603,16 +611,17 @@ Where requests meet
        starts L cycles after its word 0. The counts that are order free are listed under
        Resynchronization in *Event builder specification*.
    * - ``rst_n`` alone
-     - ``ser_data`` and ``ser_start`` go low at once, the AXI readies go low, ``clk_axi_out`` and the
-       PLL pins continue, and the reset outcome of *Event builder specification*, Resets, applies.
-       Core inputs are taken again from the third core clock edge after ``rst_n`` rises in bypass,
-       and from the fifth in func with the PLL locked.
+     - ``ser_data`` and ``ser_start`` go low at once, the AXI readies go low at a ``clk_axi`` edge,
+       ``clk_axi_out`` and the PLL pins continue, and the reset outcome of *Event builder
+       specification*, Resets, applies. Core inputs are taken again from the third core clock edge
+       after ``rst_n`` rises in bypass, and from the fifth in func with the PLL locked.
    * - a transfer accepted just before a core reset
      - Its response follows as usual. A commit not yet applied is cancelled with the core reset, and
        ``COMMIT_p[31]`` clears.
    * - ``axi_aresetn`` alone
      - ``axi_bvalid`` and ``axi_rvalid`` go low at once and any outstanding response is dropped. The
-       core, the counters and ``ser_data`` continue.
+       core, the counters and ``ser_data`` continue, and a ``COMMIT_p`` or ``COUNTER_CLEAR`` write
+       that has taken place is still carried out.
    * - ``rst_n`` and ``axi_aresetn`` together
      - The outcomes of both resets apply. In func and bypass ``clk_axi_out`` is low while both are
        low. It rises at the third core clock edge after the first of the two is released and then at
@@ -620,8 +629,9 @@ Where requests meet
    * - the reference domain
      - It has no reset. ``pll_lock`` and the PLL pins follow their inputs through all resets.
    * - an access while the logic behind a port is in reset
-     - No transfer is accepted. The AXI readies are low during either reset, link words and
-       ``fc_resync`` are ignored during the core reset, and no block leaves.
+     - No transfer is accepted once the reset has reached the slave. The AXI readies are low during
+       the AXI reset and the synchronized core reset, link words and ``fc_resync`` are ignored during
+       the core reset, and no block leaves.
    * - from a core reset to the first ``fc_resync``
      - Link words are discarded and nothing is counted. No stub set or block is produced, and
        ``ser_data`` and ``ser_start`` stay low. Registers can be read and written, and a commit stays

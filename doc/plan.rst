@@ -220,12 +220,14 @@ oldest open block, the two after it and the one being loaded. No crossing is eve
 mix of settings, and a setting written over several AXI writes changes at one crossing.
 
 A commit therefore applies from the first block that has not started to arrive at the partition.
-At the pins, with the commit write taking place in core cycle k, at the ``clk_axi`` edge of the
-later of its AW and W handshakes, each block whose word 0 is at the pins in cycle k+8 or later uses
-the commit (or a later one). A block whose word 0 is at the pins in cycles k+1 to k+7 may use it or
-not, and ``COMMIT_p`` reports the block number at which it was applied. A second commit before the
-first is applied replaces it, and only the second is applied and reported. A commit written before
-the first ``fc_resync`` applies from block 0.
+At the pins, let the commit write take place in core cycle k, at the ``clk_axi`` edge of the later
+of its AW and W handshakes. From then on the commit is applied with the values it committed,
+whatever the AXI reset does, and each block whose word 0 is at the pins in cycle k+8 or later uses
+them (or those of a later commit). A block whose word 0 is at the pins in cycles k+1 to k+7 may use
+them or not, and ``COMMIT_p`` reports the block number at which the commit was applied. A second
+commit before the first is applied replaces it, and only the block that takes the second is
+reported (*Event builder interface*, Where requests meet). A commit written before the first
+``fc_resync`` applies from block 0.
 
 At reset each half window has W = 3 and O = 0, the cut is off, ``max_late`` is 15 and injection is
 off.
@@ -690,14 +692,17 @@ A core reset alone sets ``ser_data`` and ``ser_start`` low at once, so a block i
 It clears the crossing counters, slot counts, pipelines and all event counters, returns the
 active set and S[0] to S[3] to their reset values and cancels a pending commit. The AXI staging
 and committed registers and the block number in ``COMMIT_p`` keep their values, so software must
-commit again after a core reset. The AXI port accepts no transfer while the core is in reset
-(*Event builder interface*, AXI4-Lite behaviour). The ring contents are not cleared, because the
-slot counts alone decide validity. After the release the block behaves as after power-up.
+commit again after a core reset. The AXI port accepts no transfer while the core reset,
+synchronized to ``clk_axi``, is active (*Event builder interface*, AXI4-Lite behaviour). The ring
+contents are not cleared, because the slot counts alone decide validity. After the release the block
+behaves as after power-up.
 
-An AXI reset alone returns the staging and committed registers and ``COMMIT_p`` to their reset
-values and drops any outstanding response. The core keeps running on its active sets, and the
-counters keep counting. A commit already sent to a partition is still applied, and its block number
-is recorded when it arrives after the AXI reset has ended.
+An AXI reset alone returns the staging registers and ``COMMIT_p`` to their reset values and drops
+any outstanding response. It clears neither the committed values nor the request to the partition,
+so a ``COMMIT_p`` write that has taken place is still applied (Configuration), and its block number
+is recorded when ``cfg_applied`` returns after the AXI reset has ended. Likewise a
+``COUNTER_CLEAR`` write that has taken place clears the counters whatever the AXI reset does after
+it. The core keeps running on its active sets, and the counters keep counting.
 
 The reference domain has no reset. The PLL control registers follow ``pll_enable`` and
 ``pll_config`` one ``clk_ref`` edge later, and ``pll_lock`` follows the lock two edges later.
@@ -721,7 +726,9 @@ new count. The configuration sets, the active set and a pending commit are kept.
 Events already counted stay counted. The order is free for these counts: late, overflow and tag
 errors of the last frame completed before the ``fc_resync``, corrected, uncorrectable and stub drop
 counts of crossings that closed within 20 cycles before it, and block drops of the blocks
-discarded.
+discarded. A resynchronization stops the close read in progress, so the words of a crossing that
+has not closed are neither read nor counted, and no word of a crossing that closed within those 20
+cycles is counted twice.
 
 Floorplan
 ---------
