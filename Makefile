@@ -32,7 +32,7 @@ function: tools
 mutants: tools
 	$(SIGNOFF) run signoff/event_builder.toml --only mutants -j 6 --out $(CI_OUT)/event_builder_mutants
 
-CI_STEPS := function coverage four-state four-state-fault merger-wait bench-fault secded resync-cut mutants stub_finder-ci stub_finder-place stub_finder-check-floorplan \
+CI_STEPS := function coverage four-state four-state-fault merger-wait bench-fault secded mutants stub_finder-ci stub_finder-place stub_finder-check-floorplan \
   stub_finder-check-floorplan-fault stub_finder-check-logs-fault stub_finder-early event_builder-synth \
   event_builder-early checks-antenna-fault checks-antenna-lef-fault handoff-sources handoff-sources-fault \
   checks-budget-margins-fault

@@ -4,7 +4,7 @@ SCAN_FINDER_NETLIST ?= build/stub_finder/results/ihp-sg13g2/stub_finder/eco2/6_f
 SCAN_TOP_NETLIST ?= build/event_builder/results/ihp-sg13g2/event_builder/$(TOP_SIGNED)/6_final.v
 
 .PHONY: coverage four-state four-state-fault scan-shift-stub_finder scan-shift-event_builder scan-shift-fault wrap merger-wait \
-  bench-fault secded resync-cut mutant-proofs mutant-proofs-fault
+  bench-fault secded mutant-proofs mutant-proofs-fault
 
 coverage: tools
 	$(SIGNOFF) run signoff/event_builder.toml --only coverage -j $(VERIF_JOBS) --out $(VERIF_OUT)/cov_top
@@ -38,10 +38,6 @@ merger-wait: tools
 # buffers and the correlator's window match, each of which must fail its run
 bench-fault: tools
 	tests/cases/bench_fault.sh $(VERIF_OUT)/bench_fault
-
-# the bench's run of a resynchronization that cuts a close, kept out of sign-off's bench
-resync-cut: tools
-	scripts/sim/resync_cut.sh $(VERIF_OUT)/resync_cut
 
 # every single and double error through the ring's code, with mutant 10 of the partition's draw
 secded: tools

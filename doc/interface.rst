@@ -525,8 +525,8 @@ return the staging values. The counters are cleared by the core reset and by ``C
 they saturate at 0xFFFF. ``COMMIT_p[31]`` is set by a write to ``COMMIT_p`` and stays set until the
 partition applies that commit, the core enters reset or the AXI reset clears it. A ``cfg_applied``
 that belongs to a commit that a later write has replaced changes neither field, and ``[20:0]`` then
-names the block that took the last commit written. ``STATUS[1]`` reads 1 for each read accepted,
-unless the core reset asserts before the read data is taken.
+names the block that took the last commit written. Registers other than the counters are read at
+the AR handshake, so ``STATUS[1]`` reads 1 for each read accepted.
 
 AXI4-Lite behaviour
 -------------------

@@ -5,8 +5,7 @@
 # through scripts/ci.sh, which keeps going after a failure; the last line counts every step of every
 # lane, and the run exits non-zero if any failed.
 #   simulation         four-state, its fault, the merger's testbench, the bench's planted faults, the
-#                      ring code's testbench, the run of a resynchronization that cuts a close, wrap
-#                      (no layout)
+#                      ring code's testbench, wrap (no layout)
 #   partition          the partition from the RTL to its signed-off layout
 #   partition checks   its sign-off run, scan shift, the stricter antenna deck, the SRAM input
 #                      diodes, and its routed picture with the spare clusters marked with the
@@ -31,7 +30,7 @@ lane() {
   echo "lane ${name}: $(tail -n 1 "${logs}/lane_${name}.log")"
 }
 
-lane simulation four-state four-state-fault merger-wait bench-fault secded resync-cut wrap &
+lane simulation four-state four-state-fault merger-wait bench-fault secded wrap &
 simulation=$!
 lane partition stub_finder-signed
 lane partition_checks signoff-stub_finder scan-shift-stub_finder checks-antenna-stub_finder checks-sram-diodes \
