@@ -247,6 +247,7 @@ module event_builder_tb;
   int clock_checks;
   bit outputs_judged;
   real last_axi_edge;
+  int core_reset_edges;
 
   // lock monitor state: 0 low, 1 rising window, 2 high
   int lock_state;
@@ -511,10 +512,11 @@ module event_builder_tb;
     end
   endfunction
 
-  // readies must stay low while either reset is held
+  // readies must stay low while either reset is held. The core reset reaches the slave through a
+  // two-register synchronizer on clk_axi, so its readies may stay up to the second clk_axi edge.
   function automatic void check_readies();
     bit held;
-    held = (rst_n === 1'b0 && cycle > rst_fall_cycle + 1) || (axi_aresetn === 1'b0 && cycle > axi_fall_cycle + 1);
+    held = (rst_n === 1'b0 && core_reset_edges >= 2) || (axi_aresetn === 1'b0 && cycle > axi_fall_cycle + 1);
 
     // in func the core reset holds until the PLL has locked
     held = held || (lock_state == 1 && lock_wait < LOCK_CYCLES_MIN - 2);
@@ -525,6 +527,13 @@ module event_builder_tb;
 
   always @(posedge clk_axi_out or negedge clk_axi_out)
     last_axi_edge = $realtime;
+
+  always @(posedge clk_axi_out)
+    if (rst_n === 1'b0)
+      core_reset_edges++;
+
+  always @(negedge rst_n)
+    core_reset_edges = 0;
 
   function automatic void check_clock();
     real offset;
@@ -1115,6 +1124,7 @@ module event_builder_tb;
     lock_state = 0;
     lock_drops = 0;
     last_axi_edge = 0.0;
+    core_reset_edges = 0;
     fc_resync = 1'b0;
     foreach (link[chip])
       link[chip] = 16'h0;
