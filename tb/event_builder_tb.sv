@@ -10,6 +10,7 @@ module event_builder_tb;
   localparam real AXI_DRIVE_DELAY = 2.5;
   localparam real AXI_SETTLE = 1.0;
   localparam real AXI_CHECK_DELAY = 4.0;
+  localparam real AXI_OUTPUT_SKEW = 1.0;
   localparam real SCAN_PERIOD = 40.0;
   localparam int LATENCY_LIMIT = 90;
   localparam int LOCK_CYCLES_MIN = 64;
@@ -231,6 +232,7 @@ module event_builder_tb;
   int pending_block[$];
   int pending_cycle[$];
   logic [767:0] pending_image[$];
+  logic [767:0] sent_image[string];
   string block_case[string];
   logic [23:0] header_expected[string];
   int blocks_seen;
@@ -247,7 +249,10 @@ module event_builder_tb;
   int clock_checks;
   bit outputs_judged;
   real last_axi_edge;
+  real last_axi_rise;
+  real last_aresetn_fall;
   int core_reset_edges;
+  bit axi_edge_check;
 
   // lock monitor state: 0 low, 1 rising window, 2 high
   int lock_state;
@@ -398,6 +403,7 @@ module event_builder_tb;
         pending_block.push_back(capture_block);
         pending_cycle.push_back(capture_cycle);
         pending_image.push_back(capture_image);
+        sent_image[block_key(capture_epoch, capture_block)] = capture_image;
       end
       return;
     end
@@ -528,12 +534,50 @@ module event_builder_tb;
   always @(posedge clk_axi_out or negedge clk_axi_out)
     last_axi_edge = $realtime;
 
-  always @(posedge clk_axi_out)
+  always @(posedge clk_axi_out) begin
+    last_axi_rise = $realtime;
     if (rst_n === 1'b0)
       core_reset_edges++;
+  end
 
   always @(negedge rst_n)
     core_reset_edges = 0;
+
+  always @(negedge axi_aresetn)
+    last_aresetn_fall = $realtime;
+
+  // AXI outputs change only at rising edges of clk_axi_out, apart from the drop at once on
+  // axi_aresetn. Each change is judged a picosecond later, once an edge at the same instant has
+  // been recorded, and netlists may lag the edge by up to AXI_OUTPUT_SKEW.
+  logic [40:0] axi_outputs;
+  logic [40:0] axi_outputs_before;
+  real axi_change_time;
+
+  assign axi_outputs = {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_bresp, axi_rvalid, axi_rdata, axi_rresp};
+
+  always @(axi_outputs) begin
+    axi_change_time = $realtime;
+    #0.001;
+    if (axi_edge_check && test_mode === 1'b0 && axi_change_time - last_axi_rise > AXI_OUTPUT_SKEW
+        && (axi_change_time - last_aresetn_fall > AXI_OUTPUT_SKEW || axi_aresetn !== 1'b0))
+      fail($sformatf("AXI output between clk_axi edges: %s changed %0.3f ns after a rising edge of clk_axi_out, rst_n %b",
+                     axi_changes(axi_outputs_before ^ axi_outputs), axi_change_time - last_axi_rise, rst_n));
+    axi_outputs_before = axi_outputs;
+  end
+
+  function automatic string axi_changes(logic [40:0] difference);
+    string text;
+    text = "";
+    if (difference[40] !== 1'b0) text = {text, " axi_awready"};
+    if (difference[39] !== 1'b0) text = {text, " axi_wready"};
+    if (difference[38] !== 1'b0) text = {text, " axi_arready"};
+    if (difference[37] !== 1'b0) text = {text, " axi_bvalid"};
+    if (difference[36:35] !== 2'b0) text = {text, " axi_bresp"};
+    if (difference[34] !== 1'b0) text = {text, " axi_rvalid"};
+    if (difference[33:2] !== 32'b0) text = {text, " axi_rdata"};
+    if (difference[1:0] !== 2'b0) text = {text, " axi_rresp"};
+    return text.len() > 0 ? text.substr(1, text.len() - 1) : "nothing";
+  endfunction
 
   function automatic void check_clock();
     real offset;
@@ -1088,7 +1132,7 @@ module event_builder_tb;
 
   // watchdog, about twice the longest run
   initial begin
-    #(2.5e5);
+    #(5.0e5);
     fail("watchdog: the run did not finish");
     finish_run();
   end
@@ -1124,7 +1168,10 @@ module event_builder_tb;
     lock_state = 0;
     lock_drops = 0;
     last_axi_edge = 0.0;
+    last_axi_rise = 0.0;
+    last_aresetn_fall = -1.0;
     core_reset_edges = 0;
+    axi_edge_check = 1'b0;
     fc_resync = 1'b0;
     foreach (link[chip])
       link[chip] = 16'h0;
@@ -1177,6 +1224,14 @@ module event_builder_tb;
       "ring": test_ring();
       "saturation": test_saturation();
       "wrap": test_wrap();
+      "resync_close": test_resync_close();
+      "resync_close_stale": test_resync_close_stale();
+      "commit_replace": test_commit_replace(MODE_FUNC);
+      "commit_replace_bypass": test_commit_replace(MODE_BYPASS);
+      "commit_axi_reset": test_commit_axi_reset(MODE_FUNC);
+      "commit_axi_reset_bypass": test_commit_axi_reset(MODE_BYPASS);
+      "reset_core_axi": test_reset_core_axi(MODE_FUNC);
+      "reset_core_axi_bypass": test_reset_core_axi(MODE_BYPASS);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

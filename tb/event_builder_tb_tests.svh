@@ -471,9 +471,7 @@
   endtask
 
   // A crossing closes once frame t+15 has arrived, so a resynchronization in that frame discards
-  // it, and its corrected and uncorrectable words may not be counted. The frozen RTL counts one,
-  // which would stop sign-off's coverage, mutation and gate runs at both levels, so this run is
-  // kept out of the bench's plusargs and made by make resync-cut.
+  // it, and its corrected and uncorrectable words may not be counted.
   task automatic test_resync_cut();
     int block;
     int first;
@@ -1691,4 +1689,736 @@
     wrap_stream((1 << BLOCK_NUMBER_BITS) - WRAP_LEAD, 2, bits, "block 1fffff to 000000, crossing fffff8 to 000000");
     drain();
     check_counters("wrap");
+  endtask
+
+  // resynchronization against the close of crossing 32, which holds one cluster per chip in each of
+  // frames 32, 35, 38 and 41, up to `count`
+  localparam int CLOSE_TARGET = 32;
+  localparam int CLOSE_PLACES = 6;
+  localparam int CLOSE_FRAME[CLOSE_PLACES] = '{14, 14, 15, 15, 15, 16};
+  localparam int CLOSE_WORD[CLOSE_PLACES] = '{1, 2, 0, 1, 2, 0};
+
+  // a stream after a core reset, which clears the counters, with `settings` committed before its
+  // fc_resync so that they apply from block 0
+  task automatic fresh_stream(settings_t settings);
+    int block;
+    core_reset_assert();
+    wait_cycles(4);
+    core_reset_release();
+    wait_cycles(12);
+    directed.clear();
+    if (settings != RESET_SETTINGS) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        stage(p, settings);
+        commit_write(p);
+      end
+      wait_cycles(10);
+    end
+    resync_now();
+    if (settings != RESET_SETTINGS)
+      for (int p = 0; p < PARTITIONS; p++)
+        commit_resolve(p, block);
+  endtask
+
+  task automatic close_cut(int count, int place, string kind);
+    string label;
+    string outcome;
+    case_errors = errors;
+    for (int chip = 0; chip < CHIPS; chip++)
+      for (int i = 0; i < count; i++)
+        directed.add(chip, CLOSE_TARGET, 3 * i, 40 + 100 * (i / 2) + 2 * (i % 2) + chip % 2, 0, i % 2);
+    resync(-1, CLOSE_WORD[place], CLOSE_TARGET + CLOSE_FRAME[place]);
+    directed.clear();
+    label = $sformatf("%s, %0d words per chip in crossing %0d, fc_resync in word %0d of frame %0d", kind, count,
+                      CLOSE_TARGET, CLOSE_WORD[place], CLOSE_TARGET + CLOSE_FRAME[place]);
+    drain();
+    check_counters(label);
+    outcome = "not closed, nothing counted";
+    if (3 * CLOSE_FRAME[place] + CLOSE_WORD[place] >= 3 * CLOSE_FRAMES + 2)
+      outcome = "closed, each word counted at most once";
+    $display("CASE resync_close: %s, crossing %s, %s", label, outcome, verdict(errors - case_errors));
+  endtask
+
+  // single errors on chip A and double errors on chip B of every partition
+  task automatic test_resync_close();
+    start_up(MODE_FUNC);
+    traffic.quiet();
+    for (int place = 0; place < CLOSE_PLACES; place++)
+      for (int count = 1; count <= CLUSTERS; count++) begin
+        fresh_stream(with_control(RESET_SETTINGS, 0, 15, 1, 2));
+        close_cut(count, place, "single errors on chip A, double on chip B");
+      end
+  endtask
+
+  // three crossings of four clusters in frames x to x + 3 of every chip, all written to the ring
+  function automatic void add_full_triple(int first);
+    int offsets[12] = '{0, 0, 0, 1, 0, 0, 1, 1, 0, 1, 1, 1};
+    int targets[12] = '{0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 2};
+    for (int chip = 0; chip < CHIPS; chip++)
+      foreach (offsets[i])
+        directed.add(chip, first + targets[i], offsets[i], 20 + 17 * i + chip, 0, i % 2);
+  endfunction
+
+  // double errors in every slot of every ring address, counted before the next core reset
+  task automatic fill_ring();
+    int first;
+    fresh_stream(with_control(RESET_SETTINGS, 0, 15, 2, 2));
+    first = 8;
+    for (int sweep = 0; sweep < 2; sweep++)
+      for (int group = 0; group < 16; group++)
+        add_full_triple(first + 64 * sweep + 4 * group + sweep);
+    wait_crossing(first + 128 + CLOSE_FRAMES + 8);
+    directed.clear();
+    drain();
+    check_counters("ring filled with double errors");
+  endtask
+
+  // clean words over stale double errors: slots at or above the count are never read
+  task automatic test_resync_close_stale();
+    start_up(MODE_FUNC);
+    traffic.quiet();
+    for (int place = 0; place < CLOSE_PLACES; place++) begin
+      fill_ring();
+      for (int count = 1; count <= CLUSTERS; count++) begin
+        fresh_stream(RESET_SETTINGS);
+        close_cut(count, place, "clean words over a ring of double errors");
+      end
+    end
+  endtask
+
+  // settings that partition blocks tell apart through add_bend_pairs
+  localparam logic [31:0] WINDOW_FIRST = 32'h1515_1515;
+  localparam logic [31:0] WINDOW_SECOND = 32'h0707_0707;
+  localparam int PAIR_CROSSINGS = 2400;
+
+  // a seed and an outer cluster six half-strips apart on both chips of the partition, in every
+  // crossing from `first`: no stub under the reset window, bend 5 under 0x15 and bend 6 under 0x07
+  function automatic void add_bend_pairs(int partition, int first, int count);
+    int address;
+    directed.clear();
+    directed.hold(first, first + count - 1);
+    for (int c = first; c < first + count; c++)
+      for (int chip = 2 * partition; chip < 2 * partition + 2; chip++) begin
+        address = 10 + (13 * c + 50 * chip) % 110;
+        directed.add(chip, c, 0, address, 0, 0);
+        directed.add(chip, c, 0, address + 6, 0, 1);
+      end
+  endfunction
+
+  // which of `choices` the partition used for a block as sent, -1 for none of them
+  function automatic int carried(int block, int partition, settings_t choices[$]);
+    logic [767:0] image;
+    int drops;
+    int count;
+    int found;
+    found = -1;
+    foreach (choices[i]) begin
+      current.add_apply(partition, block, choices[i]);
+      current.block_image(block, image, drops, count);
+      void'(current.apply_block[partition].pop_back());
+      void'(current.apply_settings[partition].pop_back());
+      if (image === sent_image[block_key(current, block)])
+        found = i;
+    end
+    return found;
+  endfunction
+
+  task automatic wait_sent(int block);
+    while (!sent_image.exists(block_key(current, block)))
+      wait_cycles(1);
+  endtask
+
+  function automatic int block_at(int at_cycle);
+    return (at_cycle - current.start_cycle) / BLOCK_WORDS;
+  endfunction
+
+  function automatic int block_from(int at_cycle);
+    int block;
+    block = block_at(at_cycle);
+    while (block_start_cycle(current, block) < at_cycle)
+      block++;
+    return block;
+  endfunction
+
+  // a write with its response taken at once, so that another can follow closely
+  task automatic write_now(logic [11:0] address, logic [31:0] data);
+    logic [1:0] response;
+    axi_write_ordered(address, data, 4'hf, response, 0, 0, 0);
+    expect_equal($sformatf("write response of %03h", address), response, OKAY);
+  endtask
+
+  // the same with its AW and W handshake at the clk_axi edge of core cycle `target`
+  task automatic write_at(logic [11:0] address, logic [31:0] data, int target);
+    while (cycle < target - 4)
+      axi_step();
+    if (cycle != target - 4)
+      fail($sformatf("bench setup: write of %03h for the edge of cycle %0d started at cycle %0d", address, target, cycle));
+    write_now(address, data);
+    if (last_write_cycle != target)
+      fail($sformatf("bench setup: write of %03h taken at cycle %0d, not %0d", address, last_write_cycle, target));
+  endtask
+
+  // a read with its data taken at once; `accepted` is the cycle of the AR handshake edge
+  task automatic read_now(logic [11:0] address, output logic [31:0] data, output int accepted);
+    logic [1:0] response;
+    bit seen;
+    int waited;
+    axi_step();
+    axi_araddr = address;
+    axi_arvalid = 1'b1;
+    read_phase = 1;
+    waited = 0;
+    do begin
+      #(AXI_SETTLE);
+      seen = axi_arready === 1'b1;
+      axi_step();
+      if (++waited > AXI_TIMEOUT) begin
+        fail($sformatf("read not accepted: %03h", address));
+        finish_run();
+      end
+    end while (!seen);
+    axi_arvalid = 1'b0;
+    accepted = cycle;
+    read_phase = 2;
+    take_response(1'b0, 0, data, response);
+    read_phase = 0;
+    expect_equal($sformatf("read response of %03h", address), response, OKAY);
+  endtask
+
+  function automatic string read_summary(logic [31:0] values[$]);
+    string text;
+    int repeats;
+    text = "";
+    repeats = 0;
+    foreach (values[i]) begin
+      repeats++;
+      if (i == values.size() - 1 || values[i + 1] !== values[i]) begin
+        text = {text, text == "" ? "" : ", ", $sformatf("%08h x%0d", values[i], repeats)};
+        repeats = 0;
+      end
+    end
+    return text;
+  endfunction
+
+  // the axi master's edges fall on core cycles of one parity for the whole run
+  function automatic int start_parity();
+    return current.start_cycle % 2;
+  endfunction
+
+  // a resync whose stream starts on the other parity, with the bend pairs of `partition` laid again
+  task automatic resync_flipped(int partition);
+    int frame;
+    int word;
+    frame = frame_crossing + 3;
+    word = (3 * frame + 1) % 2 == 1 ? 0 : 1;
+    resync(-1, word, frame);
+    add_bend_pairs(partition, 0, PAIR_CROSSINGS);
+  endtask
+
+  // commit A `lead` cycles ahead of commit B, whose handshake is `margin` cycles ahead of the start
+  // of `block`, while COMMIT_1 is read back to back
+  task automatic replace_case(int lead, int margin, int block);
+    settings_t choices[$];
+    settings_t first;
+    settings_t second;
+    int start;
+    int first_cycle;
+    int second_cycle;
+    int previous;
+    int accepted[$];
+    logic [31:0] values[$];
+    logic [31:0] data;
+    int at;
+    int low;
+    int high;
+    int carrier;
+    int last_carrier;
+    int first_block;
+    int second_block;
+    bit reportable;
+    logic [31:0] expected[5];
+    bit allowed[5];
+    int rank;
+    int found;
+    int wrong;
+    string sets;
+    string wanted;
+    case_errors = errors;
+    previous = applied_block[1];
+    first = RESET_SETTINGS;
+    first.window = WINDOW_FIRST;
+    second = RESET_SETTINGS;
+    second.window = WINDOW_SECOND;
+    start = block_start_cycle(current, block);
+    second_cycle = start - margin;
+    first_cycle = second_cycle - lead;
+    unresolved += 2;
+    commit_open[1] = 1'b1;
+    while (cycle < first_cycle - 24)
+      wait_cycles(1);
+    write_now(partition_address(ADDRESS_WINDOW, 1), first.window);
+    fork
+      begin
+        write_at(partition_address(ADDRESS_COMMIT, 1), $urandom, first_cycle);
+        write_now(partition_address(ADDRESS_WINDOW, 1), second.window);
+        write_at(partition_address(ADDRESS_COMMIT, 1), $urandom, second_cycle);
+      end
+      begin
+        while (cycle < start + 2 * BLOCK_WORDS + 16) begin
+          read_now(partition_address(ADDRESS_COMMIT, 1), data, at);
+          accepted.push_back(at);
+          values.push_back(data);
+        end
+      end
+    join
+    staged[1] = second;
+
+    // sets carried from the last block started before commit A to the one after B's window
+    choices = '{RESET_SETTINGS, first, second};
+    low = block_at(first_cycle);
+    high = block_from(second_cycle + 8) + 1;
+    wait_sent(high);
+    first_block = -1;
+    second_block = -1;
+    last_carrier = 0;
+    sets = "";
+    for (int b = low; b <= high; b++) begin
+      start = block_start_cycle(current, b);
+      carrier = carried(b, 1, choices);
+      sets = {sets, carrier < 0 ? "?" : carrier == 0 ? "P" : carrier == 1 ? "A" : "B"};
+      if (carrier < 0)
+        fail($sformatf("commit replace: block %0d carries none of the reset window, commit A and commit B", b));
+      else if (carrier < last_carrier)
+        fail($sformatf("commit replace: block %0d went back to an older set", b));
+      else if (start <= first_cycle && carrier != 0)
+        fail($sformatf("commit replace: block %0d started at cycle %0d before commit A at cycle %0d, yet uses a commit", b, start, first_cycle));
+      else if (start >= first_cycle + 8 && carrier == 0)
+        fail($sformatf("commit replace: block %0d started %0d cycles after commit A without it", b, start - first_cycle));
+      else if (start <= second_cycle && carrier == 2)
+        fail($sformatf("commit replace: block %0d started at cycle %0d before commit B at cycle %0d, yet uses it", b, start, second_cycle));
+      else if (start >= second_cycle + 8 && carrier != 2)
+        fail($sformatf("commit replace: block %0d started %0d cycles after commit B without it", b, start - second_cycle));
+      if (carrier == 1 && first_block < 0)
+        first_block = b;
+      if (carrier == 2 && second_block < 0)
+        second_block = b;
+      if (carrier >= 0)
+        last_carrier = carrier;
+    end
+    if (second_block < 0)
+      second_block = block_from(second_cycle + 8);
+
+    // COMMIT_1 moves only forward through these values. A's block is reported only if A was taken
+    // by a block that started before B was written, since otherwise B had replaced it.
+    reportable = first_block >= 0 && block_start_cycle(current, first_block) <= second_cycle;
+    expected[0] = 32'(previous);
+    expected[1] = {1'b1, 31'(previous)};
+    expected[2] = 32'(current.block_number(first_block));
+    expected[3] = {1'b1, 31'(current.block_number(first_block))};
+    expected[4] = 32'(current.block_number(second_block));
+    rank = 0;
+    wrong = 0;
+    foreach (values[i]) begin
+      at = accepted[i];
+      foreach (allowed[r])
+        allowed[r] = 1'b0;
+      if (at <= first_cycle) begin
+        allowed[0] = 1'b1;
+      end else if (at <= second_cycle) begin
+        allowed[1] = 1'b1;
+        allowed[2] = reportable;
+      end else begin
+        allowed[1] = 1'b1;
+        allowed[3] = reportable;
+        allowed[4] = 1'b1;
+      end
+      found = -1;
+      for (int r = rank; r < 5 && found < 0; r++)
+        if (allowed[r] && values[i] === expected[r])
+          found = r;
+      if (found >= 0) begin
+        rank = found;
+      end else if (wrong++ == 0) begin
+        wanted = "";
+        for (int r = rank; r < 5; r++)
+          if (allowed[r])
+            wanted = {wanted, wanted == "" ? "" : " or ", $sformatf("%08h", expected[r])};
+        fail($sformatf("commit replace: COMMIT_1 read %08h at cycle %0d, %0d cycles after commit B, expected %s (block %0d took commit B)",
+                       values[i], at, at - second_cycle, wanted, current.block_number(second_block)));
+      end
+    end
+    if (wrong > 1)
+      fail($sformatf("commit replace: %0d more reads of COMMIT_1 wrong", wrong - 1));
+    if (rank != 4)
+      fail($sformatf("commit replace: COMMIT_1 never reported block %0d, which took commit B", current.block_number(second_block)));
+    if (first_block >= 0)
+      current.add_apply(1, first_block, first);
+    current.add_apply(1, second_block, second);
+    active[1] = second;
+    applied_block[1] = current.block_number(second_block);
+    commit_open[1] = 1'b0;
+    unresolved -= 2;
+    $display("CASE commit_replace: commit A %0d and commit B %0d cycles before block %0d, blocks %0d to %0d carry %s, COMMIT_1 reads %s, %s",
+             lead + margin, margin, current.block_number(block), current.block_number(low), current.block_number(high), sets,
+             read_summary(values), verdict(errors - case_errors));
+  endtask
+
+  // commit B of WINDOW_1 = 0x07070707 two, one or no cycles before a block start, after commit A of
+  // 0x15151515 at least 20 cycles earlier, at both parities of clk_axi against the block starts
+  task automatic test_commit_replace(int mode);
+    int leads[3] = '{20, 28, 38};
+    bit done[3][3];
+    int remaining;
+    int block;
+    int parity;
+    start_up(mode);
+    traffic.quiet();
+    axi_step();
+    parity = cycle % 2;
+    resync_now();
+    add_bend_pairs(1, 0, PAIR_CROSSINGS);
+    foreach (done[i, j])
+      done[i][j] = 1'b0;
+    remaining = 9;
+    while (remaining > 0) begin
+      foreach (done[i, margin]) begin
+        if (done[i][margin] || (start_parity() + margin) % 2 != parity)
+          continue;
+        commit(1, RESET_SETTINGS, block);
+        block = block_from(cycle + leads[i] + margin + 40);
+        replace_case(leads[i], margin, block);
+        done[i][margin] = 1'b1;
+        remaining--;
+      end
+      if (remaining > 0)
+        resync_flipped(1);
+    end
+    drain();
+    check_counters("commit replace");
+  endtask
+
+  // a write whose AW and W handshake falls at the clk_axi edge of cycle `target` with axi_bready
+  // high, then axi_aresetn asserted `delay` cycles later and released three cycles after that
+  task automatic write_into_axi_reset(logic [11:0] address, logic [31:0] data, int target, int delay);
+    bit taken;
+    while (cycle < target - 2)
+      axi_step();
+    if (cycle != target - 2)
+      fail($sformatf("bench setup: write of %03h for the edge of cycle %0d started at cycle %0d", address, target, cycle));
+    axi_awaddr = address;
+    axi_wdata = data;
+    axi_wstrb = 4'hf;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    axi_bready = 1'b1;
+    write_phase = 1;
+    #(AXI_SETTLE);
+    taken = axi_awready === 1'b1 && axi_wready === 1'b1;
+    axi_step();
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    if (!taken || cycle != target)
+      fail($sformatf("bench setup: write of %03h not taken at the edge of cycle %0d", address, target));
+    last_write_cycle = cycle;
+    write_phase = 2;
+    #(CONTROL_DELAY - AXI_DRIVE_DELAY);
+    if (delay > 0)
+      wait_cycles(delay);
+    axi_aresetn = 1'b0;
+    axi_fall_cycle = cycle;
+    write_phase = 0;
+    axi_bready = 1'b0;
+    wait_cycles(3);
+    axi_aresetn = 1'b1;
+  endtask
+
+  // COMMIT_3 of WINDOW_3 = 0x07070707, written `lead` or `lead` + 1 cycles before a block start,
+  // cut by an AXI reset `delay` cycles after its write
+  task automatic axi_reset_commit_case(settings_t prior, int delay, int lead, int parity);
+    settings_t next;
+    settings_t choices[$];
+    int block;
+    int target;
+    int release_cycle;
+    int low;
+    int high;
+    int start;
+    int carrier;
+    int last_carrier;
+    int applied;
+    int lost;
+    int wrong;
+    int accepted;
+    int recorded;
+    logic [31:0] values[$];
+    logic [31:0] data;
+    string sets;
+    case_errors = errors;
+    if (active[3] != prior)
+      commit(3, prior, block);
+    next = prior;
+    next.window = WINDOW_SECOND;
+    stage(3, next);
+    block = block_from(cycle + lead + 12);
+    target = block_start_cycle(current, block) - lead;
+    if (target % 2 != parity)
+      target--;
+    unresolved++;
+    commit_open[3] = 1'b1;
+    write_into_axi_reset(partition_address(ADDRESS_COMMIT, 3), $urandom, target, delay);
+    release_cycle = cycle;
+    axi_reset_taken();
+    commit_cycle[3] = target;
+
+    // COMMIT_3 until the blocks around the write have left
+    low = block_at(target);
+    high = block_from(target + 8) + 1;
+    while (!sent_image.exists(block_key(current, high))) begin
+      read_now(partition_address(ADDRESS_COMMIT, 3), data, accepted);
+      values.push_back(data);
+    end
+
+    choices = '{prior, next};
+    if (prior != RESET_SETTINGS)
+      choices.push_back(RESET_SETTINGS);
+    applied = -1;
+    lost = -1;
+    last_carrier = 0;
+    sets = "";
+    for (int b = low; b <= high; b++) begin
+      start = block_start_cycle(current, b);
+      carrier = carried(b, 3, choices);
+      sets = {sets, carrier < 0 ? "?" : carrier == 0 ? "P" : carrier == 1 ? "C" : "R"};
+      if (carrier < 0)
+        fail($sformatf("commit before an AXI reset: block %0d runs on settings that no commit sent", b));
+      else if (carrier == 2)
+        fail($sformatf("commit before an AXI reset: block %0d runs on the reset values, which no commit sent", b));
+      else if (carrier < last_carrier)
+        fail($sformatf("commit before an AXI reset: block %0d went back to the settings before the commit", b));
+      else if (start <= target && carrier != 0)
+        fail($sformatf("commit before an AXI reset: block %0d started at cycle %0d, before the commit at cycle %0d, yet uses it", b, start, target));
+      else if (start >= target + 8 && carrier != 1)
+        fail($sformatf("commit before an AXI reset: block %0d started %0d cycles after the commit without it (axi_aresetn %0d cycles after the write)",
+                       b, start - target, delay));
+      if (carrier == 1 && applied < 0)
+        applied = b;
+      if (carrier == 2 && lost < 0)
+        lost = b;
+      if (carrier >= 0)
+        last_carrier = carrier;
+    end
+
+    // the block number is recorded unless cfg_applied came back within the AXI reset
+    recorded = 0;
+    wrong = 0;
+    foreach (values[i]) begin
+      if (values[i] !== 32'h0 && (applied < 0 || values[i] !== 32'(current.block_number(applied)))) begin
+        if (wrong++ == 0)
+          fail($sformatf("commit before an AXI reset: COMMIT_3 read %08h with axi_aresetn %0d cycles after the commit, expected 00000000 or the block that took the commit%s",
+                         values[i], delay, applied < 0 ? ", which no block did" : $sformatf(" (%0d)", current.block_number(applied))));
+      end else if (values[i] === 32'h0 && recorded != 0) begin
+        fail("commit before an AXI reset: COMMIT_3 cleared again after it recorded a block");
+      end
+      recorded = int'(values[i][20:0]);
+    end
+    if (wrong > 1)
+      fail($sformatf("commit before an AXI reset: %0d more reads of COMMIT_3 wrong", wrong - 1));
+    if (applied >= 0 && recorded == 0 && block_start_cycle(current, applied) >= release_cycle + 8)
+      fail($sformatf("commit before an AXI reset: block %0d took the commit %0d cycles after the reset ended, but COMMIT_3 does not record it",
+                     current.block_number(applied), block_start_cycle(current, applied) - release_cycle));
+
+    // the model follows the blocks as sent, so that a lost commit fails this case alone
+    if (applied >= 0) begin
+      current.add_apply(3, applied, next);
+      active[3] = next;
+    end else if (lost >= 0) begin
+      current.add_apply(3, lost, RESET_SETTINGS);
+      active[3] = RESET_SETTINGS;
+    end
+    applied_block[3] = recorded;
+    commit_open[3] = 1'b0;
+    unresolved--;
+    if (prior == RESET_SETTINGS)
+      sets = {"reset settings before, blocks carry ", sets};
+    else
+      sets = {"committed settings before, blocks carry ", sets};
+    $display("CASE commit_axi_reset: %s, commit %0d cycles before block %0d, axi_aresetn %0d cycles after it, from block %0d to %0d, COMMIT_3 reads %s, %s",
+             sets, block_start_cycle(current, block) - target,
+             current.block_number(block), delay, current.block_number(low), current.block_number(high),
+             read_summary(values), verdict(errors - case_errors));
+  endtask
+
+  // COUNTER_CLEAR followed by an AXI reset after settled counts
+  task automatic axi_reset_clear_case(int delay);
+    event_counts certain;
+    event_counts possible;
+    case_errors = errors;
+    fresh_stream(RESET_SETTINGS);
+    traffic = new();
+    traffic.tag_error_percent = 10;
+    traffic.late_percent = 20;
+    run_frames(40);
+    traffic.quiet();
+    drain();
+    certain = new();
+    possible = new();
+    model_counts(certain, possible);
+    for (int i = 0; i < 45; i++)
+      if (certain.by_register(i) != possible.by_register(i))
+        fail("bench: counter clear while counts are still open");
+    clear_base.add(certain);
+    blocks_base_early = blocks_seen;
+    axi_step();
+    write_into_axi_reset(ADDRESS_COUNTER_CLEAR, $urandom, cycle + 4, delay);
+    blocks_base_late = blocks_seen;
+    axi_reset_taken();
+    wait_cycles(20);
+    check_counters($sformatf("COUNTER_CLEAR with axi_aresetn %0d cycles after its write", delay));
+    $display("CASE commit_axi_reset: COUNTER_CLEAR with axi_aresetn %0d cycles after its write, %s", delay, verdict(errors - case_errors));
+  endtask
+
+  task automatic test_commit_axi_reset(int mode);
+    settings_t committed;
+    int leads[3] = '{3, 12, 20};
+    int parity;
+    start_up(mode);
+    traffic.quiet();
+    axi_step();
+    parity = cycle % 2;
+    resync_now();
+    add_bend_pairs(3, 0, PAIR_CROSSINGS);
+    committed = RESET_SETTINGS;
+    committed.window = WINDOW_FIRST;
+    for (int kind = 0; kind < 2; kind++)
+      foreach (leads[i])
+        for (int delay = 0; delay < 4; delay++)
+          axi_reset_commit_case(kind == 0 ? RESET_SETTINGS : committed, delay, leads[i], parity);
+    for (int delay = 0; delay < 4; delay++)
+      axi_reset_clear_case(delay);
+  endtask
+
+  // a request offered at a clk_axi edge and a core reset `offset` ns after that edge
+  task automatic request_into_core_reset(int kind, real offset, real period);
+    event_counts certain;
+    event_counts possible;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0] response;
+    longint low;
+    longint high;
+    real offered;
+    real fall;
+    real taken;
+    bit seen;
+    int edges;
+    string what;
+    case_errors = errors;
+    if (!in_epoch) begin
+      wait_cycles(8);
+      resync_now();
+    end
+    run_frames(32);
+    certain = new();
+    possible = new();
+    model_counts(certain, possible);
+    low = certain.by_register(22);
+    high = low;
+    value = $urandom & 32'hf7f7_f7f7;
+    axi_step();
+    offered = $realtime - AXI_DRIVE_DELAY;
+    case (kind)
+      0: begin
+        axi_araddr = ADDRESS_ID;
+        axi_arvalid = 1'b1;
+        read_phase = 1;
+        what = "read of ID";
+      end
+      1: begin
+        axi_awaddr = partition_address(ADDRESS_WINDOW, 2);
+        axi_wdata = value;
+        axi_wstrb = 4'hf;
+        axi_awvalid = 1'b1;
+        axi_wvalid = 1'b1;
+        write_phase = 1;
+        what = "write of WINDOW_2";
+      end
+      default: begin
+        axi_araddr = counter_address(22);
+        axi_arvalid = 1'b1;
+        read_phase = 1;
+        what = "read of COUNT_4_2";
+      end
+    endcase
+    fork
+      begin
+        #(offset - AXI_DRIVE_DELAY);
+        model_counts(certain, possible);
+        high = possible.by_register(22);
+        fall = $realtime;
+        core_reset_assert();
+        wait_cycles(6);
+        core_reset_release();
+      end
+      begin
+        // readies are sampled just ahead of each edge, where the master takes them
+        edges = 0;
+        do begin
+          #(period - AXI_DRIVE_DELAY - 0.02);
+          seen = kind == 1 ? axi_awready === 1'b1 && axi_wready === 1'b1 : axi_arready === 1'b1;
+          @(posedge clk_axi_out);
+          #(AXI_DRIVE_DELAY);
+          if (++edges > AXI_TIMEOUT) begin
+            fail($sformatf("%s offered across a core reset never accepted", what));
+            finish_run();
+          end
+        end while (!seen);
+        taken = $realtime - AXI_DRIVE_DELAY;
+        axi_arvalid = 1'b0;
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        if (kind == 1) begin
+          write_phase = 2;
+          take_response(1'b1, 0, data, response);
+          write_phase = 0;
+        end else begin
+          read_phase = 2;
+          take_response(1'b0, 0, data, response);
+          read_phase = 0;
+        end
+      end
+    join
+    expect_equal($sformatf("response to the %s across a core reset", what), response, OKAY);
+    if (kind == 0)
+      expect_equal("read of ID across a core reset", data, ID_VALUE);
+    if (kind == 1)
+      staged[2].window = value;
+    if (kind == 2 && data != 0 && (longint'(data) < low || longint'(data) > high))
+      fail($sformatf("counter chip 4 tag error across a core reset: read %0d, model 0 or %0d..%0d", data, low, high));
+    wait_cycles(12);
+    read_expect(partition_address(ADDRESS_WINDOW, 2), staged[2].window, OKAY);
+    $display("CASE reset_core_axi: %s offered, rst_n fell %0.3f ns after a clk_axi edge, taken at the edge %0.3f ns from the fall, %s",
+             what, fall - offered, taken - fall, verdict(errors - case_errors));
+  endtask
+
+  // rst_n falling at points across the clk_axi period with a request offered; every AXI output
+  // must change only at clk_axi edges
+  task automatic test_reset_core_axi(int mode);
+    real core_period;
+    real period;
+    real offsets[$];
+    start_up(mode);
+    core_period = mode == MODE_FUNC ? ref_period / 3.0 : ref_period;
+    period = 2.0 * core_period;
+    offsets = '{2.6, core_period - 0.5, core_period + 0.1, core_period + 2.1, period - 0.7, period - 0.1,
+                period + 0.1, period + core_period - 0.7, period + core_period + 0.1, 2.0 * period - 0.7};
+    traffic.tag_error_percent = 10;
+    axi_edge_check = 1'b1;
+    for (int kind = 0; kind < 3; kind++)
+      foreach (offsets[i])
+        request_into_core_reset(kind, offsets[i], period);
+    wait_cycles(8);
+    resync_now();
+    run_frames(40);
+    drain();
+    check_counters("after core resets across the clk_axi period");
   endtask
