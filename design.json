@@ -74,15 +74,7 @@
       "+test=bypass",
       "+test=ring",
       "+test=saturation",
-      "+test=resync_cut",
-      "+test=resync_close",
-      "+test=resync_close_stale",
-      "+test=commit_replace",
-      "+test=commit_replace_bypass",
-      "+test=commit_axi_reset",
-      "+test=commit_axi_reset_bypass",
-      "+test=reset_core_axi",
-      "+test=reset_core_axi_bypass"
+      "+test=resync_cut"
     ]
   },
   "spec": "doc/plan.rst",

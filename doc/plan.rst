@@ -1109,6 +1109,17 @@ in the top's bench.
    * - ring
      - the forwarding case, eight stubs kept from twelve, three stubs on each of the eight chips in one crossing,
        more than 40 stubs in a block, neighbour matches across partition boundaries
+   * - resync_cut, resync_close, resync_close_stale
+     - ``fc_resync`` at each word from word 1 of frame t+14 to word 0 of frame t+16 while crossing t
+       with corrected and uncorrectable words closes, also over a ring filled with double errors
+   * - commit_replace, commit_replace_bypass
+     - a second commit written 0 to 2 cycles before a block start, with both ``clk_axi`` phases,
+       and each ``COMMIT_p`` read checked against the settings the blocks carry
+   * - commit_axi_reset, commit_axi_reset_bypass
+     - ``axi_aresetn`` asserted 0 to 3 cycles after a ``COMMIT_p`` or ``COUNTER_CLEAR`` write
+   * - reset_core_axi, reset_core_axi_bypass
+     - ``rst_n`` falling at ten points of the ``clk_axi`` period during a read, a write and a
+       counter read, with every AXI output change checked against the ``clk_axi`` edges
 
 The runs print ``cycles_per_frame`` and ``latency_cycles``, which sign-off holds to 3.0 and 90. The
 counters saturate only after 65,535 events, which no run reaches, so saturation is not covered by

@@ -246,6 +246,7 @@ module event_builder_tb;
   int rst_rise_cycle;
   int axi_fall_cycle;
   bit clock_check;
+  bit started;
   int clock_checks;
   bit outputs_judged;
   real last_axi_edge;
@@ -1057,8 +1058,40 @@ module event_builder_tb;
     read_expect(ADDRESS_STATUS, {29'h0, seen, running, lock}, OKAY);
   endtask
 
+  // a later start restarts from both resets, with the PLL left as it is, so that several cases can
+  // share one run. The mode pins change only while both resets are low, and func is not entered
+  // again.
+  task automatic restart(int mode);
+    drain();
+    traffic = new();
+    directed.clear();
+    clock_check = 1'b0;
+    core_reset_assert();
+    axi_aresetn = 1'b0;
+    axi_fall_cycle = cycle;
+    axi_reset_taken();
+    if (mode != clock_mode) begin
+      if (mode == MODE_FUNC)
+        fail("bench: func is entered only at start-up");
+      test_mode = 1'b0;
+      scan_running = 1'b0;
+      pll_bypass = mode == MODE_BYPASS;
+      clock_mode = mode;
+    end
+    wait_cycles(6);
+    axi_aresetn = 1'b1;
+    core_reset_release();
+    wait_cycles(16);
+    clock_check = 1'b1;
+  endtask
+
   // start-up: PLL, resets, first resync
   task automatic start_up(int mode);
+    if (started) begin
+      restart(mode);
+      return;
+    end
+    started = 1'b1;
     clock_mode = mode;
     #1.0;
     rst_n = 1'b0;
@@ -1132,7 +1165,7 @@ module event_builder_tb;
 
   // watchdog, about twice the longest run
   initial begin
-    #(5.0e5);
+    #(1.0e6);
     fail("watchdog: the run did not finish");
     finish_run();
   end
@@ -1146,6 +1179,7 @@ module event_builder_tb;
     scan_running = 1'b0;
     clock_check = 1'b0;
     clock_checks = 0;
+    started = 1'b0;
     outputs_judged = 1'b0;
     in_epoch = 1'b0;
     garbage = 1'b0;
@@ -1210,20 +1244,41 @@ module event_builder_tb;
     void'($urandom(seed));
     $display("test %s seed %0d reference period %0.3f ns", test_name, seed, ref_period);
 
+    // sign-off takes at most twelve runs, so the cases of the mended faults ride on the run of
+    // their subject, and each can still be run alone by its own name
     case (test_name)
       "workload": test_workload();
       "late_overflow": test_late_overflow();
       "errors": test_errors();
-      "config": test_config();
+      "config": begin
+        test_config();
+        test_commit_replace(MODE_FUNC);
+      end
       "resync": test_resync();
-      "resync_cut": test_resync_cut();
-      "reset_core": test_reset_core();
-      "reset_axi": test_reset_axi();
+      "resync_cut": begin
+        test_resync_cut();
+        test_resync_close();
+        test_resync_close_stale();
+      end
+      "reset_core": begin
+        test_reset_core();
+        test_reset_core_axi(MODE_FUNC);
+      end
+      "reset_axi": begin
+        test_reset_axi();
+        test_commit_axi_reset(MODE_FUNC);
+      end
       "axi": test_axi();
-      "bypass": test_bypass();
+      "bypass": begin
+        test_bypass();
+        test_commit_replace(MODE_BYPASS);
+        test_commit_axi_reset(MODE_BYPASS);
+        test_reset_core_axi(MODE_BYPASS);
+      end
       "ring": test_ring();
       "saturation": test_saturation();
       "wrap": test_wrap();
+      "resync_cut_only": test_resync_cut();
       "resync_close": test_resync_close();
       "resync_close_stale": test_resync_close_stale();
       "commit_replace": test_commit_replace(MODE_FUNC);
