@@ -11,7 +11,7 @@ TOP_EARLY_INPUT ?= $(TOP_RESULTS)/1_2_yosys.v
 
 PARTITION_WORK := $(TOP_WORK)/partition
 # the signed-off partition where it exists, else the stages of its plain run (in CI, placement)
-PARTITION_SOURCE ?= $(firstword $(wildcard $(CURDIR)/build/stub_finder/results/ihp-sg13g2/stub_finder/eco2) \
+PARTITION_SOURCE ?= $(firstword $(wildcard $(CURDIR)/build/stub_finder/results/ihp-sg13g2/stub_finder/eco3) \
   $(CURDIR)/build/stub_finder/results/ihp-sg13g2/stub_finder/base)
 PARTITION_STAGE ?= $(if $(wildcard $(PARTITION_SOURCE)/6_final.odb),6_final,$(if $(wildcard $(PARTITION_SOURCE)/4_cts.odb),4_cts,3_place))
 PARTITION_ABSTRACT := $(PARTITION_WORK)/results/ihp-sg13g2/stub_finder/base

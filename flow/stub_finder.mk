@@ -45,9 +45,13 @@ stub_finder-eco: $(FINDER_ECO_SOURCE)/6_final.odb
 	  LAYER_PARASITICS_FILE=$(CURDIR)/flow/stub_finder/eco_rc.tcl,$(CURDIR)/flow/stub_finder/eco.tcl)
 
 # the signed-off partition
-# The routed base gets two rounds of post-route repair, each on sign-off's extraction of the
-# round before. The second round only mends the pins that the first left over their limits,
-# since a full repair on a repaired database stops on the stored guides.
+# The routed base gets three rounds of post-route repair, each on sign-off's extraction of the
+# round before. The second and third rounds only mend the pins that the round before left over
+# their limits, since a full repair on a repaired database stops on the stored guides. A mending
+# round times the nets it changes without wires, and the detailed route of a resized register's
+# scan net can load a neighbour's output with more than it saw (g_chip[1].u_ring.event_corrected[0]
+# drove 152 fF after the second round, against 115 fF before, and its output missed its budget by
+# 0.105 ns at sign-off), so the third round repairs what the second left on sign-off's wires.
 FINDER_VARIANTS = $(FINDER_WORK)/results/ihp-sg13g2/stub_finder
 .PHONY: stub_finder-signed
 stub_finder-signed:
@@ -57,6 +61,9 @@ stub_finder-signed:
 	signoff run signoff/stub_finder.toml -D finder=$(FINDER_VARIANTS)/eco --only parasitics --out $(FINDER_WORK)/so_eco
 	FINDER_ECO_MEND=1 $(MAKE) --no-print-directory stub_finder-eco \
 	  FINDER_ECO_FROM=eco FINDER_ECO_VARIANT=eco2 FINDER_ECO_SPEF=$(FINDER_WORK)/so_eco/parasitics
+	signoff run signoff/stub_finder.toml -D finder=$(FINDER_VARIANTS)/eco2 --only parasitics --out $(FINDER_WORK)/so_eco2
+	FINDER_ECO_MEND=1 $(MAKE) --no-print-directory stub_finder-eco \
+	  FINDER_ECO_FROM=eco2 FINDER_ECO_VARIANT=eco3 FINDER_ECO_SPEF=$(FINDER_WORK)/so_eco2/parasitics
 
 .PHONY: stub_finder-clean
 stub_finder-clean:

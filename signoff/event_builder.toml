@@ -3,7 +3,7 @@ design = "design.json"
 
 [vars]
 top = "build/event_builder/results/ihp-sg13g2/event_builder/eco7"
-finder = "build/stub_finder/results/ihp-sg13g2/stub_finder/eco2"
+finder = "build/stub_finder/results/ihp-sg13g2/stub_finder/eco3"
 abstract = "build/event_builder/partition/results/ihp-sg13g2/stub_finder/base"
 
 [files]

@@ -2,7 +2,7 @@ include = "signoff/stub_finder.limits.toml"
 design = "designs/stub_finder.json"
 
 [vars]
-finder = "build/stub_finder/results/ihp-sg13g2/stub_finder/eco2"
+finder = "build/stub_finder/results/ihp-sg13g2/stub_finder/eco3"
 
 [files]
 synth = "$finder/1_2_yosys.v"

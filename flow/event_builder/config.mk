@@ -19,7 +19,7 @@ export TOP_SDC = $(SDC_FILE)
 PLL_VIEWS = $(PROJECT_ROOT)/views
 # the partition's abstract is written by the event_builder-abstract target, and its
 # views are taken only once they exist.
-STUB_FINDER_RESULTS ?= $(PROJECT_ROOT)/build/stub_finder/results/ihp-sg13g2/stub_finder/eco2
+STUB_FINDER_RESULTS ?= $(PROJECT_ROOT)/build/stub_finder/results/ihp-sg13g2/stub_finder/eco3
 STUB_FINDER_ABSTRACT ?= $(PROJECT_ROOT)/build/event_builder/partition/results/ihp-sg13g2/stub_finder/base
 STUB_FINDER_LEF ?= $(wildcard $(STUB_FINDER_ABSTRACT)/stub_finder.lef)
 STUB_FINDER_GDS ?= $(wildcard $(STUB_FINDER_RESULTS)/6_final.gds)
