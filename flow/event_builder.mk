@@ -10,8 +10,13 @@ TOP_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_EARLY_INPUT ?= $(TOP_RESULTS)/1_2_yosys.v
 
 PARTITION_WORK := $(TOP_WORK)/partition
-# the signed-off partition where it exists, else the stages of its plain run (in CI, placement)
-PARTITION_SOURCE ?= $(firstword $(wildcard $(CURDIR)/build/stub_finder/results/ihp-sg13g2/stub_finder/eco3) \
+# The top is laid out on the views of the partition's second round where it exists, else on the
+# stages of its plain run (in CI, placement). The third round changes two cells inside the
+# partition, leaves its LEF as it was and moves its Liberty figures by at most a picosecond, but
+# with its views the top's placement came out differently and its fast-corner hold repair added
+# 1,921 delay cells in place of 1,180, which overflowed global routing by 3,226 (run rel-6). The
+# top's GDS, sign-off and checks take the signed third round.
+PARTITION_SOURCE ?= $(firstword $(wildcard $(CURDIR)/build/stub_finder/results/ihp-sg13g2/stub_finder/eco2) \
   $(CURDIR)/build/stub_finder/results/ihp-sg13g2/stub_finder/base)
 PARTITION_STAGE ?= $(if $(wildcard $(PARTITION_SOURCE)/6_final.odb),6_final,$(if $(wildcard $(PARTITION_SOURCE)/4_cts.odb),4_cts,3_place))
 PARTITION_ABSTRACT := $(PARTITION_WORK)/results/ihp-sg13g2/stub_finder/base

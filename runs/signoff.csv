@@ -16,15 +16,15 @@ event_builder,timed_endpoints,56326
 event_builder,wire_length_um,2.15679e+06
 stub_finder,bench_cycles_per_frame,3
 stub_finder,bench_latency_cycles,89
-stub_finder,cell_area_um2,311494
+stub_finder,cell_area_um2,310112
 stub_finder,core_area_um2,994222
 stub_finder,die_area_um2,1.01207e+06
 stub_finder,excepted_endpoints,0
 stub_finder,exceptions,2
-stub_finder,hold_slack_ns,0.102819
+stub_finder,hold_slack_ns,0.09523
 stub_finder,period_ns,8.317
-stub_finder,power_mw,15.9726
-stub_finder,setup_slack_ns,0.111473
-stub_finder,synth_cells,16608
+stub_finder,power_mw,15.6958
+stub_finder,setup_slack_ns,0.106959
+stub_finder,synth_cells,16938
 stub_finder,timed_endpoints,17864
-stub_finder,wire_length_um,1.10092e+06
+stub_finder,wire_length_um,1.1119e+06
