@@ -762,3 +762,40 @@ commit column. A dash means the stage did not produce the figure.
      - \-
      - 657d667; the trace script from the later commit
      - :doc:`rel-5-release`
+   * - rel-6
+     - stub_finder
+     - mended RTL, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of 3aae2b6,
+       stopped: sign-off FAIL on ``event_corrected[2]`` (-0.105 ns) besides the steps that ran
+       the bench of that commit
+     - -0.105
+     - \-
+     - +0.091
+     - \-
+     - 0
+     - 310,077
+     - 3aae2b6
+     - :doc:`rel-6`
+   * - rel-6
+     - stub_finder
+     - third repair round (eco3) on rel-6's partition, then sign-off with ``--record``: SIGNOFF
+       PASS, 29 checks
+     - +0.107
+     - \-
+     - +0.095
+     - \-
+     - 0
+     - 310,112
+     - 2d05834
+     - :doc:`rel-6`, runs/signoff_stub_finder_rel6.txt
+   * - rel-6
+     - event_builder
+     - routed on eco2's views with no overflow; on eco3's views global routing overflowed (3,226);
+       first repair round stopped on GRT-0228 at -0.495 ns
+     - -0.495 (round's view)
+     - -73.9 (round's view)
+     - +0.086 (round's view)
+     - 0 on eco2's views, 3,226 on eco3's
+     - \-
+     - \-
+     - 3aae2b6, 8c0515e
+     - :doc:`rel-6`

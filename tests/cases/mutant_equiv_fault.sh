@@ -25,7 +25,7 @@ run_case() {
 run_case caught "$cases/mutant_equiv_caught.cfg" "$top_mutants" '^event_builder_mutant_5: counterexample'
 
 # a proof cut short by its time limit is undecided, and undecided fails
-run_case timeout "$cases/mutant_equiv_timeout.cfg" "$top_mutants" '^event_builder_mutant_101: undecided'
+run_case timeout "$cases/mutant_equiv_timeout.cfg" "$top_mutants" '^event_builder_mutant_100: undecided'
 
 # a proof file run against the draw of the other level
 run_case level "$formal/proofs/stub_finder_11.cfg" "$top_mutants" 'is not a draw of stub_finder'

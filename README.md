@@ -22,6 +22,35 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 [doc/design_review.rst](doc/design_review.rst) and the hand-off notes in
 [doc/integration.rst](doc/integration.rst). Runs are recorded in [runs/](runs/index.rst).
 
+## Mended RTL
+
+Commit 3aae2b6 changes the RTL to mend four faults that bench runs showed on the RTL of release 1.2:
+
+- A resynchronization now ends the ring's close read in progress (`cluster_ring`), so a crossing
+  that has not closed is neither read nor counted, and no read-back word is counted twice. Before,
+  a close read begun before `fc_resync` ran on under the restarted word phase.
+- `COMMIT_p` follows the last commit written. Each write advances a tag that returns with
+  `cfg_applied`, so the pulse of a commit that a later write replaced changes neither field.
+- A write takes place at the `clk_axi` edge of its later AW or W handshake, and the committed
+  values, the commit and clear requests and the tags are cleared only while both resets are low,
+  so an AXI reset after the handshake no longer removes a commit or a counter clear.
+- The AXI slave sees the core reset only through two `clk_axi` registers, and the core registers
+  that it samples take the core reset as data, so its readies and registers change only at
+  `clk_axi` edges whatever `rst_n` does.
+
+The bench's cases for these ride on the runs `resync_cut`, `config`, `reset_core`, `reset_axi` and
+`bypass` (doc/plan.rst, Verification), since sign-off takes twelve runs at most. On the RTL before
+the change each of the five runs fails (seed 1), and on the mended RTL all
+twelve runs pass. `resync_cut` is back among the bench's runs, and `signoff/pending` no longer
+lists it.
+
+The partition is signed off on the mended RTL (run rel-6, [runs/rel-6.rst](runs/rel-6.rst)): SIGNOFF
+PASS with 29 checks, setup +0.107 ns, hold +0.095 ns, 15.70 mW, on variant eco3, which a third
+post-route round added after the second round had left one output 0.105 ns over its budget. The
+top is not yet signed off on the mended RTL. Its layout on the mended RTL is listed in
+`signoff/pending` with its state, and release 1.2's top, the last one signed off, carries the four
+faults.
+
 ## Release 1.2
 
 Release 1.2 (tag `v1.2`, on the commit that records run rel-5 in `runs/`) is the layouts of run
@@ -30,8 +59,8 @@ rel-5: one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commi
 `signoff: 25 passed, 0 failed, 1 open` (record [runs/rel-5-release.rst](runs/rel-5-release.rst)).
 Both levels give SIGNOFF PASS under sign-off's release bars with the lock compared and the record
 check passed (partition 30 checks, top 31), every own check that `make signoff` runs passes, the
-hand-off among them (44 files and their manifest), and `signoff/pending` holds the one open step,
-`resync-cut` (last paragraph of this section). `make record` (`--record`,
+hand-off among them (44 files and their manifest), and `signoff/pending` held the one open step,
+`resync-cut`, a fault of the RTL of that release (mended since, under Mended RTL). `make record` (`--record`,
 which sign-off refuses beside `--release`) on the same layouts afterwards wrote figures equal to
 those in `runs/signoff.csv`, which is unchanged. The RTL is unchanged from release 1.0.
 
@@ -116,13 +145,6 @@ The routed partition with its 35 spare clusters marked is
 and the routed top with its 64
 [runs/pictures/event_builder_cand4_eco7_routed_spares.png](runs/pictures/event_builder_cand4_eco7_routed_spares.png);
 `make pictures` drew the same files in rel-5.
-
-One test fails on the frozen RTL. When `fc_resync` falls in frame t+15, crossing t never closes
-and none of its words may be counted, but the ring counts a corrected word that its close read had
-already decoded (`COUNT_6_3` reads 12 where 11 is right, `make resync-cut`). The run stays in,
-listed in `signoff/pending`, and the fix waits for a functional ECO. It is kept out of sign-off's
-bench, because a failing run there stops sign-off's coverage, mutation and gate-level checks at
-both levels.
 
 ## Release 1.1
 
@@ -221,8 +243,9 @@ on the antenna rule, and `signoff/pending` listed it at that tag.
 
 ## RTL freeze
 
-The RTL is frozen at commit f0a8477. No run since has called for a change to it. A later RTL
-change needs a reason from a report, a review or a failing test, given in its commit.
+The RTL was frozen at commit f0a8477 and changed once since, at commit 3aae2b6, to mend four faults
+that failing bench runs showed (under Mended RTL). A later RTL change needs a reason from a report,
+a review or a failing test, given in its commit.
 
 ## Outline
 
@@ -243,22 +266,26 @@ rounds of post-route repair add their cells.
 
 ## Targets and results
 
+Rows that name run rel-6 or commit 2d05834 are of the mended RTL. Rows that name rel-5 are of
+release 1.2, whose RTL is the one before the mend, and stand for the top until it is signed off
+on the mended RTL (`signoff/pending`).
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | throughput, cycles per frame | 3.0 | 3 | bench run workload, f0a8477 |
 | latency, pins to block header | 90 cycles | 89 | bench run workload, f0a8477 |
-| bench runs (RTL) | all pass | 11 of 11 at both levels | signoff run, 864c88c |
+| bench runs (RTL) | all pass | 12 of 12 at both levels on the mended RTL | sign-off of the partition in rel-6 and `make ci`, 2d05834 |
 | coverage, lines and branches | 90% | 100% and 100% at both levels, one exclusion | build/verif cov_top_new and cov_finder_new, 864c88c |
-| mutants, both levels (draws of rel-5) | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 30 of 30 and 19 of 20; the three left are caught by `make secded` (partition 10) or proved equivalent by `make mutant-proofs` (partition 11, top 101) | sign-off and make mutant-proofs in rel-5, 8e5c70b |
-| count of a crossing cut by `fc_resync` | none of its words counted | one corrected word counted (`COUNT_6_3` 12 against 11), listed in `signoff/pending` | make resync-cut, 2cfdfbe |
+| mutants, both levels (draws on the mended RTL) | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 30 of 30 and 18 of 20; partition 10 is caught by `make secded`, partition 11 and top 100 are proved equivalent by `make mutant-proofs`, top 93 (the scan-mode branch of `core_ready_axi`) is answered under Known gaps | partition sign-off in rel-6 and `make ci`, 2d05834 |
+| count of a crossing cut by `fc_resync` | none of its words counted | none, at every word from word 1 of frame t+14 to word 0 of frame t+16 (release 1.2's RTL counted up to 4 words per chip) | bench run resync_cut, 2d05834 |
 | partition cells, first synthesis | 15,000 planned | 15,235 without buffers at CLUSTERS = 4 (16,608 in sign-off's count of the final synthesis) | sf-s2, e386f26 |
 | top cells, first synthesis | 13,000 planned | 19,594 without buffers, partitions and PLL excluded | ev-p4, f0a8477 |
 | partition outline (die area) | at most 1,012,100 um2 | 1,012,069 um2 (790 x 1,281.10 um), goal passes | sign-off goals in rel-5, 8e5c70b |
 | partition utilization, after placement | 52% | 47.61% (271,757 um2 of 570,757 um2, 46.49% without the 35 spare clusters); 54.58% on the final layout, not judged | own check in rel-5, 8e5c70b |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks, setup +0.111 ns, hold +0.103 ns, DRC and LVS clean (release 1.1: +0.085 ns, +0.081 ns) | rel-5, 8e5c70b |
-| partition power | none | 15.97 mW on the workload | rel-5, 8e5c70b |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS on the mended RTL, 29 checks (`--record`), setup +0.107 ns, hold +0.095 ns, DRC and LVS clean, variant eco3 (release 1.2: +0.111 ns, +0.103 ns under the release bars) | rel-6, 2d05834 |
+| partition power | none | 15.70 mW on the workload (release 1.2: 15.97 mW) | rel-6, 2d05834 |
 | top power | none | 95.60 mW on the workload, the partitions at their own 15.97 mW each; the PLL counts only what its Liberty states | rel-5, 8e5c70b |
-| partition scan shift | both chains | 956 and 955 flops, no bit wrong | make scan-shift-stub_finder in rel-5, 8e5c70b |
+| partition scan shift | both chains | 956 and 955 flops, no bit wrong | make scan-shift-stub_finder on rel-6's eco3, 2d05834 |
 | crossing number and COMMIT_p wrap | checked on both sides | both wraps pass, the planted fault fails | make wrap in rel-5, 8e5c70b |
 | top outline (die area) | at most 5,216,100 um2 | 5,216,052 um2 (3,320 x 1,571.10 um), goal passes | sign-off goals in rel-5, 8e5c70b |
 | top setup, slow corner | met | +0.099 ns in func (rel-3: +0.069 ns; rel-1: +0.083 ns; ev-r6 eco3: -0.592 ns; ev-r5: -24.9 ns) | rel-5, 8e5c70b |
@@ -330,7 +357,7 @@ is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make checks-sram-diodes`, `make checks-sram-diodes-fault` | a diode on the net at every far-driven SRAM input of the signed partition (part of `make signoff`), and the check failing on a removed diode |
 | `make pictures`, `make pictures-fault` | (part of `make signoff`) each level's routed layout from the final GDS of the sign-off variant, 1600 pixels wide, with a cyan marker over every spare cluster of its final database, into `build/pictures` (`PICTURES_FINDER` and `PICTURES_TOP` name other results folders); it fails when a database or GDS is missing or a database has no spare cell, and the fault target shows it refusing a partition without spares, without its GDS and under the wrong level |
 | `make partition-loads` | the load of each partition output over the four placements of a routed top, written to `constraints/stub_finder_loads.sdc` |
-| `make stub_finder-signed` | the partition from synthesis to its signed-off variant eco2: the flow, sign-off's extraction, a repair round, and a round that mends the pins left over their limits (stages: `stub_finder-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-final`, `-eco`) |
+| `make stub_finder-signed` | the partition from synthesis to its signed-off variant eco3: the flow, sign-off's extraction, a repair round, and two rounds that mend the pins left over their limits, each on sign-off's extraction of the round before (stages: `stub_finder-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-final`, `-eco`) |
 | `make event_builder-abstract` | the partition's LEF and Liberty views, one corner a session, with each LEF pin's antenna values written from the partition's database and read back |
 | `make event_builder-final` | the top from synthesis to GDS at 8 threads, detailed routing at 12, with fast-corner hold in a step of its own after the tree (stages: `event_builder-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-gds`) |
 | `make event_builder-eco` | a post-route repair round of the top on sign-off's parasitics of one mode (`TOP_ECO_MODE`) and corner (`TOP_ECO_CORNER`); a round in bypass or scan repairs hold alone |
@@ -349,7 +376,7 @@ synthesis with `signoff run --early` on its netlist, the antenna judge on its pl
 the LEF antenna values on a planted block, the hand-off constraints' sourced files with their
 planted fault, and the budget-margin table on planted files. It takes about 25 minutes and ends
 with one line of the form `ci: N passed, N failed`, or `ci: N passed, N failed, N open` when a step
-that `signoff/pending` lists under its own name fails as expected (`resync-cut` now). Such a step
+that `signoff/pending` lists under its own name fails as expected. Such a step
 counts as failed if it passes. `make signoff` ends the same way with `signoff: N passed, N failed`,
 and its step logs are in `build/signoff/steps`.
 
