@@ -1212,6 +1212,21 @@
     // counter reads are not specified in test_mode, where the AXI and core domains share scan_clk
     drain();
     $display("CASE bypass: functional traffic on scan_clk in test_mode, clk_axi_out follows scan_clk");
+
+    // core reset alone on scan_clk
+    case_errors = errors;
+    core_reset_assert();
+    for (int i = 1; i <= 5; i++) begin
+      wait_cycles(1);
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)
+        fail($sformatf("scan core reset: AXI ready high at scan_clk edge %0d after rst_n fell: aw %b w %b ar %b",
+                       i, axi_awready, axi_wready, axi_arready));
+    end
+    core_reset_release();
+    wait_cycles(2);
+    expect_status(1'b0, 1'b1, 1'b0);
+    $display("CASE bypass: core reset alone on scan_clk, AXI readies low from the first edge after rst_n falls until it rises, %s",
+             verdict(errors - case_errors));
   endtask
 
   // forwarding pairs: crossings c and c+1 each hold `stored` clusters in the ring and forward the
