@@ -276,7 +276,7 @@ on the mended RTL (`signoff/pending`).
 | latency, pins to block header | 90 cycles | 89 | bench run workload, f0a8477 |
 | bench runs (RTL) | all pass | 12 of 12 at both levels on the mended RTL | sign-off of the partition in rel-6 and `make ci`, 2d05834 |
 | coverage, lines and branches | 90% | 100% and 100% at both levels, one exclusion | build/verif cov_top_new and cov_finder_new, 864c88c |
-| mutants, both levels (draws on the mended RTL) | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 30 of 30 and 18 of 20; partition 10 is caught by `make secded`, partition 11 and top 100 are proved equivalent by `make mutant-proofs`, top 93 (the scan-mode branch of `core_ready_axi`) is answered under Known gaps | partition sign-off in rel-6 and `make ci`, 2d05834 |
+| mutants, both levels (draws on the mended RTL) | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 30 of 30 and 18 of 20; partition 10 is caught by `make secded`, partition 11 and top 100 are proved equivalent by `make mutant-proofs`, top 93 (the scan-mode branch of `core_ready_axi`) survived that draw and is caught since by a core reset alone in the bench run `bypass` (its scan phase) | partition sign-off in rel-6 and `make ci`, 2d05834 |
 | count of a crossing cut by `fc_resync` | none of its words counted | none, at every word from word 1 of frame t+14 to word 0 of frame t+16 (release 1.2's RTL counted up to 4 words per chip) | bench run resync_cut, 2d05834 |
 | partition cells, first synthesis | 15,000 planned | 15,235 without buffers at CLUSTERS = 4 (16,608 in sign-off's count of the final synthesis) | sf-s2, e386f26 |
 | top cells, first synthesis | 13,000 planned | 19,594 without buffers, partitions and PLL excluded | ev-p4, f0a8477 |
