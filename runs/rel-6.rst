@@ -105,3 +105,23 @@ iterations after, and then stopped on a fault of incremental global routing:
 The usage of 65,535 is an edge count that has wrapped below zero. A probe capped the round's setup
 repair at 150 iterations, beyond the point where it had stopped gaining: the round then finished at
 -0.495 ns with hold at +0.086 ns, and the later rounds ran on from it. The cap is not committed.
+
+The later rounds did not close it. The second (func, fast) and third (scan, slow) rounds repair hold
+only, and the first mending round (eco4) began at -0.67 ns on sign-off's extraction of eco3 and
+ended at -0.477 ns in its own view. The worst path on that extraction, read with the flow's
+constraints of eco3, ends at the enable of a clone of the clock gate ``u_stub_merger.g_queue[0].u_data_gate``:
+
+::
+
+   u_stub_merger.count_valid[0]$_DFF_PN0_/CLK   clock network delay 4.496
+   _17829_/Y (sg13g2_nor4_2)    0.155 pF  slew 2.035  delay 1.647
+   ... 18 more cells ...
+   u_stub_merger.g_queue[0].u_data_gate.u_cell_clone1/GATE   arrival 11.834
+   capture clock network delay 2.875, required 11.160           slack -0.675
+
+Two things make it: the clock gate stands 1.62 ns up the tree from the launching register, as the
+merger's gates are placed on purpose, and a four-input NOR drives 155 fF with a 2.0 ns edge, which
+only a full repair round with buffering can mend. The next run needs the first round to buffer that
+net before its setup repair stalls, and the incremental routing fault to be kept out of the round.
+Until then the top is not signed off on the mended RTL, and ``signoff/pending`` says so.
+
