@@ -20,9 +20,10 @@ Views
 Generated views are not committed. It takes the top from
 ``build/event_builder/results/ihp-sg13g2/event_builder/eco7``, the last post-route repair round
 (another folder by ``HANDOFF_TOP_RESULTS``),
-the partition from its signed-off variant ``eco2`` in ``build/stub_finder``, and the partition's
+the partition from its signed-off variant ``eco3`` in ``build/stub_finder``, and the partition's
 abstract views with which the top was built and signed off from ``build/event_builder/partition``
-(``make event_builder-abstract``). Each step stops on a missing input. The target fails if the
+(``make event_builder-abstract``, written from the partition's variant ``eco2``, whose LEF is that
+of ``eco3``). Each step stops on a missing input. The target fails if the
 partition handed off differs in size or pins from the abstract in the top. It ends with
 ``MANIFEST.txt``, which names the three sources and the scripts' commit and gives the size and
 SHA-256 of every file. Scratch files go to ``build/handoff_scratch``, and ``make handoff-clean``
