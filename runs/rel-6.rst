@@ -108,7 +108,8 @@ repair at 150 iterations, beyond the point where it had stopped gaining: the rou
 
 The later rounds did not close it. The second (func, fast) and third (scan, slow) rounds repair hold
 only, and the first mending round (eco4) began at -0.67 ns on sign-off's extraction of eco3 and
-ended at -0.477 ns in its own view. The worst path on that extraction, read with the flow's
+ended at -0.477 ns in its own view. The second mending round (eco5) began at -1.11 ns on
+sign-off's extraction of eco4 and its view ended at -0.605 ns, and the run was stopped there. The worst path on that extraction, read with the flow's
 constraints of eco3, ends at the enable of a clone of the clock gate ``u_stub_merger.g_queue[0].u_data_gate``:
 
 ::
