@@ -126,3 +126,11 @@ only a full repair round with buffering can mend. The next run needs the first r
 net before its setup repair stalls, and the incremental routing fault to be kept out of the round.
 Until then the top is not signed off on the mended RTL, and ``signoff/pending`` says so.
 
+Pictures
+--------
+
+``make pictures-stub_finder`` drew the signed partition (eco3) from its GDS with its 35 spare
+clusters marked, ``pictures/stub_finder_rel6_eco3_routed_spares.png``, and ``make
+pictures-event_builder PICTURES_TOP=.../eco4`` the top after its first mending round, not signed
+off, with its 64 clusters, ``pictures/event_builder_rel6_eco4_routed_spares.png``.
+
