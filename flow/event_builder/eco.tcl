@@ -50,11 +50,63 @@ if {$new_cells} {
   repair_design -slew_margin 20 -cap_margin 40 -match_cell_footprint -verbose
   set_case_analysis 0 $test_enables
 }
+
+# long wires on failing paths
+# The strip is 3.3 mm long, and placement's repair left some gates driving a wire of several
+# hundred microns under their slew and capacitance limits: in run rel-6 a nor4_2 in the merger's
+# queue enables drove 590 um (159 fF) to the buffer after it, with a 2.08 ns edge and 1.78 ns of
+# delay, on the paths to the enables of u_stub_merger.g_queue[*].u_data_gate, whose clock comes
+# 1.6 ns up the tree. Setup repair did not rebuffer it, stalled there at -0.495 ns and then stopped
+# on GRT-0228. A buffer halfway along that wire left the gate 300 um to drive, with a 1.2 ns edge,
+# and sign-off's extraction read -0.498 ns where the round's own view had +0.064 ns (run rel-7,
+# first try). So every gate whose output edge is over 0.8 ns on a failing path first gets a
+# strong buffer beside its output, a tenth of the way towards the middle of its loads, which
+# then drives the wire.
+if {$new_cells} {
+  set wired 0
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= 0.8} continue
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack >= 0} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![string match sg13g2_* [$master getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set sx 0
+    set sy 0
+    set loads 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [$load getAvgXY] found x y
+      if {!$found} continue
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr loads
+    }
+    if {!$loads} continue
+    lassign [$iterm getAvgXY] found dx dy
+    set x [ord::dbu_to_microns [expr {$dx + ($sx / $loads - $dx) / 10}]]
+    set y [ord::dbu_to_microns [expr {$dy + ($sy / $loads - $dy) / 10}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -location [list $x $y] \
+      -buffer_name wire_buffer_$wired -net_name wire_buffer_$wired
+    utl::info FLW 983 [format "%s (%s): edge %.3f ns, slack %.3f ns, buffered at %.1f %.1f" \
+      [get_full_name $pin] [$master getName] $slew $slack $x $y]
+    incr wired
+  }
+  utl::info FLW 984 "$wired long wires on failing paths buffered at their drivers"
+}
+
 # A mending round repairs setup by sizing cells and swapping pins alone: rebuffering and cloning
 # build trees from the stored global routes, which stopped repair after four rounds (RSZ-0074,
 # run ev-r6, eco5).
+# In the first round, setup repair gained nothing after its first 135 iterations in run rel-6
+# (-0.495 ns, and none of the 180 after), and incremental global routing then stopped with an edge
+# usage wrapped below zero (GRT-0228), so the iterations are capped at 200.
 if {$new_cells} {
-  repair_timing_helper -setup
+  repair_timing_helper -setup -max_iterations 200
 } elseif {$full_round} {
   repair_timing_helper -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
