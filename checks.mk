@@ -1,5 +1,5 @@
 CHECKS_TOP ?= build/event_builder/results/ihp-sg13g2/event_builder/$(TOP_SIGNED)
-CHECKS_FINDER ?= build/stub_finder/results/ihp-sg13g2/stub_finder/eco3
+CHECKS_FINDER ?= build/stub_finder/results/ihp-sg13g2/stub_finder/$(FINDER_SIGNED)
 CHECKS_TOP_ODB ?= $(CHECKS_TOP)/6_final.odb
 CHECKS_FINDER_ODB ?= $(CHECKS_FINDER)/6_final.odb
 CHECKS_FINDER_PLACED ?= build/stub_finder/results/ihp-sg13g2/stub_finder/base/3_place.odb

@@ -1,6 +1,6 @@
 VERIF_OUT := build/verif
 VERIF_JOBS ?= 2
-SCAN_FINDER_NETLIST ?= build/stub_finder/results/ihp-sg13g2/stub_finder/eco3/6_final.v
+SCAN_FINDER_NETLIST ?= build/stub_finder/results/ihp-sg13g2/stub_finder/$(FINDER_SIGNED)/6_final.v
 SCAN_TOP_NETLIST ?= build/event_builder/results/ihp-sg13g2/event_builder/$(TOP_SIGNED)/6_final.v
 
 .PHONY: coverage four-state four-state-fault scan-shift-stub_finder scan-shift-event_builder scan-shift-fault wrap merger-wait \

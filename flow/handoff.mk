@@ -4,7 +4,7 @@
 HANDOFF := $(CURDIR)/build/handoff
 HANDOFF_SCRATCH := $(CURDIR)/build/handoff_scratch
 HANDOFF_TOP_RESULTS ?= $(CURDIR)/build/event_builder/results/ihp-sg13g2/event_builder/$(TOP_SIGNED)
-HANDOFF_FINDER_RESULTS ?= $(CURDIR)/build/stub_finder/results/ihp-sg13g2/stub_finder/eco3
+HANDOFF_FINDER_RESULTS ?= $(CURDIR)/build/stub_finder/results/ihp-sg13g2/stub_finder/$(FINDER_SIGNED)
 # the partition's views that the top was built and signed off with
 HANDOFF_FINDER_ABSTRACT ?= $(CURDIR)/build/event_builder/partition/results/ihp-sg13g2/stub_finder/base
 HANDOFF_SIGNOFF ?= $(or $(SIGNOFF),signoff)

@@ -53,17 +53,25 @@ stub_finder-eco: $(FINDER_ECO_SOURCE)/6_final.odb
 # drove 152 fF after the second round, against 115 fF before, and its output missed its budget by
 # 0.105 ns at sign-off), so the third round repairs what the second left on sign-off's wires.
 FINDER_VARIANTS = $(FINDER_WORK)/results/ihp-sg13g2/stub_finder
+FINDER_SIGNED := eco3
+finder_extract = signoff run signoff/stub_finder.toml -D finder=$(FINDER_VARIANTS)/$(1) --only parasitics \
+  --out $(FINDER_WORK)/so$(if $(filter-out base,$(1)),_$(1))
+
+# $(call finder_mend_round,VARIANT,SOURCE): a mending round on sign-off's extraction of SOURCE
+define finder_mend_round
+	FINDER_ECO_MEND=1 $(MAKE) --no-print-directory stub_finder-eco \
+	  FINDER_ECO_FROM=$(2) FINDER_ECO_VARIANT=$(1) FINDER_ECO_SPEF=$(FINDER_WORK)/so_$(2)/parasitics
+endef
+
 .PHONY: stub_finder-signed
 stub_finder-signed:
 	$(FINDER_FLOW) finish
-	signoff run signoff/stub_finder.toml -D finder=$(FINDER_VARIANTS)/base --only parasitics --out $(FINDER_WORK)/so
+	$(call finder_extract,base)
 	$(MAKE) --no-print-directory stub_finder-eco
-	signoff run signoff/stub_finder.toml -D finder=$(FINDER_VARIANTS)/eco --only parasitics --out $(FINDER_WORK)/so_eco
-	FINDER_ECO_MEND=1 $(MAKE) --no-print-directory stub_finder-eco \
-	  FINDER_ECO_FROM=eco FINDER_ECO_VARIANT=eco2 FINDER_ECO_SPEF=$(FINDER_WORK)/so_eco/parasitics
-	signoff run signoff/stub_finder.toml -D finder=$(FINDER_VARIANTS)/eco2 --only parasitics --out $(FINDER_WORK)/so_eco2
-	FINDER_ECO_MEND=1 $(MAKE) --no-print-directory stub_finder-eco \
-	  FINDER_ECO_FROM=eco2 FINDER_ECO_VARIANT=eco3 FINDER_ECO_SPEF=$(FINDER_WORK)/so_eco2/parasitics
+	$(call finder_extract,eco)
+	$(call finder_mend_round,eco2,eco)
+	$(call finder_extract,eco2)
+	$(call finder_mend_round,$(FINDER_SIGNED),eco2)
 
 .PHONY: stub_finder-clean
 stub_finder-clean:
