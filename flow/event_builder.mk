@@ -145,7 +145,7 @@ event_builder-eco: $(TOP_ECO_SOURCE)/6_final.odb
 	  $(if $(TOP_ECO_LAST),ECO_FREE_CASE="test_mode scan_en" ECO_CLOCK_SLEW=0.17))
 
 # the signed-off top
-# The routed base gets nine rounds of post-route repair, one mode and corner a round, each on
+# The routed base gets ten rounds of post-route repair, one mode and corner a round, each on
 # sign-off's extraction of the round before. The scan round repairs hold at the slow corner, where
 # the axi registers read the counters across the scan tree's skew. A mending round sizes up or
 # buffers the pins left over their limits, repairs setup and hold with cells sized in place and
@@ -154,12 +154,14 @@ event_builder-eco: $(TOP_ECO_SOURCE)/6_final.odb
 # delays registers' clocks after the rounds that timed them: in run rel-7 it moved four loads of the
 # merger's count_clk, and sign-off then read hold at the fast corner at -0.032 ns into count_valid[0]
 # and setup at the slow corner at -0.032 ns from count_valid[4]. A hold round at the fast corner and
-# a mending round at the slow corner therefore follow it. The last round's extraction is the one
-# that the own checks read.
+# a mending round at the slow corner therefore follow it. On that round (eco9) the own flat check read
+# the removal of axi_aresetn at u_clock_reset.u_axi_reset.stage2 in scan at the fast corner at
+# -0.003 ns, so a hold round in scan at the fast corner ends the rounds. The last round's extraction
+# is the one that the own checks read.
 # Each round is a target of its own that depends on the round it starts from. In one generated
 # recipe, make -n would run every line after the first sub-make, the extractions too.
 TOP_VARIANTS = $(TOP_WORK)/results/ihp-sg13g2/event_builder
-TOP_SIGNED := eco9
+TOP_SIGNED := eco10
 top_extraction = $(TOP_WORK)/so$(if $(filter-out base,$(1)),_$(1))
 top_extract = signoff run signoff/event_builder.toml -D top=$(TOP_VARIANTS)/$(1) --only parasitics --out $(call top_extraction,$(1))
 
@@ -197,3 +199,4 @@ $(eval $(call top_eco_round,eco6,eco5,func,slow,spaced))
 $(eval $(call top_eco_round,eco7,eco6,func,slow,last))
 $(eval $(call top_eco_round,eco8,eco7,func,fast,hold))
 $(eval $(call top_eco_round,eco9,eco8,func,slow,mend))
+$(eval $(call top_eco_round,eco10,eco9,scan,fast,hold))

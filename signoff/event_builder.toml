@@ -2,7 +2,7 @@ include = "signoff/event_builder.limits.toml"
 design = "design.json"
 
 [vars]
-top = "build/event_builder/results/ihp-sg13g2/event_builder/eco9"
+top = "build/event_builder/results/ihp-sg13g2/event_builder/eco10"
 finder = "build/stub_finder/results/ihp-sg13g2/stub_finder/eco3"
 abstract = "build/event_builder/partition/results/ihp-sg13g2/stub_finder/base"
 
