@@ -7,18 +7,19 @@ and the PLL ``clock_pll`` as a black box (instance ``u_pll``). The block uses al
 to TopMetal2 for its supply, so nothing is routed over it. Its ports, formats and registers are
 specified in *Event builder interface*.
 
-Release 1.1 is run rel-3, one ``make signoff`` from a clean checkout. The partition gives
-SIGNOFF PASS on its 52% outline (variant ``eco2``) and the top on the 3,320 um by 1,571.10 um die
-(variant ``eco7``), the own checks that ``make signoff`` runs pass on both, and the stricter
-antenna deck finds no gate over its bar at either level. Every LEF of the hand-off carries the
-antenna values of its pins (see Views).
+The hand-off describes the mended RTL (commit 3aae2b6). The partition gives SIGNOFF PASS on its
+52% outline (variant ``eco3``, run rel-6) and the top on the 3,320 um by 1,571.10 um die (variant
+``eco10``, run rel-7), both with ``--record``, not under the release bars; the own checks that
+``make signoff`` runs pass on both, and the stricter antenna deck finds no gate over its bar at
+either level. No release tag carries these layouts: release 1.2 (run rel-5) is of the RTL before the
+mend. Every LEF of the hand-off carries the antenna values of its pins (see Views).
 
 Views
 -----
 
 ``make handoff`` builds every view from the final layouts of both levels into ``build/handoff``.
 Generated views are not committed. It takes the top from
-``build/event_builder/results/ihp-sg13g2/event_builder/eco7``, the last post-route repair round
+``build/event_builder/results/ihp-sg13g2/event_builder/eco10``, the last post-route repair round
 (another folder by ``HANDOFF_TOP_RESULTS``),
 the partition from its signed-off variant ``eco3`` in ``build/stub_finder``, and the partition's
 abstract views with which the top was built and signed off from ``build/event_builder/partition``
@@ -434,16 +435,15 @@ paths inside the partition instead of in the strip beside the PLL. Every input i
      - 5.0 / 19.70
      - 20.0 / 19.75
 
-The block's flat timing check on the top of run rel-5 (release 1.2, variant ``eco7``, with
+The block's flat timing check on the top of run rel-7 (the mended RTL, variant ``eco10``, with
 sign-off's extraction of each level) gives these least margins to the budgets, in ns, with the port
 that sets each (budget less arrival from the mean clock arrival for inputs, time left outside less
 budget for outputs, read from each session's ``boundary.tsv`` by ``make checks-budget-margins``,
-which writes this table; release 1.1's least was +0.435 ns). The least, ``u_finder2``
-``event_late[2]`` in func at the slow corner, passes two delay cells of the 0.6 ns hold share on
-its way to the pin, the first of which drives 164 fF and takes 1.34 ns; on release 1.1's layout
-the same output had +1.545 ns (record of run rel-5, probe rel-3x):
+which writes this table). The least is ``u_finder2`` ``event_tag[1]`` in func at the slow corner,
++0.081 ns; release 1.2's least was +0.195 ns (``u_finder2`` ``event_late[2]``) and release 1.1's
++0.435 ns:
 
-.. table written by scripts/budget_margins.py from the flat timing sessions of run rel-5 (commit 8e5c70b), top variant eco7 with sign-off's extraction of each level
+.. table written by scripts/budget_margins.py from the flat timing sessions of run rel-7 (commit 7b8861e), top variant eco10 and partition variant eco3 with sign-off's extraction of each level
 
 .. list-table::
    :header-rows: 1
@@ -454,35 +454,35 @@ the same output had +1.545 ns (record of run rel-5, probe rel-3x):
      - ``u_finder2``
      - ``u_finder3`` (east)
    * - func, slow
-     - +0.202 (``stub_chip[5]``)
-     - +0.212 (``stub_address[20]``)
-     - +0.195 (``event_late[2]``)
-     - +0.245 (``event_late[2]``)
+     - +0.107 (``event_tag[1]``)
+     - +0.161 (``event_tag[1]``)
+     - +0.081 (``event_tag[1]``)
+     - +0.174 (``stub_chip[4]``)
    * - func, fast
-     - +1.417 (``scan_in[1]``)
-     - +1.226 (``scan_in[0]``)
-     - +1.320 (``scan_in[1]``)
-     - +1.134 (``scan_in[1]``)
+     - +1.388 (``scan_in[1]``)
+     - +1.207 (``scan_in[1]``)
+     - +1.373 (``scan_in[0]``)
+     - +1.161 (``scan_in[0]``)
    * - bypass, slow
-     - +0.852 (``scan_in[1]``)
-     - +0.472 (``scan_in[0]``)
-     - +0.508 (``rst_n``)
-     - +0.528 (``scan_in[1]``)
+     - +0.836 (``scan_in[1]``)
+     - +0.440 (``scan_in[1]``)
+     - +0.959 (``scan_in[0]``)
+     - +0.644 (``scan_in[0]``)
    * - bypass, fast
-     - +1.404 (``scan_in[1]``)
-     - +1.212 (``scan_in[0]``)
-     - +1.307 (``scan_in[1]``)
-     - +1.121 (``scan_in[1]``)
+     - +1.373 (``scan_in[1]``)
+     - +1.192 (``scan_in[1]``)
+     - +1.358 (``scan_in[0]``)
+     - +1.146 (``scan_in[0]``)
    * - scan, slow
-     - +6.371 (``rst_n``)
-     - +6.811 (``scan_en``)
-     - +5.687 (``scan_en``)
-     - +5.559 (``scan_en``)
+     - +6.546 (``scan_en``)
+     - +5.930 (``scan_en``)
+     - +6.150 (``scan_en``)
+     - +5.604 (``scan_en``)
    * - scan, fast
-     - +8.773 (``rst_n``)
-     - +8.699 (``scan_en``)
-     - +8.251 (``scan_en``)
-     - +8.218 (``scan_en``)
+     - +8.770 (``scan_en``)
+     - +8.481 (``scan_en``)
+     - +8.553 (``scan_en``)
+     - +8.409 (``scan_en``)
 
 Where legalization could not place a partition output's buffer beside the pin, the pin drives the
 net to it. The sixth repair round (``eco6``) routes those nets that are longer than 100 um at twice

@@ -799,3 +799,28 @@ commit column. A dash means the stage did not produce the figure.
      - \-
      - 3aae2b6, 8c0515e
      - :doc:`rel-6`
+   * - rel-7
+     - event_builder
+     - first repair round from rel-6's routed base with 27 long wires buffered halfway (first try,
+       not committed): sign-off's extraction -0.498 ns
+     - -0.498
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 16f9d88 with the first try of the round
+     - :doc:`rel-7`
+   * - rel-7
+     - event_builder
+     - ten repair rounds (24 long wires buffered at their drivers in the first), sign-off of eco7
+       FAIL on slack alone, then eco8 to eco10 and sign-off of eco10 with ``--record``: SIGNOFF
+       PASS, 30 checks
+     - +0.103
+     - 0
+     - +0.039
+     - \-
+     - 0
+     - 628,180
+     - 489176a, e7471ee, 7b8861e
+     - :doc:`rel-7`, runs/signoff_event_builder_rel7.txt

@@ -124,7 +124,8 @@ Two things make it: the clock gate stands 1.62 ns up the tree from the launching
 merger's gates are placed on purpose, and a four-input NOR drives 155 fF with a 2.0 ns edge, which
 only a full repair round with buffering can mend. The next run needs the first round to buffer that
 net before its setup repair stalls, and the incremental routing fault to be kept out of the round.
-Until then the top is not signed off on the mended RTL, and ``signoff/pending`` says so.
+Until then the top is not signed off on the mended RTL, and ``signoff/pending`` says so. Run rel-7
+(:doc:`rel-7`) continues from this routed base and signs the top off.
 
 Pictures
 --------

@@ -15,7 +15,7 @@ The picture shows the top of run ev-r6 on its 3,320 um by 1,571.10 um die: the f
 partitions (blue) in a row along the north, each with its four SRAMs (yellow, the middle two
 abutting), the PLL (red) at the south-west corner, and the standard cells of the top (grey) in the
 south strip. It is drawn by `scripts/floorplan_picture.tcl` and `scripts/floorplan_picture.py`
-from the database after global routing. The released top (release 1.2, run rel-5, variant eco7) is [runs/pictures/event_builder_cand4_eco7_routed_spares.png](runs/pictures/event_builder_cand4_eco7_routed_spares.png), drawn by `make pictures` (`scripts/spare_picture.sh`) from its GDS with the spare clusters marked; the other routed layouts are in [runs/pictures/](runs/pictures).
+from the database after global routing. The top signed off on the mended RTL (run rel-7, variant eco10) is [runs/pictures/event_builder_rel7_eco10_routed_spares.png](runs/pictures/event_builder_rel7_eco10_routed_spares.png), and the released top of release 1.2 (run rel-5, variant eco7) [runs/pictures/event_builder_cand4_eco7_routed_spares.png](runs/pictures/event_builder_cand4_eco7_routed_spares.png), both drawn by `make pictures` (`scripts/spare_picture.sh`) from its GDS with the spare clusters marked; the other routed layouts are in [runs/pictures/](runs/pictures).
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -44,12 +44,38 @@ the change each of the five runs fails (seed 1), and on the mended RTL all
 twelve runs pass. `resync_cut` is back among the bench's runs, and `signoff/pending` no longer
 lists it.
 
-The partition is signed off on the mended RTL (run rel-6, [runs/rel-6.rst](runs/rel-6.rst)): SIGNOFF
-PASS with 29 checks, setup +0.107 ns, hold +0.095 ns, 15.70 mW, on variant eco3, which a third
-post-route round added after the second round had left one output 0.105 ns over its budget. The
-top is not yet signed off on the mended RTL. Its layout on the mended RTL is listed in
-`signoff/pending` with its state, and release 1.2's top, the last one signed off, carries the four
-faults.
+Both levels are signed off on the mended RTL, with `--record`, not under the release bars:
+
+- the partition in run rel-6 ([runs/rel-6.rst](runs/rel-6.rst)): SIGNOFF PASS with 29 checks, setup
+  +0.107 ns, hold +0.095 ns, 15.70 mW, on variant eco3, which a third post-route round added after
+  the second round had left one output 0.105 ns over its budget;
+- the top in run rel-7 ([runs/rel-7.rst](runs/rel-7.rst)), on the routed base of rel-6: SIGNOFF
+  PASS with 30 checks, setup +0.103 ns, hold +0.039 ns, 95.64 mW, on variant eco10. Its first
+  repair round now puts a buffer beside every gate whose output edge is over 0.8 ns on a failing
+  path (24 of them, among them a nor4_2 that drove 590 um on the way to the merger's queue clock
+  gates), and three rounds follow the last one of release 1.2's table (a hold round at the fast
+  corner, a mending round at the slow corner and a hold round in scan at the fast corner). `make
+  checks`, the scan shift, the stricter antenna deck and the hand-off pass on it.
+
+Known issues of the mended RTL and its layouts:
+
+- No release was made from it. `signoff/pending` is empty, but release 1.2, the last release,
+  carries the four faults, and the mended layouts were signed off with `--record` only.
+- A core-domain register that the AXI slave samples can still go metastable at the core clock edge
+  where an asynchronous assertion of `rst_n` lands; the slave takes it through its `clk_axi`
+  registers, and the clear no longer reaches the AXI domain between edges. `counter_select`, from
+  the AXI domain to the core, is still cleared asynchronously by the AXI reset; it feeds only the
+  counters' read value.
+- The top is laid out on the abstract views of the partition's eco2 and takes eco3 for its GDS,
+  sign-off and checks. The two LEFs are the same file and the Liberty figures differ by at most a
+  picosecond, but on eco3's views the top's placement came out differently and global routing
+  overflowed (3,226, run rel-6).
+- The least partition budget margin fell from +0.195 ns to +0.081 ns (`u_finder2` `event_tag[1]`,
+  func, slow); it was not traced.
+- `make wrap` has not run to its end on the mended RTL: its Verilator build spent over three and a
+  half hours compiling one generated source of 32 MB, where release 1.2's whole run took 71
+  minutes. The counters' wrap is therefore checked only on the RTL before the mend; the cause of
+  the slow build was not traced.
 
 ## Release 1.2
 
@@ -134,7 +160,8 @@ rel-5 (probe rel-3x, [runs/rel-5-release.rst](runs/rel-5-release.rst)):
   `u_axi_registers.commit_block[17]` on the AXI tree, clocks that only scan makes one. It has
   +0.067 ns on release 1.1's layout and +0.021 ns on rel-5's, 55 ps of it in the data path, whose
   nor2 drives four loads in place of six since the placement's repair split its net differently.
-  No post-route round repairs scan at the fast corner. (The records of cand-3 and rel-4 had named
+  No post-route round of release 1.2 repaired scan at the fast corner; the mended RTL's table has
+  one (eco10). (The records of cand-3 and rel-4 had named
   a removal check of `rst_n` as the worst; it is +0.070 ns, and they now say so.)
 - The least partition budget margin, on `u_finder2` `event_late[2]` (func, slow), fell because the
   output now passes two delay cells of the 0.6 ns hold share, the first of which drives 164 fF and
@@ -260,15 +287,16 @@ as a goal on the die area.
 Partition utilization is measured after placement, as its budget is defined, and reads 46.43%
 (265,004 um2 of the 570,757 um2 left by the SRAMs and their halos, run sf-r4). The outline was
 derived from the previous final partition's 296,068 um2 of cells. The final layout of
-release 1.2 holds 311,494 um2, or 54.58% (run rel-5; release 1.1: 298,864 um2, 52.36%), because the
+the mended RTL holds 310,112 um2, or 54.33% (run rel-6; release 1.2: 311,494 um2, 54.58%; release
+1.1: 298,864 um2, 52.36%), because the
 tree, the repairs, the antenna diodes, the delay cells of the hold share, the spare clusters and two
 rounds of post-route repair add their cells.
 
 ## Targets and results
 
-Rows that name run rel-6 or commit 2d05834 are of the mended RTL. Rows that name rel-5 are of
-release 1.2, whose RTL is the one before the mend, and stand for the top until it is signed off
-on the mended RTL (`signoff/pending`).
+Rows that name run rel-6 or rel-7, or commit 2d05834 or 7b8861e, are of the mended RTL, signed off
+with `--record`. Rows that name rel-5 are of release 1.2, whose RTL is the one before the mend; they
+stand where the mended RTL's layouts were not measured again (named in each row).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -280,41 +308,41 @@ on the mended RTL (`signoff/pending`).
 | count of a crossing cut by `fc_resync` | none of its words counted | none, at every word from word 1 of frame t+14 to word 0 of frame t+16 (release 1.2's RTL counted up to 4 words per chip) | bench run resync_cut, 2d05834 |
 | partition cells, first synthesis | 15,000 planned | 15,235 without buffers at CLUSTERS = 4 (16,608 in sign-off's count of the final synthesis) | sf-s2, e386f26 |
 | top cells, first synthesis | 13,000 planned | 19,594 without buffers, partitions and PLL excluded | ev-p4, f0a8477 |
-| partition outline (die area) | at most 1,012,100 um2 | 1,012,069 um2 (790 x 1,281.10 um), goal passes | sign-off goals in rel-5, 8e5c70b |
-| partition utilization, after placement | 52% | 47.61% (271,757 um2 of 570,757 um2, 46.49% without the 35 spare clusters); 54.58% on the final layout, not judged | own check in rel-5, 8e5c70b |
+| partition outline (die area) | at most 1,012,100 um2 | 1,012,069 um2 (790 x 1,281.10 um), goal passes | sign-off goals in rel-6, 2d05834 |
+| partition utilization, after placement | 52% | 47.79% (272,786 um2 of 570,757 um2, 46.67% without the 35 spare clusters); 54.33% on the final layout (310,112 um2), not judged (release 1.2: 47.61%) | own check in rel-7 on rel-6's partition, 7b8861e |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS on the mended RTL, 29 checks (`--record`), setup +0.107 ns, hold +0.095 ns, DRC and LVS clean, variant eco3 (release 1.2: +0.111 ns, +0.103 ns under the release bars) | rel-6, 2d05834 |
 | partition power | none | 15.70 mW on the workload (release 1.2: 15.97 mW) | rel-6, 2d05834 |
-| top power | none | 95.60 mW on the workload, the partitions at their own 15.97 mW each; the PLL counts only what its Liberty states | rel-5, 8e5c70b |
+| top power | none | 95.64 mW on the workload, the partitions at their own 15.70 mW each; the PLL counts only what its Liberty states (release 1.2: 95.60 mW) | rel-7, 7b8861e |
 | partition scan shift | both chains | 956 and 955 flops, no bit wrong | make scan-shift-stub_finder on rel-6's eco3, 2d05834 |
-| crossing number and COMMIT_p wrap | checked on both sides | both wraps pass, the planted fault fails | make wrap in rel-5, 8e5c70b |
-| top outline (die area) | at most 5,216,100 um2 | 5,216,052 um2 (3,320 x 1,571.10 um), goal passes | sign-off goals in rel-5, 8e5c70b |
-| top setup, slow corner | met | +0.099 ns in func (rel-3: +0.069 ns; rel-1: +0.083 ns; ev-r6 eco3: -0.592 ns; ev-r5: -24.9 ns) | rel-5, 8e5c70b |
-| top hold, removal and recovery | met | met in every mode and corner, worst +0.021 ns (hold from `u_register_bridge.applied_second[0]` to `u_axi_registers.commit_block[17]`, scan, fast; rel-3: +0.032 ns; traced in probe rel-3x) | rel-5, 8e5c70b |
-| top routing violations | 0 | 0 (router and sign-off's routing check), DRC and LVS clean, sign-off's antenna check passes with the partitions' inputs judged | rel-5, 8e5c70b |
-| antenna, stricter deck of `signoff help closing` | ratio at most 200 (220 may stand) | PASS at both levels with no item (release 1.1: the partition's worst gate at 200.6; release 1.0 failed on three tie-held inputs of `u_finder0` and one SRAM input net) | make checks-antenna in rel-5, 8e5c70b |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks | rel-5, 8e5c70b |
-| channels between partitions | 40 um at most | 39.92 um | own check in rel-5, 8e5c70b |
-| insertion delay from the PLL output | 5.1 ns | 4.785 ns slow, 2.182 ns fast, on sign-off's extraction, spare flops left out (rel-3: 4.931 ns; rel-1: 4.919 ns; ev-r5: 5.195 ns) | own check in rel-5, 8e5c70b |
-| flat timing with extracted parasitics | met | met in every mode and corner on sign-off's extraction: setup +0.099 ns (func, slow), hold +0.021 ns (scan, fast) | own check in rel-5, 8e5c70b |
-| partition port budgets, four placements | the table in doc/integration.rst, every mode | held in every mode and placement, least margin +0.195 ns (func, slow, `u_finder2` `event_late[2]`, on two delay cells of the hold share; rel-3: +0.435 ns) | own check in rel-5, 8e5c70b |
-| PLL keep-out, supply isolation, interface timing | clean in every mode | all pass in func, bypass and scan at both corners (worst hold 0.052 ns, func and scan fast) | own check in rel-5, 8e5c70b |
-| scan shift through every chain | all chains | partition 956 and 955 flops; top eight chains of 1,631 to 1,633 flops, no bit wrong | make scan-shift-stub_finder and scan-shift-event_builder in rel-5, 8e5c70b |
-| no unknown control output after reset (R5) | none | none in func and bypass | make four-state in rel-5, 8e5c70b |
-| static IR drop | 1% per level, 2% per rail | see the table below | sign-off ir in rel-5, 8e5c70b |
-| spare cells within 100 um of every register | both levels | partition 35 clusters (6,414 um2), farthest register 87.5 um from one; top 64 clusters (11,728 um2), farthest 75.4 um | own check in rel-5, 8e5c70b |
-| diode at every far-driven SRAM input | all | 144 of 144 (release 1.1: 122 of 142) | make checks-sram-diodes in rel-5, 8e5c70b |
-| hand-off views | every view of both levels | 44 files and their manifest (rel-4's step had failed on a missing constraints file, fixed in 9e3afe1) | make handoff in rel-5, 8e5c70b |
+| crossing number and COMMIT_p wrap | checked on both sides | both wraps pass, the planted fault fails, on the RTL before the mend; on the mended RTL it was not run to its end: its Verilator build spent over three and a half hours on one generated source of 32 MB (`Vbench___024root__0.cpp`) and had not finished by the end of run rel-7 | make wrap in rel-5, 8e5c70b; rel-7, 7b8861e |
+| top outline (die area) | at most 5,216,100 um2 | 5,216,052 um2 (3,320 x 1,571.10 um), goal passes | sign-off goals in rel-7, 7b8861e |
+| top setup, slow corner | met | +0.103 ns in func on the mended RTL (release 1.2: +0.099 ns; rel-3: +0.069 ns; rel-1: +0.083 ns) | rel-7, 7b8861e |
+| top hold, removal and recovery | met | met in every mode and corner, worst +0.039 ns (output hold of `pll_lock` from `u_pll_control.u_lock_sync.sync_out`, bypass, fast; between registers +0.052 ns, func and scan, fast; release 1.2: +0.021 ns) | rel-7, 7b8861e |
+| top routing violations | 0 | 0 (router and sign-off's routing check), DRC and LVS clean, sign-off's antenna check passes with the partitions' inputs judged | rel-7, 7b8861e |
+| antenna, stricter deck of `signoff help closing` | ratio at most 200 (220 may stand) | PASS at both levels: the partition with no item (rel-6, eco3), the top with 28 items on 7 gates, none over the bar, 7 of rule Ant.b at most 220 (release 1.2: no item at either level) | make checks-antenna in rel-6, 2d05834 and rel-7, 7b8861e |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS on the mended RTL, 30 checks (`--record`), variant eco10 (release 1.2: 31 checks under the release bars) | rel-7, 7b8861e |
+| channels between partitions | 40 um at most | 39.92 um | own check in rel-7, 7b8861e |
+| insertion delay from the PLL output | 5.1 ns | 4.806 ns slow, 2.147 ns fast, on sign-off's extraction, spare flops left out (release 1.2: 4.785 ns; rel-3: 4.931 ns; ev-r5: 5.195 ns) | own check in rel-7, 7b8861e |
+| flat timing with extracted parasitics | met | met in every mode and corner on sign-off's extraction: setup +0.103 ns (func, slow), hold +0.029 ns (scan, fast) | own check in rel-7, 7b8861e |
+| partition port budgets, four placements | the table in doc/integration.rst, every mode | held in every mode and placement, least margin +0.081 ns (func, slow, `u_finder2` `event_tag[1]`; release 1.2: +0.195 ns) | own check in rel-7, 7b8861e |
+| PLL keep-out, supply isolation, interface timing | clean in every mode | all pass in func, bypass and scan at both corners (worst hold 0.055 ns, func and scan fast) | own check in rel-7, 7b8861e |
+| scan shift through every chain | all chains | partition 956 and 955 flops (rel-6, eco3); top eight chains of 1,635 to 1,643 flops, no bit wrong | make scan-shift-stub_finder in rel-6, 2d05834, and scan-shift-event_builder in rel-7, 7b8861e |
+| no unknown control output after reset (R5) | none | none in func and bypass | make four-state in `make ci`, 2d05834 |
+| static IR drop | 1% per level, 2% per rail | see the table below | sign-off ir in rel-6, 2d05834, and rel-7, 7b8861e |
+| spare cells within 100 um of every register | both levels | partition 35 clusters (6,414 um2), farthest register 87.8 um from one; top 64 clusters (11,728 um2), farthest 76.8 um | own check in rel-7, 7b8861e |
+| diode at every far-driven SRAM input | all | 143 of 143 on the mended RTL (release 1.2: 144 of 144; release 1.1: 122 of 142) | make checks-sram-diodes in rel-6, 2d05834 |
+| hand-off views | every view of both levels | 44 files and their manifest, from the top's eco10 and the partition's eco3 | make handoff in rel-7, 7b8861e |
 | merger queue-full wait | reached by a test or built only where reachable | reached by the merger's testbench (6 cycles in 3 of 6 cases), three mutants fail it | make merger-wait, d28870b |
 
 Static IR drop per rail, from sign-off's analysis with ideal supplies (the partition fed at its
 TopMetal1 pins, the top over every TopMetal2 strap, the PLL supply at its pin with the PLL's 4 mA
-budget). Both levels' figures come from run rel-5 (commit 8e5c70b), and equal rel-4's; release 1.1's (rel-3) summed
-to 0.166% on VDD and 0.120% on VSS.
+budget), on the mended RTL: the partition of run rel-6 (commit 2d05834) and the top of run rel-7
+(commit 7b8861e). Release 1.2's (rel-5) summed to 0.146% on VDD and 0.140% on VSS.
 
-| rail | partition (rel-5) | top (rel-5) | summed | limit |
+| rail | partition (rel-6) | top (rel-7) | summed | limit |
 |---|---|---|---|---|
-| VDD | 0.063% (0.75 mV) | 0.083% (0.99 mV) | 0.146% | 2% |
-| VSS | 0.080% (0.97 mV) | 0.060% (0.72 mV) | 0.140% | 2% |
+| VDD | 0.091% (1.09 mV) | 0.101% (1.22 mV) | 0.192% | 2% |
+| VSS | 0.089% (1.07 mV) | 0.047% (0.56 mV) | 0.136% | 2% |
 | VDD_PLL at 4 mA | none (the PLL is at the top) | 0.031% (0.37 mV) | 0.031% | 2% |
 | VSS_PLL at 4 mA | none | 0.031% (0.37 mV) | 0.031% | 2% |
 
@@ -361,7 +389,7 @@ is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make event_builder-abstract` | the partition's LEF and Liberty views, one corner a session, with each LEF pin's antenna values written from the partition's database and read back |
 | `make event_builder-final` | the top from synthesis to GDS at 8 threads, detailed routing at 12, with fast-corner hold in a step of its own after the tree (stages: `event_builder-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-gds`) |
 | `make event_builder-eco` | a post-route repair round of the top on sign-off's parasitics of one mode (`TOP_ECO_MODE`) and corner (`TOP_ECO_CORNER`); a round in bypass or scan repairs hold alone |
-| `make event_builder-signed` | `event_builder-final`, then seven post-route repair rounds from one table of rounds, each on sign-off's extraction of the round before: func at the slow corner with the partition outputs buffered where their nets load them with more than the partition's view assumes (variant eco), hold in func at the fast corner (eco2), hold in scan at the slow corner (eco3), three mending rounds in func at the slow corner (eco4 to eco6: sizing, pin swaps and buffers at the ports that meet logic; eco6 also routes the long nets of those buffers again at twice the spacing), and a last mending round (eco7) that also mends nets that only scan times and register clock pins over 0.17 ns of slew, then the extraction of eco7 that the own checks read; each round is a target of its own (`event_builder-signed-eco4`) |
+| `make event_builder-signed` | `event_builder-final`, then ten post-route repair rounds from one table of rounds, each on sign-off's extraction of the round before: func at the slow corner with the partition outputs buffered where their nets load them with more than the partition's view assumes and a buffer beside every gate whose output edge is over 0.8 ns on a failing path (variant eco), hold in func at the fast corner (eco2), hold in scan at the slow corner (eco3), three mending rounds in func at the slow corner (eco4 to eco6: sizing, pin swaps and buffers at the ports that meet logic; eco6 also routes the long nets of those buffers again at twice the spacing), and a last mending round (eco7) that also mends nets that only scan times and register clock pins over 0.17 ns of slew, hold in func at the fast corner (eco8), a mending round in func at the slow corner (eco9) and hold in scan at the fast corner (eco10), then the extraction of eco10 that the own checks read; each round is a target of its own (`event_builder-signed-eco4`) |
 | `make stub_finder-check-floorplan` | holds the placed partition to the floorplan and scan targets |
 | `make stub_finder-check-floorplan-fault`, `make stub_finder-check-logs-fault` | show the floorplan check and the flow log check failing on planted faults |
 | `make stub_finder-early`, `make event_builder-early` | `signoff run --early` on each level |
