@@ -194,10 +194,22 @@ At commit 7b8861e on eco10 and the partition's eco3, with the partition's sign-o
      - PASS, 64 clusters marked: ``pictures/event_builder_rel7_eco10_routed_spares.png``
      - 5 s
 
+The least budget margin, +0.081 ns at ``u_finder2`` ``event_tag[1]`` (func, slow; release 1.2's
+least was +0.195 ns), was traced with ``make trace-path TRACE_MODE=func TRACE_CORNER=slow
+TRACE_ARGS='-path_delay max -through u_finder2/event_tag[1]'``: the partition's register
+``g_chip[1].u_decoder.event_tag`` (``sg13g2_sdfrbpq_1``) drives 127 fF to the first delay cell of the
+hold share (0.806 ns edge, 0.873 ns), and the path ends at ``u_event_counters.chip_step[162]``.
+
 On eco7 and on eco9 the own flat check had failed as described above; on eco9 it failed only in
 scan at the fast corner (-0.003 ns). The own checks' first try on eco7 stopped at once, since the
 partition's sign-off parasitics are not in ``build/signoff/stub_finder`` when that run was made
 with ``--record``.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 060478c, with an empty HOME, from 03:35 to 04:22:
+``ci: 21 passed, 0 failed``.
 
 Not run
 -------

@@ -71,7 +71,9 @@ Known issues of the mended RTL and its layouts:
   picosecond, but on eco3's views the top's placement came out differently and global routing
   overflowed (3,226, run rel-6).
 - The least partition budget margin fell from +0.195 ns to +0.081 ns (`u_finder2` `event_tag[1]`,
-  func, slow); it was not traced.
+  func, slow). `make trace-path` shows the loss inside the partition: its register
+  `g_chip[1].u_decoder.event_tag` (`sg13g2_sdfrbpq_1`) drives 127 fF to the first delay cell of the
+  0.6 ns hold share and takes 0.87 ns (run rel-7). The budget holds.
 - `make wrap` has not run to its end on the mended RTL: its Verilator build spent over three and a
   half hours compiling one generated source of 32 MB, where release 1.2's whole run took 71
   minutes. The counters' wrap is therefore checked only on the RTL before the mend; the cause of
