@@ -150,14 +150,10 @@ event_builder-eco: $(TOP_ECO_SOURCE)/6_final.odb
 # the axi registers read the counters across the scan tree's skew. A mending round sizes up or
 # buffers the pins left over their limits, repairs setup and hold with cells sized in place and
 # pins swapped, and buffers the ports that still meet logic, since repair_design no longer runs on
-# the stored global routes after three rounds (RSZ-0074). The last scope buffers clock pins, which
-# delays registers' clocks after the rounds that timed them: in run rel-7 it moved four loads of the
-# merger's count_clk, and sign-off then read hold at the fast corner at -0.032 ns into count_valid[0]
-# and setup at the slow corner at -0.032 ns from count_valid[4]. A hold round at the fast corner and
-# a mending round at the slow corner therefore follow it. On that round (eco9) the own flat check read
-# the removal of axi_aresetn at u_clock_reset.u_axi_reset.stage2 in scan at the fast corner at
-# -0.003 ns, so a hold round in scan at the fast corner ends the rounds. The last round's extraction
-# is the one that the own checks read.
+# the stored global routes after three rounds (RSZ-0074). The last scope buffers clock pins for
+# slew, which delays registers' clocks after the rounds that timed them, so a hold round at the fast
+# corner, a mending round at the slow corner and a hold round in scan at the fast corner follow it
+# (run rel-7). The last round's extraction is the one that the own checks read.
 # Each round is a target of its own that depends on the round it starts from. In one generated
 # recipe, make -n would run every line after the first sub-make, the extractions too.
 TOP_VARIANTS = $(TOP_WORK)/results/ihp-sg13g2/event_builder

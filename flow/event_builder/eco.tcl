@@ -52,16 +52,13 @@ if {$new_cells} {
 }
 
 # long wires on failing paths
-# The strip is 3.3 mm long, and placement's repair left some gates driving a wire of several
-# hundred microns under their slew and capacitance limits: in run rel-6 a nor4_2 in the merger's
-# queue enables drove 590 um (159 fF) to the buffer after it, with a 2.08 ns edge and 1.78 ns of
-# delay, on the paths to the enables of u_stub_merger.g_queue[*].u_data_gate, whose clock comes
-# 1.6 ns up the tree. Setup repair did not rebuffer it, stalled there at -0.495 ns and then stopped
-# on GRT-0228. A buffer halfway along that wire left the gate 300 um to drive, with a 1.2 ns edge,
-# and sign-off's extraction read -0.498 ns where the round's own view had +0.064 ns (run rel-7,
-# first try). So every gate whose output edge is over 0.8 ns on a failing path first gets a
-# strong buffer beside its output, a tenth of the way towards the middle of its loads, which
-# then drives the wire.
+# The strip is 3.3 mm long, and placement's repair leaves some gates driving several hundred microns
+# of wire under their slew and capacitance limits, which repair_design therefore leaves alone and
+# setup repair does not rebuffer (a nor4_2 on the paths to the merger's queue clock-gate enables
+# drove 590 um with a 2.08 ns edge, run rel-6). Every gate whose output edge is over 0.8 ns on a
+# failing path first gets a strong buffer beside its output, a tenth of the way towards the middle
+# of its loads, which then drives the wire; a buffer halfway along leaves a weak gate half the wire
+# (run rel-7).
 if {$new_cells} {
   set wired 0
   foreach pin [get_pins -hierarchical * -filter "direction == output"] {
@@ -102,9 +99,8 @@ if {$new_cells} {
 # A mending round repairs setup by sizing cells and swapping pins alone: rebuffering and cloning
 # build trees from the stored global routes, which stopped repair after four rounds (RSZ-0074,
 # run ev-r6, eco5).
-# In the first round, setup repair gained nothing after its first 135 iterations in run rel-6
-# (-0.495 ns, and none of the 180 after), and incremental global routing then stopped with an edge
-# usage wrapped below zero (GRT-0228), so the iterations are capped at 200.
+# The first round's setup repair is capped at 200 iterations: beyond its gain, incremental global
+# routing stopped with an edge usage wrapped below zero (GRT-0228, run rel-6).
 if {$new_cells} {
   repair_timing_helper -setup -max_iterations 200
 } elseif {$full_round} {
