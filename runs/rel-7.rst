@@ -217,4 +217,4 @@ Not run
 - No release was made from the mended RTL: ``make signoff SIGNOFF_FLAGS=--release`` from a clean
   checkout takes about three and a half hours, and the record check of a release run compares with
   ``runs/signoff.csv``, which this run's ``--record`` wrote.
-- ``make wrap`` on the mended RTL: started at 23:55 beside the rounds, at low priority and two compile jobs; at 03:35 its Verilator build was still compiling one generated source of 32 MB (``Vbench___024root__0.cpp``, 3 h 42 min of one core), where release 1.2's whole ``make wrap`` took 4,253 s. It was not run to its end, and the cause was not traced.
+- ``make wrap`` on the mended RTL: started at 23:55 beside the rounds, at low priority and two compile jobs; at 03:35 its Verilator build was still compiling one generated source of 32 MB (``Vbench___024root__0.cpp``, 3 h 42 min of one core), where release 1.2's whole ``make wrap`` took 4,253 s. It was not run to its end, and the cause was not traced. ``signoff/pending`` lists it as ``wrap``.

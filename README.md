@@ -59,8 +59,8 @@ Both levels are signed off on the mended RTL, with `--record`, not under the rel
 
 Known issues of the mended RTL and its layouts:
 
-- No release was made from it. `signoff/pending` is empty, but release 1.2, the last release,
-  carries the four faults, and the mended layouts were signed off with `--record` only.
+- No release was made from it. Release 1.2, the last release, carries the four faults, and the
+  mended layouts were signed off with `--record` only.
 - A core-domain register that the AXI slave samples can still go metastable at the core clock edge
   where an asynchronous assertion of `rst_n` lands; the slave takes it through its `clk_axi`
   registers, and the clear no longer reaches the AXI domain between edges. `counter_select`, from
@@ -77,7 +77,7 @@ Known issues of the mended RTL and its layouts:
 - `make wrap` has not run to its end on the mended RTL: its Verilator build spent over three and a
   half hours compiling one generated source of 32 MB, where release 1.2's whole run took 71
   minutes. The counters' wrap is therefore checked only on the RTL before the mend; the cause of
-  the slow build was not traced.
+  the slow build was not traced. `signoff/pending` lists it (`wrap`), its one row.
 
 ## Release 1.2
 
