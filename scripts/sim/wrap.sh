@@ -22,12 +22,14 @@ for file in "${inputs[@]}"; do
   [[ -f $file ]] || { echo "wrap: missing $file"; echo "WRAP FAIL"; exit 1; }
 done
 
-# build
+# build, split and without optimization as in scripts/sim/build_bench.sh, since the unsplit root
+# file takes hours to compile at -O1
 if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DWRAP_DEPOSIT \
     --Mdir "$out/obj" --cc --main --exe --prefix Vbench --top-module event_builder_tb -o bench \
-    --x-initial unique --x-assign unique -Itb -Imodel -Irtl "${inputs[@]}" > "$out/build.log" 2>&1 ||
-   ! make -s -C "$out/obj" -f Vbench.mk -j 2 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$out/make.log" 2>&1; then
+    --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+    -Itb -Imodel -Irtl "${inputs[@]}" > "$out/build.log" 2>&1 ||
+   ! make -s -C "$out/obj" -f Vbench.mk -j 2 OPT_FAST=-O0 OPT_GLOBAL=-O0 > "$out/make.log" 2>&1; then
   tail -n 5 "$out/build.log" "$out/make.log" 2>/dev/null
   echo "WRAP FAIL: the bench did not build"
   exit 1
