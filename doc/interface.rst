@@ -127,7 +127,7 @@ Top ports
      - 1
      - south
      -
-     - asynchronous
+     - asynchronous, held low for at least four core clock cycles
    * - ``pll_enable``
      - in
      - 1

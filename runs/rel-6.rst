@@ -56,6 +56,11 @@ partition's sign-off followed there with ``--record``:
    figures: ... cell_area_um2=3.1011e+05 wire_length_um=1.1119e+06 power_mw=15.696
      setup_slack_ns=0.10696 hold_slack_ns=0.09523
 
+The bench's cases for the four mended faults ride on the runs ``resync_cut``, ``config``,
+``reset_core``, ``reset_axi`` and ``bypass`` (commit 785e1e1). With that bench, each of the five runs
+fails on the RTL of release 1.2 (seed 1), and all twelve runs pass on the mended RTL. On the RTL of
+release 1.2, a close read begun before ``fc_resync`` ran on under the restarted word phase.
+
 The summary lines are in ``runs/signoff_stub_finder_rel6.txt``. On eco3 the scan shift passes (956
 and 955 flops), each of the 143 SRAM inputs driven from 40 um or more has its diode, and the
 stricter antenna deck finds no item. Its mutation draws leave partition 10, which ``make secded``

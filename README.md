@@ -24,38 +24,33 @@ The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 
 ## Mended RTL
 
-Commit 3aae2b6 changes the RTL to mend four faults that bench runs showed on the RTL of release 1.2:
+The RTL since commit 3aae2b6 differs from that of release 1.2 in four points:
 
-- A resynchronization now ends the ring's close read in progress (`cluster_ring`), so a crossing
-  that has not closed is neither read nor counted, and no read-back word is counted twice. Before,
-  a close read begun before `fc_resync` ran on under the restarted word phase.
+- A resynchronization ends the ring's close read in progress (`cluster_ring`), so a crossing that
+  has not closed is neither read nor counted, and no read-back word is counted twice.
 - `COMMIT_p` follows the last commit written. Each write advances a tag that returns with
   `cfg_applied`, so the pulse of a commit that a later write replaced changes neither field.
 - A write takes place at the `clk_axi` edge of its later AW or W handshake, and the committed
   values, the commit and clear requests and the tags are cleared only while both resets are low,
-  so an AXI reset after the handshake no longer removes a commit or a counter clear.
+  so an AXI reset after the handshake does not remove a commit or a counter clear.
 - The AXI slave sees the core reset only through two `clk_axi` registers, and the core registers
   that it samples take the core reset as data, so its readies and registers change only at
   `clk_axi` edges whatever `rst_n` does.
 
 The bench's cases for these ride on the runs `resync_cut`, `config`, `reset_core`, `reset_axi` and
-`bypass` (doc/plan.rst, Verification), since sign-off takes twelve runs at most. On the RTL before
-the change each of the five runs fails (seed 1), and on the mended RTL all
-twelve runs pass. `resync_cut` is back among the bench's runs, and `signoff/pending` no longer
-lists it.
+`bypass` (doc/plan.rst, Verification), since sign-off takes twelve runs at most.
 
 Both levels are signed off on the mended RTL, with `--record`, not under the release bars:
 
 - the partition in run rel-6 ([runs/rel-6.rst](runs/rel-6.rst)): SIGNOFF PASS with 29 checks, setup
-  +0.107 ns, hold +0.095 ns, 15.70 mW, on variant eco3, which a third post-route round added after
-  the second round had left one output 0.105 ns over its budget;
+  +0.107 ns, hold +0.095 ns, 15.70 mW, on variant eco3, its third post-route round;
 - the top in run rel-7 ([runs/rel-7.rst](runs/rel-7.rst)), on the routed base of rel-6: SIGNOFF
-  PASS with 30 checks, setup +0.103 ns, hold +0.039 ns, 95.64 mW, on variant eco10. Its first
-  repair round now puts a buffer beside every gate whose output edge is over 0.8 ns on a failing
-  path (24 of them, among them a nor4_2 that drove 590 um on the way to the merger's queue clock
-  gates), and three rounds follow the last one of release 1.2's table (a hold round at the fast
-  corner, a mending round at the slow corner and a hold round in scan at the fast corner). `make
-  checks`, the scan shift, the stricter antenna deck and the hand-off pass on it.
+  PASS with 30 checks, setup +0.103 ns, hold +0.039 ns, 95.64 mW, on variant eco10, its tenth
+  repair round. Against release 1.2, its first round puts a buffer beside every gate whose output
+  edge is over 0.8 ns on a failing path, and three rounds follow the last one of release 1.2's
+  table (a hold round at the fast corner, a mending round at the slow corner and a hold round in
+  scan at the fast corner). `make checks`, the scan shift, the stricter antenna deck and the
+  hand-off pass on it.
 
 Known issues of the mended RTL and its layouts:
 
@@ -70,14 +65,12 @@ Known issues of the mended RTL and its layouts:
   sign-off and checks. The two LEFs are the same file and the Liberty figures differ by at most a
   picosecond, but on eco3's views the top's placement came out differently and global routing
   overflowed (3,226, run rel-6).
-- The least partition budget margin fell from +0.195 ns to +0.081 ns (`u_finder2` `event_tag[1]`,
-  func, slow). `make trace-path` shows the loss inside the partition: its register
+- The least partition budget margin is +0.081 ns (`u_finder2` `event_tag[1]`, func, slow), against
+  +0.195 ns in release 1.2. `make trace-path` shows the loss inside the partition: its register
   `g_chip[1].u_decoder.event_tag` (`sg13g2_sdfrbpq_1`) drives 127 fF to the first delay cell of the
   0.6 ns hold share and takes 0.87 ns (run rel-7). The budget holds.
-- `make wrap` has not run to its end on the mended RTL: its Verilator build spent over three and a
-  half hours compiling one generated source of 32 MB, where release 1.2's whole run took 71
-  minutes. The counters' wrap is therefore checked only on the RTL before the mend; the cause of
-  the slow build was not traced. `signoff/pending` lists it (`wrap`), its one row.
+- Some core resets of the bench runs `reset_core` and `bypass` hold `rst_n` low for two or three
+  core cycles, fewer than the four that *Event builder interface* (Top ports) now asks for.
 
 ## Release 1.2
 
@@ -316,7 +309,7 @@ stand where the mended RTL's layouts were not measured again (named in each row)
 | partition power | none | 15.70 mW on the workload (release 1.2: 15.97 mW) | rel-6, 2d05834 |
 | top power | none | 95.64 mW on the workload, the partitions at their own 15.70 mW each; the PLL counts only what its Liberty states (release 1.2: 95.60 mW) | rel-7, 7b8861e |
 | partition scan shift | both chains | 956 and 955 flops, no bit wrong | make scan-shift-stub_finder on rel-6's eco3, 2d05834 |
-| crossing number and COMMIT_p wrap | checked on both sides | both wraps pass, the planted fault fails, on the RTL before the mend; on the mended RTL it was not run to its end: its Verilator build spent over three and a half hours on one generated source of 32 MB (`Vbench___024root__0.cpp`) and had not finished by the end of run rel-7 | make wrap in rel-5, 8e5c70b; rel-7, 7b8861e |
+| crossing number and COMMIT_p wrap | checked on both sides | both wraps pass, the planted fault fails, on the mended RTL | make wrap at 8d399fe (4 min 50 s) |
 | top outline (die area) | at most 5,216,100 um2 | 5,216,052 um2 (3,320 x 1,571.10 um), goal passes | sign-off goals in rel-7, 7b8861e |
 | top setup, slow corner | met | +0.103 ns in func on the mended RTL (release 1.2: +0.099 ns; rel-3: +0.069 ns; rel-1: +0.083 ns) | rel-7, 7b8861e |
 | top hold, removal and recovery | met | met in every mode and corner, worst +0.039 ns (output hold of `pll_lock` from `u_pll_control.u_lock_sync.sync_out`, bypass, fast; between registers +0.052 ns, func and scan, fast; release 1.2: +0.021 ns) | rel-7, 7b8861e |
@@ -375,7 +368,7 @@ is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make bench-fault` | the top's bench on copies of `finder_control`, `cluster_ring` and `correlator` with five planted faults, each of which must fail its run (about two minutes) |
 | `make secded` | the ring's SEC-DED encoder and decoder with no error, every single error and double errors, and a decoder copy with mutant 10 of the partition's draw, on which it must fail |
 | `make mutant-proofs`, `make mutant-proofs-fault` | a formal equivalence proof for each mutant in `scripts/formal/proofs` against the mutants folder of a sign-off run (part of `make signoff`), and the check failing on a caught mutant and on a proof cut short |
-| `make wrap` | the bench run that deposits the block and crossing counters just short of their wrap, with its planted fault (about 40 minutes, most of it the Verilator build) |
+| `make wrap` | the bench run that deposits the block and crossing counters just short of their wrap, with its planted fault (about 5 minutes, most of it the Verilator build) |
 | `make function` | lock, design and bench checks of both levels |
 | `make coverage`, `make mutants` | the coverage check of both levels, the mutation check of the top's bench |
 | `make four-state`, `make four-state-fault` | the Icarus run from an all-unknown start, and its planted fault |
