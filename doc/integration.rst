@@ -7,12 +7,12 @@ and the PLL ``clock_pll`` as a black box (instance ``u_pll``). The block uses al
 to TopMetal2 for its supply, so nothing is routed over it. Its ports, formats and registers are
 specified in *Event builder interface*.
 
-The hand-off describes the mended RTL (commit 3aae2b6). The partition gives SIGNOFF PASS on its
-52% outline (variant ``eco3``, run rel-6) and the top on the 3,320 um by 1,571.10 um die (variant
-``eco10``, run rel-7), both with ``--record``, not under the release bars; the own checks that
-``make signoff`` runs pass on both, and the stricter antenna deck finds no gate over its bar at
-either level. No release tag carries these layouts: release 1.2 (run rel-5) is of the RTL before the
-mend. Every LEF of the hand-off carries the antenna values of its pins (see Views).
+The hand-off describes release 1.3 (run rel-8), the mended RTL (commit 3aae2b6). Under the release
+bars, the partition gives SIGNOFF PASS on its 52% outline (variant ``eco3``, first signed off in run
+rel-6) and the top on the 3,320 um by 1,571.10 um die (variant ``eco10``, first signed off in run
+rel-7); the own checks that ``make signoff`` runs pass on both, and the stricter antenna deck finds
+no gate over its bar at either level. Every LEF of the hand-off carries the antenna values of its
+pins (see Views).
 
 Views
 -----

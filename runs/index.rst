@@ -824,3 +824,29 @@ commit column. A dash means the stage did not produce the figure.
      - 628,180
      - 489176a, e7471ee, 7b8861e
      - :doc:`rel-7`, runs/signoff_event_builder_rel7.txt
+   * - rel-8
+     - stub_finder
+     - release 1.3: ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, ``build/``
+       empty, ``signoff: 25 passed, 0 failed``: SIGNOFF PASS under the release bars, 30 checks;
+       layout (DEF, netlist, routed picture) and every sign-off figure equal to rel-6's eco3
+     - +0.107
+     - \-
+     - +0.095
+     - \-
+     - 0
+     - 310,112
+     - 9f256cd
+     - :doc:`rel-8`, runs/signoff_stub_finder_rel8.txt
+   * - rel-8
+     - event_builder
+     - the same run: SIGNOFF PASS under the release bars, 31 checks; hand-off 44 files; layout of
+       every round (DEF, netlist, routed picture of eco10) and every sign-off figure equal to
+       rel-7's
+     - +0.103
+     - \-
+     - +0.039
+     - \-
+     - 0
+     - 628,180
+     - 9f256cd
+     - :doc:`rel-8`, runs/signoff_event_builder_rel8.txt

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # The release run behind make signoff, in lanes: the simulations and the partition's sign-off run
-# beside the top's layout, which sets the run's length (about three hours on 15 cores, most of it the
-# partition's and the top's flows and the top's ten repair rounds). Each lane runs its steps in turn
-# through scripts/ci.sh, which keeps going after a failure; the last line counts every step of every
-# lane, and the run exits non-zero if any failed.
+# beside the top's layout, which sets the run's length (about four and a half hours on 15 cores,
+# most of it the partition's and the top's flows and the top's ten repair rounds). Each lane runs
+# its steps in turn through scripts/ci.sh, which keeps going after a failure; the last line counts
+# every step of every lane, and the run exits non-zero if any failed.
 #   simulation         four-state, its fault, the merger's testbench, the bench's planted faults, the
 #                      ring code's testbench, wrap (no layout)
 #   partition          the partition from the RTL to its signed-off layout

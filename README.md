@@ -15,12 +15,24 @@ The picture shows the top of run ev-r6 on its 3,320 um by 1,571.10 um die: the f
 partitions (blue) in a row along the north, each with its four SRAMs (yellow, the middle two
 abutting), the PLL (red) at the south-west corner, and the standard cells of the top (grey) in the
 south strip. It is drawn by `scripts/floorplan_picture.tcl` and `scripts/floorplan_picture.py`
-from the database after global routing. The top signed off on the mended RTL (run rel-7, variant eco10) is [runs/pictures/event_builder_rel7_eco10_routed_spares.png](runs/pictures/event_builder_rel7_eco10_routed_spares.png), and the released top of release 1.2 (run rel-5, variant eco7) [runs/pictures/event_builder_cand4_eco7_routed_spares.png](runs/pictures/event_builder_cand4_eco7_routed_spares.png), both drawn by `make pictures` (`scripts/spare_picture.sh`) from its GDS with the spare clusters marked; the other routed layouts are in [runs/pictures/](runs/pictures).
+from the database after global routing. The released top of release 1.3 (runs rel-7 and rel-8, variant eco10) is [runs/pictures/event_builder_rel7_eco10_routed_spares.png](runs/pictures/event_builder_rel7_eco10_routed_spares.png), and the released top of release 1.2 (run rel-5, variant eco7) [runs/pictures/event_builder_cand4_eco7_routed_spares.png](runs/pictures/event_builder_cand4_eco7_routed_spares.png), both drawn by `make pictures` (`scripts/spare_picture.sh`) from its GDS with the spare clusters marked; the other routed layouts are in [runs/pictures/](runs/pictures).
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and the hand-off notes in
 [doc/integration.rst](doc/integration.rst). Runs are recorded in [runs/](runs/index.rst).
+
+## Release 1.3
+
+Release 1.3 (tag `v1.3`, on the commit that records run rel-8 in `runs/`) is the layouts of run
+rel-8: one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 9f256cd with
+`build/` empty, which rebuilt both levels from the mended RTL (below) in 4 h 21 min on 15 cores
+and ended with `signoff: 25 passed, 0 failed` (record [runs/rel-8.rst](runs/rel-8.rst)). Both
+levels give SIGNOFF PASS under sign-off's release bars with the lock compared and the record check
+passed (partition 30 checks, top 31), every own check that `make signoff` runs passes, the hand-off
+among them (44 files and their manifest), and `signoff/pending` is empty. Its final DEFs and
+netlists equal those of runs rel-6 (partition, eco3) and rel-7 (top, eco10) byte for byte, and
+every sign-off figure equals theirs, so the rows of those runs below describe release 1.3.
 
 ## Mended RTL
 
@@ -40,7 +52,7 @@ The RTL since commit 3aae2b6 differs from that of release 1.2 in four points:
 The bench's cases for these ride on the runs `resync_cut`, `config`, `reset_core`, `reset_axi` and
 `bypass` (doc/plan.rst, Verification), since sign-off takes twelve runs at most.
 
-Both levels are signed off on the mended RTL, with `--record`, not under the release bars:
+Its layouts were first signed off with `--record`, and are release 1.3:
 
 - the partition in run rel-6 ([runs/rel-6.rst](runs/rel-6.rst)): SIGNOFF PASS with 29 checks, setup
   +0.107 ns, hold +0.095 ns, 15.70 mW, on variant eco3, its third post-route round;
@@ -54,8 +66,6 @@ Both levels are signed off on the mended RTL, with `--record`, not under the rel
 
 Known issues of the mended RTL and its layouts:
 
-- No release was made from it. Release 1.2, the last release, carries the four faults, and the
-  mended layouts were signed off with `--record` only.
 - A core-domain register that the AXI slave samples can still go metastable at the core clock edge
   where an asynchronous assertion of `rst_n` lands; the slave takes it through its `clk_axi`
   registers, and the clear no longer reaches the AXI domain between edges. `counter_select`, from
@@ -289,8 +299,8 @@ rounds of post-route repair add their cells.
 
 ## Targets and results
 
-Rows that name run rel-6 or rel-7, or commit 2d05834 or 7b8861e, are of the mended RTL, signed off
-with `--record`. Rows that name rel-5 are of release 1.2, whose RTL is the one before the mend; they
+Rows that name run rel-6, rel-7 or rel-8, or commit 2d05834, 7b8861e or 9f256cd, are of the mended
+RTL: release 1.3 (rel-8) rebuilt the layouts of rel-6 and rel-7 byte for byte. Rows that name rel-5 are of release 1.2, whose RTL is the one before the mend; they
 stand where the mended RTL's layouts were not measured again (named in each row).
 
 | target | limit | measured | run, commit |
@@ -305,7 +315,7 @@ stand where the mended RTL's layouts were not measured again (named in each row)
 | top cells, first synthesis | 13,000 planned | 19,594 without buffers, partitions and PLL excluded | ev-p4, f0a8477 |
 | partition outline (die area) | at most 1,012,100 um2 | 1,012,069 um2 (790 x 1,281.10 um), goal passes | sign-off goals in rel-6, 2d05834 |
 | partition utilization, after placement | 52% | 47.79% (272,786 um2 of 570,757 um2, 46.67% without the 35 spare clusters); 54.33% on the final layout (310,112 um2), not judged (release 1.2: 47.61%) | own check in rel-7 on rel-6's partition, 7b8861e |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS on the mended RTL, 29 checks (`--record`), setup +0.107 ns, hold +0.095 ns, DRC and LVS clean, variant eco3 (release 1.2: +0.111 ns, +0.103 ns under the release bars) | rel-6, 2d05834 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks (release 1.3), setup +0.107 ns, hold +0.095 ns, DRC and LVS clean, variant eco3 (release 1.2: +0.111 ns, +0.103 ns) | rel-8, 9f256cd |
 | partition power | none | 15.70 mW on the workload (release 1.2: 15.97 mW) | rel-6, 2d05834 |
 | top power | none | 95.64 mW on the workload, the partitions at their own 15.70 mW each; the PLL counts only what its Liberty states (release 1.2: 95.60 mW) | rel-7, 7b8861e |
 | partition scan shift | both chains | 956 and 955 flops, no bit wrong | make scan-shift-stub_finder on rel-6's eco3, 2d05834 |
@@ -315,7 +325,7 @@ stand where the mended RTL's layouts were not measured again (named in each row)
 | top hold, removal and recovery | met | met in every mode and corner, worst +0.039 ns (output hold of `pll_lock` from `u_pll_control.u_lock_sync.sync_out`, bypass, fast; between registers +0.052 ns, func and scan, fast; release 1.2: +0.021 ns) | rel-7, 7b8861e |
 | top routing violations | 0 | 0 (router and sign-off's routing check), DRC and LVS clean, sign-off's antenna check passes with the partitions' inputs judged | rel-7, 7b8861e |
 | antenna, stricter deck of `signoff help closing` | ratio at most 200 (220 may stand) | PASS at both levels: the partition with no item (rel-6, eco3), the top with 28 items on 7 gates, none over the bar, 7 of rule Ant.b at most 220 (release 1.2: no item at either level) | make checks-antenna in rel-6, 2d05834 and rel-7, 7b8861e |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS on the mended RTL, 30 checks (`--record`), variant eco10 (release 1.2: 31 checks under the release bars) | rel-7, 7b8861e |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks (release 1.3), variant eco10, setup +0.103 ns, hold +0.039 ns | rel-8, 9f256cd |
 | channels between partitions | 40 um at most | 39.92 um | own check in rel-7, 7b8861e |
 | insertion delay from the PLL output | 5.1 ns | 4.806 ns slow, 2.147 ns fast, on sign-off's extraction, spare flops left out (release 1.2: 4.785 ns; rel-3: 4.931 ns; ev-r5: 5.195 ns) | own check in rel-7, 7b8861e |
 | flat timing with extracted parasitics | met | met in every mode and corner on sign-off's extraction: setup +0.103 ns (func, slow), hold +0.029 ns (scan, fast) | own check in rel-7, 7b8861e |
@@ -360,7 +370,7 @@ is read from `$PDK_ROOT/ihp-sg13g2`.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` |
-| `make signoff` | both levels from the RTL to GDS, the whole sign-off run of each, the own checks, the scan shift, four-state, wrap and merger simulations, and the hand-off views, in lanes that run side by side (`scripts/signoff.sh`, about three hours on 15 cores; step logs in `build/signoff/steps`); `make signoff SIGNOFF_FLAGS=--release` applies sign-off's release bars, under which an open item fails |
+| `make signoff` | both levels from the RTL to GDS, the whole sign-off run of each, the own checks, the scan shift, four-state, wrap and merger simulations, and the hand-off views, in lanes that run side by side (`scripts/signoff.sh`, about four and a half hours on 15 cores; step logs in `build/signoff/steps`); `make signoff SIGNOFF_FLAGS=--release` applies sign-off's release bars, under which an open item fails |
 | `make record` | sign-off of both levels with `--record` on the layouts in `build/`, one after the other, which writes their figures to `runs/signoff.csv` (`--record` cannot be combined with `--release`) |
 | `make handoff` | every hand-off view of both levels into `build/handoff`: GDS, LEF abstract, Liberty at three corners, netlists, SPEF, SDC, the PLL stand-in views and the top's model against flat timing |
 | `make handoff-sources`, `make handoff-sources-fault` | every file that a level's hand-off constraints source from their folder is in the list that the hand-off copies (`scripts/check_handoff_sources.py`, also run by `make handoff`), and the check failing on the partition's list without its output loads; no layout needed |
