@@ -216,5 +216,6 @@ Not run
 
 - No release was made from the mended RTL: ``make signoff SIGNOFF_FLAGS=--release`` from a clean
   checkout takes about three and a half hours, and the record check of a release run compares with
-  ``runs/signoff.csv``, which this run's ``--record`` wrote. Run rel-8 (:doc:`rel-8`) is that release run.
+  ``runs/signoff.csv``, which this run's ``--record`` wrote. Run rel-8 (:doc:`rel-8`) is that
+  release run.
 - ``make wrap`` on the mended RTL: started at 23:55 beside the rounds, at low priority and two compile jobs; at 03:35 its Verilator build was still compiling one generated source of 32 MB (``Vbench___024root__0.cpp``, 3 h 42 min of one core), where release 1.2's whole ``make wrap`` took 4,253 s. It was not run to its end, and the cause was not traced. ``signoff/pending`` lists it as ``wrap``. The cause, the unsplit root source at -O1, was mended in commit 8d399fe, and the run then took 4 min 50 s.

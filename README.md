@@ -300,8 +300,9 @@ rounds of post-route repair add their cells.
 ## Targets and results
 
 Rows that name run rel-6, rel-7 or rel-8, or commit 2d05834, 7b8861e or 9f256cd, are of the mended
-RTL: release 1.3 (rel-8) rebuilt the layouts of rel-6 and rel-7 byte for byte. Rows that name rel-5 are of release 1.2, whose RTL is the one before the mend; they
-stand where the mended RTL's layouts were not measured again (named in each row).
+RTL: release 1.3 (rel-8) rebuilt the layouts of rel-6 and rel-7 byte for byte. Rows that name rel-5
+are of release 1.2, whose RTL is the one before the mend; they stand where the mended RTL's layouts
+were not measured again (named in each row).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -319,7 +320,7 @@ stand where the mended RTL's layouts were not measured again (named in each row)
 | partition power | none | 15.70 mW on the workload (release 1.2: 15.97 mW) | rel-6, 2d05834 |
 | top power | none | 95.64 mW on the workload, the partitions at their own 15.70 mW each; the PLL counts only what its Liberty states (release 1.2: 95.60 mW) | rel-7, 7b8861e |
 | partition scan shift | both chains | 956 and 955 flops, no bit wrong | make scan-shift-stub_finder on rel-6's eco3, 2d05834 |
-| crossing number and COMMIT_p wrap | checked on both sides | both wraps pass, the planted fault fails, on the mended RTL | make wrap at 8d399fe (4 min 50 s) |
+| crossing number and COMMIT_p wrap | checked on both sides | both wraps pass, the planted fault fails, on the mended RTL | make wrap in rel-8, 9f256cd (314 s); at 8d399fe |
 | top outline (die area) | at most 5,216,100 um2 | 5,216,052 um2 (3,320 x 1,571.10 um), goal passes | sign-off goals in rel-7, 7b8861e |
 | top setup, slow corner | met | +0.103 ns in func on the mended RTL (release 1.2: +0.099 ns; rel-3: +0.069 ns; rel-1: +0.083 ns) | rel-7, 7b8861e |
 | top hold, removal and recovery | met | met in every mode and corner, worst +0.039 ns (output hold of `pll_lock` from `u_pll_control.u_lock_sync.sync_out`, bypass, fast; between registers +0.052 ns, func and scan, fast; release 1.2: +0.021 ns) | rel-7, 7b8861e |
