@@ -3,8 +3,9 @@ Run rel-8: release 1.3
 
 Run rel-8 is ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit 9f256cd, the
 mended RTL, with ``build/`` empty, on 15 cores, from 06:45:54 to 11:07:06 (UTC, 25 December 2026),
-4 h 21 min, ending with ``signoff: 25 passed, 0 failed``. Both levels give SIGNOFF PASS under the release bars, with the lock compared and the
-record check passed against ``runs/signoff.csv`` (partition 30 checks, top 31), every own step of
+4 h 21 min, ending with ``signoff: 25 passed, 0 failed``. Both levels give SIGNOFF PASS under the
+release bars, with the lock compared and the record check passed against ``runs/signoff.csv``
+(partition 30 checks, top 31), every own step of
 ``make signoff`` passes, the hand-off among them, and ``signoff/pending`` is empty. Its layouts are
 release 1.3. The run shared the machine with ``.ci/run`` on a fresh clone of the same commit, at
 nice 10, for its first 40 minutes (``ci: 21 passed, 0 failed``).
@@ -82,8 +83,9 @@ of runs rel-6 and rel-7, which were signed off with ``--record`` and wrote the f
 ``runs/signoff.csv``. The final DEF and netlist of the partition's base and eco3 and of the top's
 base and every round from eco to eco10 equal those of the rel-6 and rel-7 build folder byte for
 byte (``md5sum``), the partition's routed picture equals
-``pictures/stub_finder_rel6_eco3_routed_spares.png`` (``cmp``), the top's equals ``pictures/event_builder_rel7_eco10_routed_spares.png``, and every figure of
-both sign-off runs equals that of the ``--record`` runs. The MD5 sums of the final layouts are:
+``pictures/stub_finder_rel6_eco3_routed_spares.png`` (``cmp``), the top's equals
+``pictures/event_builder_rel7_eco10_routed_spares.png``, and every figure of both sign-off runs
+equals that of the ``--record`` runs. The MD5 sums of the final layouts are:
 
 .. list-table::
    :header-rows: 1
